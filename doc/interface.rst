@@ -1,0 +1,434 @@
+..
+   ------------------------------------------------------------------
+   interface.rst
+   Ports, protocols and registers of Palmas-RTR
+   ------------------------------------------------------------------
+
+=====================================
+Palmas-RTR interface specification
+=====================================
+
+1 Overview
+==========
+
+Palmas-RTR receives flits from eight input ports, buffers them per
+virtual channel (VC), routes each packet and presents routed flits to
+the switch allocator and crossbar. Ports 0 to 5 are the torus links
+(+X, -X, +Y, -Y, +Z, -Z) and ports 6 and 7 are on-chip. The sizing
+parameter ``VCS`` (2 to 6, set to 4) is the number of VCs per port.
+In the tables below ``p`` is a port number from 0 to 7 and ``v`` a VC
+number from 0 to ``VCS``-1.
+
+Every output is driven by a register, except ``scan_out``, which is
+driven by the last scan flop of each chain. Every input is sampled on
+the rising edge of its clock. A cycle is one period of ``clk`` unless
+a signal belongs to the register domain.
+
+2 Ports
+=======
+
+2.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed in the following table.
+
+=============== ===== ====== ===================================================
+Port            Dir   Width  Function
+=============== ===== ====== ===================================================
+``clk``         in    1      Core clock, 1.35 GHz
+``rst_n``       in    1      Core reset, active low, asynchronous at the pin
+``reg_clk``     in    1      Register port clock, 200 MHz, asynchronous to clk
+``reg_rst_n``   in    1      Register domain reset, active low, asynchronous
+``scan_en``     in    1      Scan shift enable, also the clock gates' test enable
+``scan_mode``   in    1      Scan mode, selects the reset pins over the
+                             synchronized resets
+``scan_in``     in    32     Scan chain inputs (chains 0 to 30 on clk, 31 on
+                             reg_clk)
+``scan_out``    out   32     Scan chain outputs
+=============== ===== ====== ===================================================
+
+In functional operation ``scan_en`` and ``scan_mode`` must be 0.
+
+2.2 Link interface
+------------------
+
+Each port has one link interface, listed in the following table.
+
+====================== ===== ======= ============================================
+Port                   Dir   Width   Function
+====================== ===== ======= ============================================
+``lnk{p}_valid``       in    1       A flit is on the link in this cycle
+``lnk{p}_head``        in    1       The flit is the first of its packet
+``lnk{p}_tail``        in    1       The flit is the last of its packet
+``lnk{p}_vc``          in    3       VC of the flit
+``lnk{p}_data``        in    256     Flit data
+``lnk{p}_idle``        in    1       The link layer has stopped the partner and
+                                     no flit is on the link
+``lnk{p}_credit``      out   VCS     One pulse for each freed slot of VC v
+====================== ===== ======= ============================================
+
+A packet is one or more flits on one VC. Its first flit has ``head``
+set and its last ``tail`` set, and a single-flit packet has both. The
+flits of one packet arrive in order on one VC, and packets on one VC
+do not interleave. Flits of different VCs may interleave freely.
+
+The head flit carries the header in its data, as the following table
+shows. Body and tail flits carry payload only, which the unit passes
+on unchanged.
+
+============= ======= ===================================================
+Bits          Field   Meaning
+============= ======= ===================================================
+``[7:0]``     group   Destination group, the index into the route table
+``[8]``       epoch   Selects route table 0 or 1
+``[9]``       local   On-chip endpoint: port 6 when 0, port 7 when 1
+``[255:10]``  payload Passed on unchanged
+============= ======= ===================================================
+
+The partner may send a flit on VC v only while it holds a credit for
+v, and each flit uses one credit. Each VC owns a fixed share of the
+port's 128 buffer slots: ``128 / VCS`` slots, with one slot more for
+each of the lower ``128 mod VCS`` VCs (32 each at ``VCS`` = 4).
+
+Credits are returned as follows.
+
+* After the core reset ends, and after ``lnk{p}_idle`` falls, the
+  partner holds no credit. The port then pulses ``lnk{p}_credit[v]``
+  once for each free slot of VC v, at most once a cycle for each VC,
+  so 32 credits of one VC take 32 consecutive cycles.
+* While the port runs, a slot is freed when its flit is loaded into
+  the crossbar output register, and a credit pulse for that VC
+  follows within three cycles.
+* While ``lnk{p}_idle`` is 1, no credit is returned, and any credit
+  that the partner held is void.
+
+The port counts the credits it has given and not yet seen used. A
+flit that arrives on VC v while that count is zero, or with a VC
+number at or above ``VCS``, or while ``lnk{p}_idle`` is 1, is a link
+error. The flit is dropped and the port's link error count
+(``ERR_LINK``) is incremented. Credits are not returned while the
+core reset is asserted and for the reset's synchronizer delay after
+it, so no flit is accepted while the logic behind the port is in
+reset.
+
+``lnk{p}_idle`` is driven by the link layer of the same chip. It must
+rise only between packets of every VC of the link, and must stay at 1
+until the link layer has a new partner.
+
+2.3 Allocator interface
+-----------------------
+
+Each port presents one route request per VC to the switch allocator
+and receives at most one grant a cycle, as the following table lists.
+
+========================== ===== =========== ======================================
+Port                       Dir   Width       Function
+========================== ===== =========== ======================================
+``sa{p}_req``              out   VCS         VC v has a flit ready for the crossbar
+``sa{p}_req_more``         out   VCS         VC v holds a second flit of the same
+                                             packet behind the one requested
+``sa{p}_req_port``         out   3 x VCS     Output port of VC v's packet
+                                             (bits 3v+2 to 3v)
+``sa{p}_req_class``        out   VCS         Dateline class of VC v's packet
+``sa{p}_gnt``              in    1           Grant in this cycle
+``sa{p}_gnt_vc``           in    3           Granted VC
+========================== ===== =========== ======================================
+
+The request outputs are registered. The allocator samples them at the
+end of cycle t and may grant in cycle t+1, and the flit appears on the
+crossbar outputs in cycle t+2. The request in cycle t accounts for
+every grant up to cycle t-1, but not for a grant in cycle t.
+
+``sa{p}_req[v]`` is 1 when VC v holds a flit that has not been
+granted and whose packet's route is known. For a head flit the route
+is known once it is in the request register, at most 5 cycles after
+the head was on the link pins of an empty VC. ``sa{p}_req_port`` and
+``sa{p}_req_class`` give that route, and are 0 while ``sa{p}_req[v]``
+is 0.
+
+``sa{p}_req_more[v]`` is 1 when, in addition, the flit after the
+requested one is buffered and belongs to the same packet, so the
+requested flit is not a tail. It is 0 whenever ``sa{p}_req[v]`` is 0.
+It never counts a flit of the following packet.
+
+The grant rule is this. The allocator may grant VC v in cycle t+1
+when ``sa{p}_req[v]`` was 1 in cycle t. It may grant VC v in both
+cycles t and t+1 only when ``sa{p}_req_more[v]`` was 1 in cycle t. A
+grant that breaks the rule, or names a VC at or above ``VCS``, is
+unservable. It is ignored and counted in ``ERR_GRANT``, and no flit
+leaves. A grant during the core reset is ignored and not counted.
+
+The grant arrives 370 ps into its cycle and addresses the buffer in
+the same cycle. A VC that streams a long packet can be granted in
+every cycle, so a port delivers one flit per granted cycle.
+
+2.4 Crossbar interface
+----------------------
+
+The flit output of each port is listed in the following table.
+
+====================== ===== ======= ===================================
+Port                   Dir   Width   Function
+====================== ===== ======= ===================================
+``xb{p}_valid``        out   1       A flit is on the output
+``xb{p}_head``         out   1       Head flag of the flit
+``xb{p}_tail``         out   1       Tail flag of the flit
+``xb{p}_vc``           out   3       VC the flit was buffered in
+``xb{p}_data``         out   256     Flit data, unchanged
+====================== ===== ======= ===================================
+
+A grant in cycle t puts the granted flit on these outputs in cycle
+t+1 for one cycle. Flits of one VC leave in the order in which they
+arrived. ``xb{p}_data``, ``xb{p}_head``, ``xb{p}_tail`` and
+``xb{p}_vc`` hold their last value while ``xb{p}_valid`` is 0.
+
+2.5 Register port
+-----------------
+
+The register port runs on ``reg_clk`` and is listed in the following
+table.
+
+=============== ===== ====== ==========================================
+Port            Dir   Width  Function
+=============== ===== ====== ==========================================
+``csr_req``     in    1      An access is requested
+``csr_we``      in    1      1 for a write, 0 for a read
+``csr_addr``    in    16     Byte address, bits 1 and 0 are ignored
+``csr_wdata``   in    32     Write data
+``csr_ack``     out   1      The access has ended, one reg_clk cycle
+``csr_rdata``   out   32     Read data, valid with ``csr_ack``
+``csr_err``     out   1      The access failed, valid with ``csr_ack``
+``csr_irq``     out   1      Interrupt level
+=============== ===== ====== ==========================================
+
+The requester raises ``csr_req`` with ``csr_we``, ``csr_addr`` and
+``csr_wdata`` and holds all four until the cycle in which ``csr_ack``
+is 1. ``csr_ack`` is 1 for exactly one cycle. ``csr_rdata`` is 0
+after a write and after a failed access. The requester may keep
+``csr_req`` at 1 in the cycle after ``csr_ack`` to start the next
+access, which the port takes once the previous handshake has closed.
+An access takes about 12 reg_clk cycles.
+
+``csr_err`` is 1 with the acknowledge when the address is not mapped,
+when a read-only register is written, when a write is refused (section
+4), and when a core reset cut the access short. In the last case a
+write may or may not have taken effect.
+
+``csr_irq`` is a level in the register domain. It is 1 while a status
+bit that ``IRQ_ENABLE`` selects is set in ``STATUS``.
+
+3 Resets
+========
+
+Each reset is synchronized into its own domain by two flip-flops and
+into the other domain by two more. Registers use the synchronized
+resets synchronously. In scan mode (``scan_mode`` = 1) each domain
+takes its reset from the pin instead, so that scan can control it.
+
+Each reset must be held low for at least 4 reg_clk cycles (20 ns),
+which covers both synchronizers of either domain and the cycle in
+which the registers take the reset. The two resets may be asserted
+and released in any order and at any time. Their effects are listed
+in the following table.
+
+======================= ============================================= ==========================================
+Event                   Core domain                                   Register domain
+======================= ============================================= ==========================================
+``rst_n`` alone         Every register cleared. Buffers emptied,      The open access ends with ``csr_err``.
+                        epoch 0, configuration registers 0, errors    New accesses wait until the core domain
+                        0. Route tables and buffer SRAM keep their    has left reset. ``csr_irq`` falls.
+                        contents. Credits returned again after reset.
+``reg_rst_n`` alone     The request flag and held access are cleared  Every register cleared. The open access
+                        and the core forgets the open access. Nothing is dropped without ``csr_ack``.
+                        else changes, and traffic goes on.
+both                    As ``rst_n`` alone                            As ``reg_rst_n`` alone
+======================= ============================================= ==========================================
+
+After a core reset alone the current epoch is 0 while the pod may be
+at epoch 1, so software must restore ``EPOCH`` before traffic
+resumes (section 4). The route tables are not reset, so software must
+rebuild both tables after power-up.
+
+4 Registers
+===========
+
+4.1 Register map
+----------------
+
+The registers are in the core domain and are listed in the following
+table. Addresses not listed are unmapped. Reset values are 0 unless
+given.
+
+========= ================ ====== ===========================================================
+Address   Name             Access Fields
+========= ================ ====== ===========================================================
+0x0000    ``ID``           RO     [31:16] 0x5254, [3:0] ``VCS``
+0x0004    ``EPOCH``        RW     [0] current epoch
+0x0008    ``DIM``          RW     [2:0] log2 of the X ring size, [6:4] Y, [10:8] Z (0 to 4)
+0x000C    ``COORD``        RW     [3:0] own X, [7:4] own Y, [11:8] own Z
+0x0010    ``TWIST``        RW     [3:0] Y shift on an X wraparound, [7:4] Z shift on a Y
+                                  wraparound
+0x0014    ``PATCH``        RW     [3:0] X ring rotation, [7:4] Y, [11:8] Z
+0x0018    ``DATELINE``     RW     [2:0] dateline enable for X, Y and Z
+0x001C    ``REPATCH``      RW     [7:0] ports whose link is re-patched
+0x0020    ``COMMAND``      WO     [0] start a rebuild, [1] start a drain
+0x0024    ``STATUS``       RO/W1C [0] rebuild busy, [1] drain busy, [2] unit empty,
+                                  [8] rebuild done, [9] swap done (W1C)
+0x0028    ``IRQ_ENABLE``   RW     [0] rebuild done, [1] swap done
+0x002C    ``OLD_PACKETS``  RO     [11:0] packets of the old epoch in the unit
+0x0030    ``QUIESCED``     RO     [7:0] port p is quiesced
+0x0040+4p ``ERRORS{p}``    RO/WC  [7:0] ``ERR_LINK``, [15:8] ``ERR_GRANT``, [23:16]
+                                  ``ERR_SHADOW``, [31:24] ``ERR_ROUTE``, saturating
+                                  counts; a write of any value clears all four
+========= ================ ====== ===========================================================
+
+Fields that the table does not list read as 0 and ignore writes.
+
+4.2 Register side effects
+-------------------------
+
+* ``EPOCH`` may be written only while the unit is empty and no
+  rebuild or drain runs (``STATUS`` bits 0 to 2 read 0, 0, 1).
+  Otherwise the write is refused with ``csr_err``.
+* ``DIM``, ``COORD``, ``TWIST``, ``PATCH`` and ``DATELINE`` are read
+  by the coordinate engine during a rebuild, and ``COORD``, ``DIM``
+  and ``TWIST`` by route compute for every head. Software must not
+  change them during a rebuild, and changes take effect for heads
+  that arrive two cycles after the write.
+* A write of 1 to ``COMMAND`` bit 0 starts a rebuild of the shadow
+  tables. It is refused with ``csr_err`` while a rebuild or drain
+  runs or while ``OLD_PACKETS`` is not 0, because the shadow table is
+  then still in use.
+* A write of 1 to ``COMMAND`` bit 1 starts a drain. It is refused
+  with ``csr_err`` while a rebuild or drain runs, or when no rebuild
+  has completed since the last swap.
+* Writing both command bits at once is refused.
+
+5 Route tables and routes
+=========================
+
+5.1 Entry format
+----------------
+
+Each port has two route tables of 256 entries, table 0 and table 1.
+The table named by the current epoch is the active table and the
+other is the shadow. An entry describes one destination group, as the
+following table shows.
+
+=========== =========== =========================================================
+Bits        Field       Meaning
+=========== =========== =========================================================
+``[3:0]``   x           X coordinate of the group
+``[7:4]``   y           Y coordinate
+``[11:8]``  z           Z coordinate
+``[15:12]`` twist_y     Y shift taken on an X wraparound
+``[19:16]`` twist_z     Z shift taken on a Y wraparound
+``[22:20]`` dateline    Dateline mask for X, Y and Z
+``[23]``    valid       The group exists in the current slice
+``[31:24]`` zero        Written as 0
+=========== =========== =========================================================
+
+5.2 Rebuild
+-----------
+
+A rebuild writes entry g of the shadow table of all eight ports in
+one cycle, for g from 0 to 255 in order, and takes 256 cycles when no
+lookup collides. With ``bx``, ``by`` and ``bz`` the three ``DIM``
+fields and ``kx = 2**bx`` (and so on), entry g is computed as follows.
+
+* The group's place in the slice is ``lx = g[bx-1:0]``, ``ly`` the
+  next ``by`` bits of g and ``lz`` the next ``bz`` bits, with bits
+  above bit 7 read as 0.
+* ``x = (lx + PATCH.x) mod kx``, and likewise y and z.
+* ``twist_y = TWIST[3:0] mod ky`` and ``twist_z = TWIST[7:4] mod kz``.
+* ``dateline[d] = DATELINE[d]`` when ring d has more than one chip,
+  else 0.
+* ``valid`` is 1 when g is below ``2**(bx+by+bz)``.
+
+A lookup and a rebuild write never use one table in one cycle. When a
+head flit of the shadow's epoch reaches the table of its port during a
+rebuild, its lookup takes the cycle, the rebuild writes nothing and
+repeats the entry in the next cycle, and the port's ``ERR_SHADOW``
+count is incremented. That head is routed from whatever the shadow
+entry holds.
+
+5.3 Route compute
+-----------------
+
+Each head flit is routed by the entry of its group in the table that
+its epoch bit names, with ``COORD`` (own coordinates m) and ``DIM``
+(ring sizes k) from the registers. Arithmetic on a coordinate is mod
+the ring size, and ``ring(a, k) = min(a mod k, k - a mod k)`` is the
+distance around a ring. The dimension order is X, then Y, then Z.
+
+* If ``valid`` is 0, the packet goes to port 6 with class 0 and
+  ``ERR_ROUTE`` is incremented.
+* If ``x != m.x``, the packet moves in X. The direct direction goes
+  toward x without passing the wraparound, over ``|x - m.x|`` hops.
+  The other direction passes the wraparound, over ``kx - |x - m.x|``
+  hops, and the packet's Y coordinate then shifts by ``+twist_y``
+  when it wraps in +X and by ``-twist_y`` in -X. Each direction costs
+  its X hops plus the Y distance left, ``ring(y - m.y, ky)`` for the
+  direct one and ``ring(y - m.y - shift, ky)`` for the other. The
+  wraparound direction is taken only when it costs less. The port is
+  0 for +X and 1 for -X, and the class is ``dateline[0]`` when the
+  wraparound direction is taken, else 0.
+* Otherwise, if ``y != m.y``, the same rule in Y with ``twist_z`` and
+  the Z distance gives port 2 (+Y) or 3 (-Y) and class
+  ``dateline[1]`` on a wraparound.
+* Otherwise, if ``z != m.z``, Z is taken the shorter way, direct on a
+  tie, giving port 4 (+Z) or 5 (-Z) and class ``dateline[2]`` on a
+  wraparound.
+* Otherwise the group is the chip's own, and the packet goes to port
+  6 when ``local`` is 0 and to port 7 when it is 1, with class 0.
+
+6 Drain and epoch swap
+======================
+
+A re-patch runs in this order. Software writes ``DIM``, ``COORD``,
+``TWIST``, ``PATCH`` and ``DATELINE``, starts a rebuild and waits for
+``STATUS`` bit 8. It then writes ``REPATCH`` and starts a drain. The
+link layer of each re-patched link stops its partner at a packet
+boundary and raises ``lnk{p}_idle``.
+
+A port is quiesced when ``lnk{p}_idle`` is 1 and the last flit that
+arrived on each of its VCs was a tail (or none has arrived since the
+core reset). The drain ends when every port that ``REPATCH`` names is
+quiesced. In that cycle the epoch of all eight ports changes, the
+drain ends and ``STATUS`` bit 9 is set. A drain with ``REPATCH`` = 0
+swaps in the cycle after it starts. Complete packets still buffered
+are forwarded as usual and keep their routes.
+
+``OLD_PACKETS`` counts packets in the unit whose epoch bit differs
+from the current epoch, from the arrival of the head to the departure
+of the tail.
+
+7 Collisions
+============
+
+Wherever two requests can meet on one resource, the outcome is given
+in the following table.
+
+=========================================== ==========================================================
+Case                                        Outcome
+=========================================== ==========================================================
+Grant and arrival on one VC in one cycle    Both take effect. If the arriving flit is the one after the
+                                            granted flit, it goes straight to the head register and the
+                                            buffer is not read.
+Write and read of one buffer slot           Never happens. A slot is read only after it was written in
+                                            an earlier cycle, and the case above takes the bypass.
+Grant for a VC in reset                     Ignored and not counted.
+Lookup and rebuild write on one table       The lookup wins, the write repeats in the next cycle, and
+                                            ``ERR_SHADOW`` counts it (section 5.2).
+Swap and a lookup in one cycle              The lookup uses the epoch bit of its own head, so the swap
+                                            does not change it.
+Register write during a rebuild             Configuration writes take effect (software must avoid them,
+                                            section 4.2). ``COMMAND`` is refused.
+Register write to ``ERRORS{p}`` and an      The clear wins, and the error in that cycle is lost.
+error in the same cycle
+Register write to ``STATUS`` and a done     The new done bit is set.
+event in the same cycle
+Two resets                                  Any order and overlap. The effects add (section 3).
+Register access and a core reset            The access ends with ``csr_err``, or waits if not started.
+Register access and a register reset        The access is dropped without ``csr_ack``.
+=========================================== ==========================================================
