@@ -1,0 +1,313 @@
+..
+   ------------------------------------------------------------------
+   plan.rst
+   Palmas-RTR specification and implementation plan
+   ------------------------------------------------------------------
+
+==========================
+Palmas-RTR specification
+==========================
+
+1 Design
+========
+
+Palmas-RTR is the input unit of the torus router in each accelerator
+chip of a 16 x 16 x 16 pod. It receives 256-bit flits on eight input
+ports, buffers them per virtual channel (VC) in SRAM, computes each
+packet's route from a per-port route table, and presents routed flits
+to the switch allocator and crossbar of the neighbour block. A
+coordinate engine rebuilds the route tables after the optical circuit
+switches re-patch the torus wraparounds, and a drain controller moves
+all eight ports to the new tables in one cycle. Software reaches the
+unit through a request/acknowledge register port on its own clock.
+
+The external behaviour (ports, protocols, registers, route table and
+route compute, collision outcomes) is given in the Palmas-RTR interface
+specification. This document gives the structure, the pipeline, the
+clocking and the physical plan, with the sizes and margins derived.
+
+The block is one flat level, ``palmas_rtr``, in SystemVerilog, closed
+on ASAP7 with a metal stack that ends at M7. Its units are listed in
+the following table.
+
+=================== ===================== ========= =====================================================
+Unit                Module                Instances Function
+=================== ===================== ========= =====================================================
+Input port          ``rtr_port``          8         Link receiver, VC buffer, head registers, route
+                                                    compute, switch interface, credit return
+Link receiver       ``rtr_link_rx``       8         Input register, flit checks, buffer write, bypass
+VC buffer           ``rtr_vc_buffer``     8         Four SRAM slices, per-VC pointers, occupancy, credits
+Head registers      ``rtr_head_regs``     8         Head flit of each VC in flops, refill
+Route compute       ``rtr_route``         8         Tables 0 and 1, lookup on arrival, two route stages,
+                                                    route store, request registers
+Switch interface    ``rtr_switch_if``     8         Grant decode, same-cycle read address, output
+                                                    register
+Coordinate engine   ``rtr_coord_engine``  1         Shadow table entries, one a cycle
+Drain controller    ``rtr_drain``         1         Quiesce, epoch register, swap
+Register file       ``rtr_csr``           1         Registers and error counters in the core domain
+Register port       ``rtr_csr_port``      1         Register domain side of the handshake
+Wrappers            ``rtr_sram_2p_128x64``            SRAM macros, clock-gating cell and synchronizer
+                    ``rtr_sram_1p_256x32``
+                    ``rtr_clock_gate``
+                    ``rtr_sync``
+=================== ===================== ========= =====================================================
+
+2 Sizing
+========
+
+``VCS``, the number of VCs per port, is a parameter of ``palmas_rtr``
+from 2 to 6. It is chosen so that the placed cell count (fill, decap
+and taps excluded, after hold repair) comes nearest 80,000. The
+synthesized and placed counts for each value tried are kept in the run
+table, and the choice is recorded in section 2.1.
+
+Each VC owns ``128 / VCS`` of the port's 128 slots, and the lower
+``128 mod VCS`` VCs own one slot more. Most flops scale with ``VCS``
+through the head registers (257 bits a VC), so the port's flop count
+is about 256 x ``VCS`` + 256 (output register) + 262 (input register)
++ 512 (route store) + pointers and counters.
+
+2.1 Choice
+----------
+
+``VCS`` is 4, the planned value. The trial synthesis and first
+placement figures are in the run table.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+=========== =========== ================ ============= =======================================
+Clock       Port        Period (func)    Period (shift) Domain
+=========== =========== ================ ============= =======================================
+``clk``     ``clk``     0.7407 ns        10 ns         Everything but the register port's side
+``reg_clk`` ``reg_clk`` 5.0 ns           10 ns         Register port request and acknowledge
+=========== =========== ================ ============= =======================================
+
+The two clocks are asynchronous. Uncertainty is 22 ps for setup and
+8 ps for hold on every clock in every mode. Wide registers that load
+rarely (input data, head registers, output register) are clocked
+through integrated clock-gating cells (``rtr_clock_gate``), whose test
+enable is ``scan_en``.
+
+3.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register
+domain. Each passes a two-flop synchronizer into its own domain and
+another into the other domain, and every register takes the
+synchronized reset synchronously, because the kit's scan flops have no
+reset pin. In scan mode the pin replaces each synchronized reset.
+
+A reset must be held for at least 4 reg_clk cycles (20 ns). The
+longest path it must clear is the synchronizer into the register
+domain: two reg_clk edges to pass the synchronizer, one for the
+handshake registers to take it, and one more because the pin is not
+aligned to the clock. In the core domain the same 20 ns is 27 clk
+cycles, against the 3 that the core's synchronizer and registers need.
+What each reset does alone is given in section 3 of the interface
+specification.
+
+3.3 Modes
+---------
+
+The modes are ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and
+``shift`` (both 1, both clocks at 10 ns, only the scan ports
+budgeted). Full scan is inserted after synthesis: every flop becomes a
+scan flop after the floorplan, and the flops are stitched by location
+after global placement into 32 chains, chains 0 to 30 on ``clk`` and
+chain 31 on ``reg_clk``. No chain ends on a synchronizer's first
+stage.
+
+4 Input port
+============
+
+4.1 Pipeline
+------------
+
+The port's pipeline is shown in the following table, with cycle 0 the
+cycle in which a head flit is on the link pins.
+
+===== ==================================================================
+Cycle Work
+===== ==================================================================
+0     Flit captured by the input register at the end of the cycle
+1     Buffer write to the VC's write slot in all four slices, bypass
+      into the head register, table address from the input register
+2     Table data (218 ps), route stage 1: direct and wraparound costs
+      per dimension
+3     Route stage 2: output port and dateline class, route store write,
+      request register
+4     Request on ``sa{p}_req``
+===== ==================================================================
+
+Every head is looked up as it arrives, whether its VC is empty or
+not, so each table has one reader, at most one lookup a cycle and no
+arbitration. The 4-bit result is kept in a route store of flops beside
+the head's buffer slot (128 x 4 bits a port) and read when that head
+reaches the front of its VC. A packet queued behind another needs no
+second lookup, and a VC loses at most one cycle between packets.
+
+4.2 Buffer and head registers
+-----------------------------
+
+Each flit is written to its VC's write slot in all four 64-bit slices
+at one address, and keeps its slot until it leaves on the crossbar.
+The head register of each VC holds a copy of the VC's oldest flit that
+has not been granted. It is filled in one of two ways.
+
+* Bypass. When the arriving flit is the VC's oldest ungranted flit,
+  it is loaded from the input register in the cycle it is written.
+* Refill. A grant reads the slot behind the granted flit in the same
+  cycle, and the read data is loaded one cycle later.
+
+A slot is never read in the cycle in which it is written, because the
+bypass serves that case.
+
+4.3 Switch interface
+--------------------
+
+A grant in cycle t selects the granted VC's head register for the
+output register, which drives ``xb{p}_*`` in cycle t+1. When that VC
+was also granted in cycle t-1, its head register is still refilling,
+and the output register takes the SRAM read data directly. The same
+grant selects the VC's precomputed next read slot as the read address
+of all four slices.
+
+5 Route tables, rebuild and drain
+=================================
+
+Entry format, rebuild, route compute and drain are specified in
+sections 5 and 6 of the interface specification. The coordinate
+engine writes entry g of the eight shadow tables in one cycle and
+withholds the write in any cycle in which a port looks up its shadow
+table. The drain controller holds the epoch register, which feeds all
+eight ports, so the swap changes every port's epoch in one cycle.
+
+6 Register port and crossing
+============================
+
+``rtr_csr_port`` captures a request into holding registers in the
+register domain and raises a request level, which a synchronizer
+carries into the core domain. ``rtr_csr`` performs the access, holds
+the read data and raises an acknowledge level back. The request and
+then the acknowledge fall again, so the idle state of both flags is
+their reset state. The held address, data and read data cross as
+qualified data and are stable until the handshake closes. Each
+crossing path is bounded by ``set_max_delay`` of 0.74 ns, one core
+period, with ``-ignore_clock_latency``.
+
+7 Timing budgets
+================
+
+The port budgets leave the following time inside the block, at the
+slow corner with 22 ps of setup uncertainty and before the 5% OCV
+derate.
+
+===================================== ========= ===========================================
+Path                                  Inside    Derivation
+===================================== ========= ===========================================
+Link input to input register          397 ps    740.7 - 300 - 22 - 22 (flop setup)
+Grant to buffer read address          294 ps    740.7 - 370 - 22 - 55 (SRAM setup, +10%)
+Grant to output register              327 ps    740.7 - 370 - 22 - 22
+Output register to ``xb``, ``sa``     349 ps    740.7 - 370 - 22
+Credit register to ``lnk{p}_credit``  389 ps    740.7 - 330 - 22
+===================================== ========= ===========================================
+
+The grant paths are the block's tightest, and pipelining cannot
+remove them because the grant must address the buffer in the cycle it
+arrives. The buffer SRAMs therefore sit within about 80 um of their
+port's grant pins, and the output register of each port sits beside
+its south pins.
+
+8 Physical plan
+===============
+
+8.1 Technology
+--------------
+
+A script builds the seven-layer technology at build time from the
+installed ASAP7 platform. It deletes V7, M8, V8 and M9 from the
+technology LEF, the RC settings, the extraction rules, the router's
+layer settings and the grid script, and changes nothing else. Signals
+and the grid share M1 to M7, and no shape lies above M7.
+
+8.2 Outline
+-----------
+
+The die is a rectangle with a width-to-height ratio of 1.8, sized so
+that standard cells and macros fill 62% of the core after synthesis.
+The macros take 14,607 um2 (32 x 8.36 x 33.6 plus 16 x 8.36 x 42).
+With the planned 11,000 um2 of cells the core is 41,300 um2, or 272.7
+x 151.5 um. The outline follows the synthesized cell area at the
+frozen RTL.
+
+8.3 Floorplan
+-------------
+
+The die is divided into eight port slots along the south edge, ports
+0 to 7 from west to east, between standard-cell strips at least 12 um
+wide on the west and east edges. Each slot holds two columns of three
+macros, a flit buffer SRAM, a second flit buffer SRAM and a route
+table from south to north. The left column is mirrored (MY) and the
+right one is not (R0), so all six macros face a standard-cell channel
+in the middle of the slot. Neighbouring slots put their columns back
+to back with a 1.5 um gap under a placement blockage, and a 4 um spine
+between slots 3 and 4 carries the clock trunk.
+
+The sixteen columns, two edge strips, six gaps and the spine take
+170.8 um of the width, so each channel is (W - 170.8 um) / 8, or
+12.7 um at the planned outline. A column is 113.2 um tall (109.2 um of
+macros and two 2 um gaps). Under it a strip of 20 um holds each
+port's head registers, output multiplexer, output and request
+registers, and above it a strip of at least 12 um holds the
+coordinate engine, drain controller and register file. At 151.5 um of
+height that leaves 6.3 um of margin.
+
+8.4 Power grid
+--------------
+
+The grid has M1 followpin rails, M5 vertical straps over every macro
+to reach its M4 pins, and M6 horizontal and M7 vertical straps. The M7
+straps are the block's supply pins, fed by chip bumps of 16 um on a 40
+um pitch for each rail, VDD and VSS offset by 20 um in both
+directions. The grid takes at most 30% of the tracks of M6 and M7.
+Static IR drop is at most 3% on each rail, with each buffer SRAM taken
+as 2.0 mW and each table SRAM as 0.6 mW (estimates).
+
+8.5 Clock
+---------
+
+The ``clk`` pin sits at the centre of the south edge. The trunk runs
+north up the central spine and branches east and west on M5 to M7
+with a non-default rule. SRAM clock pins join the register tree.
+Insertion delay from the pin to every flop and macro clock pin is at
+most 380 ps at the slow corner.
+
+8.6 Threshold voltage
+---------------------
+
+LVT and RVT cells make up the design, and SLVT cells are used only
+where timing needs them, at most 28% of instances.
+
+9 Verification
+==============
+
+The self-checking testbench is written from the interface
+specification by an engineer other than the RTL's author. Its runs and
+the review findings they cover are listed in the design review table.
+A Python reference model computes table entries and routes, and its
+generator writes the expected data that the testbench reads. Two
+Murphi models check the link and drain protocol and the port pipeline
+before the RTL, as described in the protocol model notes.
+
+10 Sign-off
+===========
+
+The sign-off command judges the level ``palmas_rtr`` in modes
+``func`` and ``shift`` at the kit's SS, TT and FF corners with 5% OCV.
+Items not yet met stand in the pending list with their figures.
