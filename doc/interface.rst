@@ -99,8 +99,10 @@ Credits are returned as follows.
 * While the port runs, a slot is freed when its flit is loaded into
   the crossbar output register, and a credit pulse for that VC
   follows within three cycles.
-* While ``lnk{p}_idle`` is 1, no credit is returned, and any credit
-  that the partner held is void.
+* From the cycle after ``lnk{p}_idle`` rises until it falls, no
+  credit is returned, and any credit that the partner held is void. A
+  pulse may still appear in the first cycle in which it is 1, because
+  the credit output is registered.
 
 The port counts the credits it has given and not yet seen used. A
 flit that arrives on VC v while that count is zero, or with a VC
@@ -110,6 +112,11 @@ error. The flit is dropped and the port's link error count
 core reset is asserted and for the reset's synchronizer delay after
 it, so no flit is accepted while the logic behind the port is in
 reset.
+
+Every valid head flit on the link is looked up, even one that is then
+dropped as a link error. A body or tail flit on a VC whose last flit
+was a tail breaks the link protocol, and its route and head flag are
+undefined.
 
 ``lnk{p}_idle`` is driven by the link layer of the same chip. It must
 rise only between packets of every VC of the link, and must stay at 1
@@ -151,12 +158,16 @@ requested one is buffered and belongs to the same packet, so the
 requested flit is not a tail. It is 0 whenever ``sa{p}_req[v]`` is 0.
 It never counts a flit of the following packet.
 
+A flit that is in the input register (captured at the end of the
+previous cycle) already counts as buffered for both bits.
+
 The grant rule is this. The allocator may grant VC v in cycle t+1
 when ``sa{p}_req[v]`` was 1 in cycle t. It may grant VC v in both
 cycles t and t+1 only when ``sa{p}_req_more[v]`` was 1 in cycle t. A
 grant that breaks the rule, or names a VC at or above ``VCS``, is
 unservable. It is ignored and counted in ``ERR_GRANT``, and no flit
-leaves. A grant during the core reset is ignored and not counted.
+leaves. An unservable grant still counts as a grant for the rule, so a
+grant of the same VC in the next cycle needs ``sa{p}_req_more``. A grant during the core reset is ignored and not counted.
 
 The grant arrives 370 ps into its cycle and addresses the buffer in
 the same cycle. A VC that streams a long packet can be granted in
@@ -181,6 +192,8 @@ A grant in cycle t puts the granted flit on these outputs in cycle
 t+1 for one cycle. Flits of one VC leave in the order in which they
 arrived. ``xb{p}_data``, ``xb{p}_head``, ``xb{p}_tail`` and
 ``xb{p}_vc`` hold their last value while ``xb{p}_valid`` is 0.
+``xb{p}_head`` is set on the first flit after a tail of the same VC,
+and on the first flit of the VC after the core reset.
 
 2.5 Register port
 -----------------
@@ -207,8 +220,11 @@ is 1. ``csr_ack`` is 1 for exactly one cycle. ``csr_rdata`` is 0
 after a write and after a failed access. The requester may keep
 ``csr_req`` at 1 in the cycle after ``csr_ack`` to start the next
 access, which the port takes once the previous handshake has closed.
-An access takes about 12 reg_clk cycles.
+With ``clk`` running, ``csr_ack`` comes in the fourth reg_clk cycle
+of an access, and the next access is taken three cycles after
+``csr_ack``, so back-to-back accesses take six cycles each.
 
+``csr_rdata`` and ``csr_err`` are 0 outside the acknowledge cycle.
 ``csr_err`` is 1 with the acknowledge when the address is not mapped,
 when a read-only register is written, when a write is refused (section
 4), and when a core reset cut the access short. In the last case a
@@ -243,6 +259,11 @@ Event                   Core domain                                   Register d
                         else changes, and traffic goes on.
 both                    As ``rst_n`` alone                            As ``reg_rst_n`` alone
 ======================= ============================================= ==========================================
+
+After a register reset alone, ``csr_irq`` rises again within a few
+cycles if a selected ``STATUS`` bit is still set. A write that had
+reached the core before a register reset may or may not have taken
+effect.
 
 After a core reset alone the current epoch is 0 while the pod may be
 at epoch 1, so software must restore ``EPOCH`` before traffic
@@ -283,6 +304,10 @@ Address   Name             Access Fields
 ========= ================ ====== ===========================================================
 
 Fields that the table does not list read as 0 and ignore writes.
+Address bits 15 to 2 are fully decoded, so no register has an alias.
+``COMMAND`` reads as 0, and a write of 0 to it does nothing. Writes to
+``STATUS`` and ``ERRORS{p}`` are never refused. ``DIM`` fields above 4
+must not be written, and the tables built from them are undefined.
 
 4.2 Register side effects
 -------------------------
@@ -299,6 +324,10 @@ Fields that the table does not list read as 0 and ignore writes.
   tables. It is refused with ``csr_err`` while a rebuild or drain
   runs or while ``OLD_PACKETS`` is not 0, because the shadow table is
   then still in use.
+* A rebuild is also refused for 7 cycles after a swap or an accepted
+  ``EPOCH`` write, while ``OLD_PACKETS`` settles. An accepted
+  ``EPOCH`` write cancels a completed rebuild, because it changes which
+  table is the shadow.
 * A write of 1 to ``COMMAND`` bit 1 starts a drain. It is refused
   with ``csr_err`` while a rebuild or drain runs, or when no rebuild
   has completed since the last swap.
@@ -396,12 +425,14 @@ arrived on each of its VCs was a tail (or none has arrived since the
 core reset). The drain ends when every port that ``REPATCH`` names is
 quiesced. In that cycle the epoch of all eight ports changes, the
 drain ends and ``STATUS`` bit 9 is set. A drain with ``REPATCH`` = 0
-swaps in the cycle after it starts. Complete packets still buffered
+swaps in the cycle after it starts. ``REPATCH`` is read in every cycle
+of the drain. ``QUIESCED`` follows ``lnk{p}_idle`` by two cycles. Complete packets still buffered
 are forwarded as usual and keep their routes.
 
 ``OLD_PACKETS`` counts packets in the unit whose epoch bit differs
 from the current epoch, from the arrival of the head to the departure
-of the tail.
+of the tail. It counts a head about two cycles after it arrives and a
+tail in the cycle in which it is on the crossbar outputs.
 
 7 Collisions
 ============
