@@ -1,0 +1,116 @@
+# ------------------------------------------------------------------
+# flow.mk
+# Make rules for synthesis, floorplan, placement and checks
+# ------------------------------------------------------------------
+
+SHELL     := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+
+# FLOW_BUILD and SYNTH_PARAMETERS (such as VCS=3) may come from the
+# command line, so that sizing runs go side by side.
+FLOW_BUILD       ?= build/flow
+FLOW_THREADS     ?= 8
+PLATFORM_7M    = $(CURDIR)/$(FLOW_BUILD)/platform/asap7_7m
+PLATFORM_STAMP = $(PLATFORM_7M)/config.mk
+
+RTL_FILES      = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FUNC_SDC       = constraints/palmas_rtr_func.sdc
+SYNTH_DIR        = $(FLOW_BUILD)/synth
+SYNTH_FIRST_DIR  = $(SYNTH_DIR)/first
+SYNTH_FIRST      = $(SYNTH_FIRST_DIR)/palmas_rtr.v
+SYNTH_FLOORPLAN  = $(SYNTH_DIR)/floorplan.def
+SYNTH_NETLIST    = $(SYNTH_DIR)/palmas_rtr.v
+SYNTH_PARAMETERS ?=
+
+FLOW_WORK_FIRST = $(CURDIR)/$(FLOW_BUILD)/orfs_first
+FLOW_WORK      = $(CURDIR)/$(FLOW_BUILD)/orfs
+FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/palmas_rtr/base
+FLOW_REPORTS   = $(CURDIR)/$(FLOW_BUILD)/reports
+PLACED_DEF     = $(FLOW_RESULTS)/3_place.def
+PLACED_TIMING  = $(FLOW_REPORTS)/placed_timing.txt
+PLACED_PICTURE = $(FLOW_REPORTS)/placed.png
+
+FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/slots.tcl flow/pins.tcl \
+                    flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
+PLACE_SCRIPTS     = flow/scan_stitch.tcl flow/place_repair.tcl flow/placed_def.tcl
+
+.PHONY: flow-platform flow-synth flow-floorplan flow-place flow-cts flow-timing flow-picture \
+        floorplan-check floorplan-check-bad
+
+# ------------------------------------------------------------------
+# Seven-layer platform
+# ------------------------------------------------------------------
+
+$(PLATFORM_STAMP): flow/make_platform.tcl
+	tclsh flow/make_platform.tcl $(FLOW_HOME)/platforms/asap7 $(PLATFORM_7M)
+
+flow-platform: $(PLATFORM_STAMP)
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+# Synthesis runs twice: the first netlist sizes the outline, and its
+# floorplan gives the second one its wires.
+$(SYNTH_FIRST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(PLATFORM_STAMP)
+	$(call tools_synthesize,$(SYNTH_FIRST_DIR))
+
+$(SYNTH_FLOORPLAN): $(SYNTH_FIRST) $(FLOORPLAN_SCRIPTS) flow/floorplan_def.tcl
+	$(tools_floorplan_for_synthesis)
+
+$(SYNTH_NETLIST): $(SYNTH_FLOORPLAN)
+	$(call tools_synthesize,$(SYNTH_DIR),FLOORPLAN=$(SYNTH_FLOORPLAN))
+
+flow-synth: $(SYNTH_NETLIST)
+
+# ------------------------------------------------------------------
+# Floorplan and placement
+# ------------------------------------------------------------------
+
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(FUNC_SDC) $(PLATFORM_STAMP)
+	$(tools_flow_synth)
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
+	$(tools_flow_floorplan)
+
+$(PLACED_DEF): $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(tools_flow_place)
+	test -s $@
+
+$(FLOW_RESULTS)/4_cts.odb: $(PLACED_DEF) flow/cts_post.tcl
+	$(tools_flow_cts)
+
+flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+flow-place: $(PLACED_DEF)
+flow-cts: $(FLOW_RESULTS)/4_cts.odb
+
+# ------------------------------------------------------------------
+# Placed timing and picture
+# ------------------------------------------------------------------
+
+$(PLACED_TIMING): $(PLACED_DEF) flow/report_placed.tcl
+	$(tools_placed_timing)
+
+$(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
+	mkdir -p $(FLOW_REPORTS)
+	QT_QPA_PLATFORM=offscreen PALMAS_DEF=$(PLACED_DEF) PALMAS_PLATFORM=$(PLATFORM_7M) \
+	    PALMAS_PICTURE=$@ openroad -exit -no_splash flow/picture.tcl
+
+flow-timing: $(PLACED_TIMING)
+flow-picture: $(PLACED_PICTURE)
+
+# ------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------
+
+FLOORPLAN_CHECK = PALMAS_PLATFORM=$(PLATFORM_7M) PALMAS_CONFIG=flow/config.mk \
+                  openroad -exit -no_splash checks/floorplan_check.tcl
+
+floorplan-check: $(PLACED_DEF)
+	PALMAS_DEF=$(PLACED_DEF) PALMAS_OUTLINE=$(FLOW_RESULTS)/outline.txt $(FLOORPLAN_CHECK)
+
+# Faults laid into the placed design; the target fails if the check
+# passes any of them.
+floorplan-check-bad: $(PLACED_DEF)
+	tests/cases/floorplan_bad/run.sh $(PLACED_DEF) $(PLATFORM_7M) \
+	    $(FLOW_RESULTS)/outline.txt $(CURDIR)/$(FLOW_BUILD)/tests
