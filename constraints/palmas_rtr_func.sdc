@@ -108,12 +108,12 @@ set_output_delay {*}$register_outside -min 0    $csr_outputs
 # Scan pins
 # ------------------------------------------------------------------
 
-# Nothing samples the scan pins outside shift mode. They get a delay of
-# 0 on clk, which holds them to one core period inside the block.
-set_input_delay  {*}$core_outside -max 0 [get_ports scan_in*]
-set_input_delay  {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Nothing samples the scan pins outside shift mode, so they take a
+# tenth of the core period outside the block.
+set_input_delay  {*}$core_outside -max 75 [get_ports scan_in*]
+set_input_delay  {*}$core_outside -min 0  [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 75 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0  [get_ports scan_out*]
 
 # ------------------------------------------------------------------
 # Crossings between clk and reg_clk

@@ -89,21 +89,21 @@ set_output_delay {*}$register_outside -min 0    $register_scan_output
 # ------------------------------------------------------------------
 
 # The tester holds the functional inputs and ignores the functional
-# outputs while it shifts. A delay of 0 on each pin's own clock keeps
-# them timed within one shift period.
+# outputs while it shifts, and gives them half the shift period on each
+# pin's own clock, as the scan pins.
 set core_inputs  [get_ports {lnk*_valid lnk*_head lnk*_tail lnk*_vc* lnk*_data* lnk*_idle sa*_gnt*}]
 set core_outputs [get_ports {lnk*_credit* sa*_req* xb*}]
-set_input_delay  {*}$core_outside -max 0 $core_inputs
-set_input_delay  {*}$core_outside -min 0 $core_inputs
-set_output_delay {*}$core_outside -max 0 $core_outputs
-set_output_delay {*}$core_outside -min 0 $core_outputs
+set_input_delay  {*}$core_outside -max 5000 $core_inputs
+set_input_delay  {*}$core_outside -min 0    $core_inputs
+set_output_delay {*}$core_outside -max 5000 $core_outputs
+set_output_delay {*}$core_outside -min 0    $core_outputs
 
 set register_inputs  [get_ports {csr_req csr_we csr_addr* csr_wdata*}]
 set register_outputs [get_ports {csr_ack csr_rdata* csr_err csr_irq}]
-set_input_delay  {*}$register_outside -max 0 $register_inputs
-set_input_delay  {*}$register_outside -min 0 $register_inputs
-set_output_delay {*}$register_outside -max 0 $register_outputs
-set_output_delay {*}$register_outside -min 0 $register_outputs
+set_input_delay  {*}$register_outside -max 5000 $register_inputs
+set_input_delay  {*}$register_outside -min 0    $register_inputs
+set_output_delay {*}$register_outside -max 5000 $register_outputs
+set_output_delay {*}$register_outside -min 0    $register_outputs
 
 # ------------------------------------------------------------------
 # Crossings between clk and reg_clk
