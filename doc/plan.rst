@@ -70,8 +70,23 @@ is about 256 x ``VCS`` + 256 (output register) + 262 (input register)
 2.1 Choice
 ----------
 
-``VCS`` is 4, the planned value. The trial synthesis and first
-placement figures are in the run table.
+``VCS`` is 3. Each value was taken through synthesis, placement,
+clock tree and hold repair on the same flow, with the results in the
+following table (cells exclude macros, taps, fill and decap).
+
+===== ============ ================= ================= ============
+VCS   Synthesized  Placed            After tree and    Hold cells
+                   (before tree)     hold repair
+===== ============ ================= ================= ============
+4     72,135       86,327            92,814            5,756
+3     66,193       78,379            83,068            3,837
+2     56,989       68,727            72,630            3,341
+===== ============ ================= ================= ============
+
+At 3 the count lies 3,068 above 80,000, against 12,814 above at 4 and
+7,370 below at 2. Most of the hold cells pad the link inputs, whose
+minimum input delay of 0 counts from the registers' mean clock arrival.
+Each VC then owns 43, 43 or 42 slots.
 
 3 Clocks, resets and modes
 ==========================

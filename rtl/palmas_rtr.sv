@@ -3,8 +3,10 @@
 // Torus router input unit, top level
 // ------------------------------------------------------------------
 
+// Three VCs a port bring the placed cell count, after the clock tree
+// and hold repair, nearest the planned 80,000.
 module palmas_rtr #(
-    parameter int VCS = 4
+    parameter int VCS = 3
 ) (
     // clocks, resets and test
     input  logic               clk,
