@@ -83,6 +83,13 @@ module rtr_vc_buffer #(
         logic [LOCAL_W-1:0] write_index;
         logic [LOCAL_W-1:0] read_index;
 
+        // The slot after the read pointer is kept as a net of its own, so
+        // that synthesis does not fold the grant into the increment. The
+        // grant then only selects between two values formed ahead.
+        (* keep *) logic [6:0] read_following;
+
+        assign read_following = (read_next == LAST) ? FIRST : read_next + 7'd1;
+
         // slot pointers
         always_ff @(posedge clk) begin
             if (rst) begin
@@ -93,7 +100,7 @@ module rtr_vc_buffer #(
                     write_slot <= (write_slot == LAST) ? FIRST : write_slot + 7'd1;
                 end
                 if (served[v]) begin
-                    read_next <= (read_next == LAST) ? FIRST : read_next + 7'd1;
+                    read_next <= read_following;
                 end
             end
         end
@@ -101,9 +108,12 @@ module rtr_vc_buffer #(
         assign write_index = LOCAL_W'(write_slot - FIRST);
         assign read_index  = LOCAL_W'(read_next - FIRST);
 
-        // occupancy, with the grant selecting between two sums formed early
-        logic [COUNT_W-1:0] count_kept;
-        logic [COUNT_W-1:0] count_served;
+        // Occupancy, with the grant selecting between two sums formed ahead.
+        // Both sums are kept as nets, since synthesis would otherwise build
+        // one adder with the grant as an input and put its carry chain
+        // behind the grant.
+        (* keep *) logic [COUNT_W-1:0] count_kept;
+        (* keep *) logic [COUNT_W-1:0] count_served;
 
         assign count_kept   = count + COUNT_W'(arrive[v]);
         assign count_served = arrive[v] ? count : count - COUNT_W'(1);
