@@ -435,12 +435,11 @@ module rtr_csr #(
 
     assign read_data = read_registers | read_errors;
 
-    // response held until the next access
+    // Response held until the next access. It is not reset, because a
+    // core reset can clear it after the acknowledge has left for the
+    // register side, which would then take zeros for a completed read.
     always_ff @(posedge clk) begin
-        if (handshake_reset) begin
-            response_rdata <= '0;
-            response_err   <= 1'b0;
-        end else if (decode_valid) begin
+        if (decode_valid) begin
             response_rdata <= capture_we ? '0 : read_data;
             response_err   <= access_error;
         end
