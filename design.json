@@ -1,0 +1,90 @@
+{
+  "top": "palmas_rtr",
+  "files": [
+    "rtl/rtr_sync.sv",
+    "rtl/rtr_clock_gate.sv",
+    "rtl/rtr_sram_2p_128x64.sv",
+    "rtl/rtr_sram_1p_256x32.sv",
+    "rtl/rtr_link_rx.sv",
+    "rtl/rtr_vc_buffer.sv",
+    "rtl/rtr_head_regs.sv",
+    "rtl/rtr_route.sv",
+    "rtl/rtr_switch_if.sv",
+    "rtl/rtr_port.sv",
+    "rtl/rtr_coord_engine.sv",
+    "rtl/rtr_drain.sv",
+    "rtl/rtr_csr.sv",
+    "rtl/rtr_csr_port.sv",
+    "rtl/palmas_rtr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "palmas_rtr_tb",
+    "files": [
+      "tb/palmas_rtr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=pressure",
+      "+test=back_to_back",
+      "+test=collide",
+      "+test=drain",
+      "+test=epoch",
+      "+test=errors",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/palmas_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/palmas_rtr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
