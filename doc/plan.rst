@@ -155,10 +155,16 @@ Cycle Work
       into the head register, table address from the input register
 2     Table data (218 ps), route stage 1: direct and wraparound costs
       per dimension
-3     Route stage 2: output port and dateline class, route store write,
+3     Route stage 2: cost compares, output port and dateline class,
       request register
-4     Request on ``sa{p}_req``
+4     Request on ``sa{p}_req``, route store write from a copy of the
+      result
 ===== ==================================================================
+
+The configuration that route compute reads (ring masks and own
+coordinates) is registered ahead of the stages and sampled once, at the
+end of cycle 1. A head that reaches the front of its VC while its
+route store write is still pending takes the route from the copy.
 
 Every head is looked up as it arrives, whether its VC is empty or
 not, so each table has one reader, at most one lookup a cycle and no

@@ -1,0 +1,59 @@
+..
+   ------------------------------------------------------------------
+   design_review.rst
+   Review findings on the Palmas-RTR plan and their cover
+   ------------------------------------------------------------------
+
+==============================
+Palmas-RTR design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete
+cases through it. Each finding, its fix and the test or run that
+covers it are listed in the following table. A row names its cover
+only where that test or run exists and passes; the run table in runs/
+gives the figures.
+
+==== ============================================= ======== ============================================= ==============================================
+Row  Failing case                                  Severity Fix                                           Cover
+==== ============================================= ======== ============================================= ==============================================
+R1   Two single-flit packets in one VC, the        Serious  ``req_more`` counts only flits of the packet  Bench run ``back_to_back``, with the grant-rule
+     second not routed. ``req_more`` from before            at the front and is never set on a tail.      assertion in every run.
+     the first grant lets the allocator grant the           After a tail the VC requests the next packet
+     second before its route is known.                      only once its route is registered.
+R2   A wraparound re-patched with no traffic.      Serious  Input ``lnk{p}_idle``. A link is quiesced     Bench run ``drain``: one idle and one busy
+     The upstream holds all credits, so the                 when idle and every VC is at a packet          re-patched link, the swap on all eight ports,
+     drain never sees them returned.                        boundary. No credits while idle, one a free    exact credits to each new partner.
+                                                            slot when it falls.
+R3   Tails leave two VCs in consecutive cycles     Serious  Every head is looked up on arrival and its    Bench run ``collide`` and the route latency
+     while heads arrive into both. With table               route kept in a 128 x 4 route store, so the    figure of every run (4 cycles, limit 5).
+     arbitration the second request comes in                table has one reader and no arbitration.
+     cycle 6.
+R4   A core reset alone after a completed write    Serious  Four-phase level handshake whose idle state   Bench runs ``reset_core``, ``reset_reg`` and
+     replays it. A register reset after an odd              is the reset state, each reset synchronized    ``reset_both``: each reset at 20 ns in
+     number of accesses makes a phantom access.             into both domains, accesses only while the     mid-traffic and in each core cycle of a
+                                                            core is out of reset, ``csr_err`` on a cut     register transfer, both together, an access
+                                                            access.                                        in the first cycle after each reset, and
+                                                                                                           random start states.
+R5   A core reset alone returns the unit to        Serious  ``EPOCH`` can be read, and written while the   Bench run ``epoch``: core reset at epoch 1,
+     epoch 0 while the pod is at 1, so the next             unit is idle. Software restores it.            epoch restored, re-patch, routes of both
+     re-patch rebuilds the wrong table.                                                                    epochs checked.
+R6   The macro row is wider than the outline,      Serious  Channels of (W - 170.8 um) / 8 with a 4 um    The floorplan check on the placed design
+     channels are too small for the head logic,             spine, a 20 um south strip for the head        (utilization, keep-outs, pin sides and order,
+     and narrow rows get no taps.                           logic and the floorplan script places taps     orientation, channel widths) and the early
+                                                            in the channels.                               sign-off run (taps), both in CI.
+R7   With a lookup after each refill, four-flit    Minor    The route store of R3. A VC loses at most one  Bench run ``workload``: ``port_gbps`` 345.6 at
+     packets on two VCs reach 8/9 of line rate.             cycle between packets.                         ``VCS`` = 3.
+R8   Hold padding at about 3,000 SRAM inputs is    Minor    ``VCS`` is chosen on the placed count after    The sizing runs of the specification, section
+     not counted by synthesis.                              the clock tree and hold repair.                2.1, at ``VCS`` = 4, 3 and 2.
+R9   The locked ceiling of 160,000 cells is above  Minor    None to the ceiling. Synthesized cells are     The sizing runs: 66,193 synthesized cells at
+     what one sign-off level holds here (about              kept under 100,000.                            ``VCS`` = 3.
+     110,000 synthesized).
+==== ============================================= ======== ============================================= ==============================================
+
+The ``VCS`` = 2 run of R7 is not in the bench list, because the bench
+does not override parameters. It was run by hand once, from a copy of
+the top with ``VCS`` = 2, and gave 345.6 Gb/s.
