@@ -107,7 +107,17 @@ module rtr_switch_if #(
         end
     end
 
-    assign read_slot   = slot_all[sa_gnt_vc];
+    // The slot and flit selects decode only the VC bits that a legal
+    // grant uses, to keep the top bit off the grant's two paths. A grant
+    // at or above VCS aliases a real VC there, but then neither the read
+    // nor the output register is enabled.
+    localparam int SELECT_W = $clog2(VCS);
+
+    logic [SELECT_W-1:0] grant_select;
+
+    assign grant_select = sa_gnt_vc[SELECT_W-1:0];
+
+    assign read_slot   = slot_all[3'(grant_select)];
     assign read_enable = sa_gnt && read_ok_all[sa_gnt_vc];
 
     // ------------------------------------------------------------------
@@ -122,9 +132,9 @@ module rtr_switch_if #(
 
     // head register of the VC, or the read data while that VC refills
     always_comb begin
-        flit_out = refill_all[sa_gnt_vc] ? read_data : '0;
+        flit_out = refill_all[3'(grant_select)] ? read_data : '0;
         for (int v = 0; v < VCS; v++) begin
-            if (sa_gnt_vc == 3'(v) && !refill[v]) begin
+            if (grant_select == SELECT_W'(v) && !refill[v]) begin
                 flit_out = flit_out | head_data[v];
             end
         end
@@ -150,8 +160,8 @@ module rtr_switch_if #(
         end else begin
             xb_valid <= servable;
             if (servable) begin
-                xb_head <= head_all[sa_gnt_vc];
-                xb_tail <= tail_all[sa_gnt_vc];
+                xb_head <= head_all[3'(grant_select)];
+                xb_tail <= tail_all[3'(grant_select)];
                 xb_vc   <= sa_gnt_vc;
             end
         end
