@@ -14,23 +14,38 @@ on ASAP7 with a metal stack that ends at M7, clocked at 1.35 GHz.
 
 ## Targets and results
 
-Figures come from the run named in the last column. Nothing is signed off
-yet: only `SIGNOFF PASS` from the sign-off command counts as signed off.
+The figures below come from commit 6ef8fc7 (placement, run 6 in runs/)
+and commit 4135761 (testbench). The design is not signed off: it has not
+been routed, and only `SIGNOFF PASS` from the sign-off command counts as
+signed off.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, placed, ideal clock | 1.35 GHz, WNS >= -37 ps at placement | see runs/ | |
-| Port throughput (`bench_port_gbps`) | >= 345.6 Gb/s | not yet run | |
-| Route latency (`bench_max_route_latency_cycles`) | <= 5 cycles | not yet run | |
-| Cells (placed, no fill, decap or taps) | about 80,000 | see runs/ | |
-| SLVT share | <= 28% | see runs/ | |
-| Insertion delay at SS | <= 380 ps | not yet run | |
-| Grid share of M6 and M7 tracks | <= 30% | not yet run | |
+| Core clock, placed, SS, ideal 380 ps insertion | 1.35 GHz, WNS >= -37 ps | WNS +12.7 ps, TNS 0 | run 6 |
+| Grant to buffer read address, grant to flit output | met at 1.35 GHz | +28.1 ps, +18.5 ps | run 6 |
+| Port throughput (`bench_port_gbps`) | >= 345.6 Gb/s | 345.6 Gb/s | workload run |
+| Route latency (`bench_max_route_latency_cycles`) | <= 5 cycles | 4 cycles | every run |
+| Cells, placed (no fill, decap or taps) | about 80,000 | 77,821 before the tree; 83,068 after tree and hold repair (run 3) | runs 3, 6 |
+| Synthesized cells | under 160,000 | 65,126 | run 6 |
+| Outline | 1.8 : 1, 62% starting utilization | core 266.33 x 147.96 um, 62.0% | run 6 |
+| SLVT share | <= 28% | 11.9% (placed) | run 6 |
+| Insertion delay at SS | <= 380 ps | not yet measured on a final tree | |
+| Grid share of M6 and M7 tracks | <= 30% | not yet measured | |
 | Static IR drop | <= 3% | not yet run | |
+| Layers | nothing above M7 | technology has seven layers; no routing yet | |
 
 ## Status
 
-Open items are listed in `signoff/pending`.
+Closed: the specification, the interface specification, the protocol
+models, the reference model, the RTL at `VCS` = 3 with all 48 SRAM macros,
+the testbench (eleven runs, all passing), mutants and coverage, the
+constraints for `func` and `shift`, and the flow at full size through
+placement with scan flops stitched into 32 chains.
+
+Open: clock tree, routing, GDS, a whole sign-off run and the measurements
+that only the routed design gives (insertion delay, grid track share, IR
+drop). Open items of the sign-off command are listed in `signoff/pending`
+once a whole run has been made.
 
 ## Using it
 
