@@ -71,6 +71,16 @@ void. When it falls, the new partner starts with no credits and the
 port returns one credit for each free slot of each VC, one pulse per
 VC a cycle.
 
+Two rules bind the link layer, both found by the protocol models.
+
+* It must drop every credit pulse in a cycle in which it drives
+  ``lnk{p}_idle`` at 1. The port sees idle one cycle late, so a pulse
+  for a flit that left just before can still appear.
+* On a link that ``REPATCH`` names, it must hold ``lnk{p}_idle`` at 1
+  from the stop until the swap (``STATUS`` bit 9). A link that gets its
+  new partner and lowers idle before the drain has seen it quiesced is
+  never quiesced again, and the drain does not end.
+
 6 Allocator
 ===========
 

@@ -324,6 +324,10 @@ must not be written, and the tables built from them are undefined.
   tables. It is refused with ``csr_err`` while a rebuild or drain
   runs or while ``OLD_PACKETS`` is not 0, because the shadow table is
   then still in use.
+  ``OLD_PACKETS`` counts only packets inside the unit, so software must
+  start a rebuild only when no packet of the shadow's epoch is left on
+  the links either. A head of that epoch arriving during the rebuild is
+  counted in ``ERR_SHADOW``.
 * A rebuild is also refused for 7 cycles after a swap or an accepted
   ``EPOCH`` write, while ``OLD_PACKETS`` settles. An accepted
   ``EPOCH`` write cancels a completed rebuild, because it changes which

@@ -53,7 +53,7 @@ once a whole run has been made.
 |---|---|
 | `make ci` | The test command: reference model test, sign-off checks of the design and the testbench, synthesis, floorplan and placement at full size, the floorplan check, placed timing and the early sign-off run on the placed design |
 | `make flow-place` | Synthesis, floorplan and placement into `build/flow` |
-| `make model` | The protocol models (needs the Debian package `rumur`; not in CI) |
+| `make model` | The protocol models, about 3.5 minutes (needs the Debian package `rumur`, installed by `apt-get install rumur`; not in CI) |
 
 The build folder `build/` may be a link to a cache folder. Every result
 is rebuilt from the committed files.
