@@ -264,8 +264,10 @@ The die is a rectangle with a width-to-height ratio of 1.8, sized so
 that standard cells and macros fill 62% of the core after synthesis.
 The macros take 14,607 um2 (32 x 8.36 x 33.6 plus 16 x 8.36 x 42).
 With the planned 11,000 um2 of cells the core is 41,300 um2, or 272.7
-x 151.5 um. The outline follows the synthesized cell area at the
-frozen RTL.
+x 151.5 um. The outline follows the synthesized cell area and is
+computed by the floorplan script. At ``VCS`` = 3 the cells take
+9,819 um2, so the core is 266.33 x 147.96 um (39,400 um2) inside a die
+of 268.49 x 150.12 um.
 
 8.3 Floorplan
 -------------
@@ -282,12 +284,15 @@ between slots 3 and 4 carries the clock trunk.
 
 The sixteen columns, two edge strips, six gaps and the spine take
 170.8 um of the width, so each channel is (W - 170.8 um) / 8, or
-12.7 um at the planned outline. A column is 113.2 um tall (109.2 um of
+12.7 um at the planned outline and 12.2 um at ``VCS`` = 3. Below
+12 um the tables would move to a band of their own along the north
+edge. A column is 113.2 um tall (109.2 um of
 macros and two 2 um gaps). Under it a strip of 20 um holds each
 port's head registers, output multiplexer, output and request
 registers, and above it a strip of at least 12 um holds the
 coordinate engine, drain controller and register file. At 151.5 um of
-height that leaves 6.3 um of margin.
+height that leaves 6.3 um of margin, and at the 147.96 um core of
+``VCS`` = 3 the north strip is 16.6 um.
 
 8.4 Power grid
 --------------
