@@ -15,7 +15,7 @@ Palmas-RTR receives flits from eight input ports, buffers them per
 virtual channel (VC), routes each packet and presents routed flits to
 the switch allocator and crossbar. Ports 0 to 5 are the torus links
 (+X, -X, +Y, -Y, +Z, -Z) and ports 6 and 7 are on-chip. The sizing
-parameter ``VCS`` (2 to 6, set to 4) is the number of VCs per port.
+parameter ``VCS`` (2 to 6, set to 3) is the number of VCs per port.
 In the tables below ``p`` is a port number from 0 to 7 and ``v`` a VC
 number from 0 to ``VCS``-1.
 

@@ -14,6 +14,7 @@ module palmas_rtr_tb;
   localparam int MAX_VCS       = 6;
   localparam int SLOTS         = 128;
   localparam int CASE_COUNT    = 11;
+  localparam int MODEL_COUNT   = 2;
   localparam int CASE_WORDS    = 528;
   localparam int ROUTE_BASE    = 16;
   localparam int ERROR_LIMIT   = 20;
@@ -70,6 +71,7 @@ module palmas_rtr_tb;
   localparam int GRANT_NO_REQUEST  = 1;
   localparam int GRANT_REPEAT      = 2;
   localparam int GRANT_BAD_VC      = 3;
+  localparam int GRANT_GIVEN_VC    = 4;
 
   // checks of a register access
   localparam int CHECK_NONE    = 0;
@@ -90,6 +92,9 @@ module palmas_rtr_tb;
   localparam int CASE_F1 = 8;
   localparam int CASE_G0 = 9;
   localparam int CASE_G1 = 10;
+
+  // configurations computed by the bench, one for each table
+  localparam int CASE_MODEL = CASE_COUNT;
 
   // ------------------------------------------------------------------
   // Records
@@ -356,7 +361,7 @@ module palmas_rtr_tb;
   logic [MAX_VCS-1:0] vc_mask;
 
   // route tables
-  logic [31:0]  case_words   [CASE_COUNT][CASE_WORDS];
+  logic [31:0]  case_words   [CASE_COUNT + MODEL_COUNT][CASE_WORDS];
   logic [31:0]  load_buffer  [CASE_WORDS];
   string        case_names   [CASE_COUNT];
   int           table_case   [2];
@@ -369,6 +374,7 @@ module palmas_rtr_tb;
   bit           idle_request   [PORTS];
   int           inject_link    [PORTS];
   int           inject_grant   [PORTS];
+  int           inject_grant_vc[PORTS];
   int           partner_mode;
   int           length_min;
   int           length_max;
@@ -467,6 +473,7 @@ module palmas_rtr_tb;
 
   // register port monitor
   int           csr_outstanding;
+  int           ack_count;
   int           worst_access_cycles;
   realtime      last_ack_time;
   realtime      last_reset_time;
@@ -504,6 +511,120 @@ module palmas_rtr_tb;
     logic [31:0] word;
     word = route_word(case_index, 0, group);
     return word[4] == 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Route model
+  // ------------------------------------------------------------------
+
+  // Own coordinates are taken mod the ring size, as all coordinate
+  // arithmetic of route compute is, so COORD may exceed a small ring.
+  function automatic int ring_distance(int a, int k);
+    int r;
+    r = ((a % k) + k) % k;
+    return (r < k - r) ? r : k - r;
+  endfunction
+
+  // direction and wraparound of a move with a twist into the next dimension
+  function automatic void twisted_step(int target, int own, int k, int twist, int next_target, int next_own,
+                                       int next_k, output bit plus, output bit wrap);
+    int hops;
+    bit direct_plus;
+    int shift;
+    hops = (target > own) ? target - own : own - target;
+    direct_plus = target > own;
+    shift = direct_plus ? -twist : twist;
+    wrap = (k - hops) + ring_distance(next_target - next_own - shift, next_k)
+           < hops + ring_distance(next_target - next_own, next_k);
+    plus = wrap ? !direct_plus : direct_plus;
+  endfunction
+
+  // expected route word of one group, in the format of the case files
+  function automatic logic [31:0] model_word(logic [31:0] config_words [5], int group, bit local_port);
+    int size_log [3];
+    int size [3];
+    int own [3];
+    int place [3];
+    int target [3];
+    int used_bits;
+    int twist_y;
+    int twist_z;
+    logic [2:0] dateline;
+    bit valid;
+    logic [23:0] entry;
+    int hops;
+    int port;
+    bit plus;
+    bit wrap;
+    bit dateline_class;
+    used_bits = 0;
+    for (int d = 0; d < 3; d++) begin
+      size_log[d] = int'(config_words[0][4*d +: 3]);
+      size[d] = 1 << size_log[d];
+      own[d] = int'(config_words[1][4*d +: 4]) % size[d];
+      place[d] = (group >> used_bits) & (size[d] - 1);
+      used_bits += size_log[d];
+      target[d] = (place[d] + int'(config_words[3][4*d +: 4])) % size[d];
+      dateline[d] = config_words[4][d] && size[d] > 1;
+    end
+    twist_y = int'(config_words[2][3:0]) % size[1];
+    twist_z = int'(config_words[2][7:4]) % size[2];
+    valid = used_bits >= 8 || group < (1 << used_bits);
+    entry = {valid, dateline, 4'(twist_z), 4'(twist_y), 4'(target[2]), 4'(target[1]), 4'(target[0])};
+
+    dateline_class = 0;
+    if (!valid) begin
+      return {entry, 3'b000, 1'b1, 1'b0, 3'd6};
+    end else if (target[0] != own[0]) begin
+      twisted_step(target[0], own[0], size[0], twist_y, target[1], own[1], size[1], plus, wrap);
+      port = plus ? 0 : 1;
+      dateline_class = wrap && dateline[0];
+    end else if (target[1] != own[1]) begin
+      twisted_step(target[1], own[1], size[1], twist_z, target[2], own[2], size[2], plus, wrap);
+      port = plus ? 2 : 3;
+      dateline_class = wrap && dateline[1];
+    end else if (target[2] != own[2]) begin
+      hops = (target[2] > own[2]) ? target[2] - own[2] : own[2] - target[2];
+      wrap = size[2] - hops < hops;
+      plus = (target[2] > own[2]) ^ wrap;
+      port = plus ? 4 : 5;
+      dateline_class = wrap && dateline[2];
+    end else begin
+      port = local_port ? 7 : 6;
+    end
+    return {entry, 3'b000, 1'b0, dateline_class, 3'(port)};
+  endfunction
+
+  // fill a case slot from register values
+  function automatic void model_case(int case_index, logic [31:0] config_words [5]);
+    for (int w = 0; w < CASE_WORDS; w++) case_words[case_index][w] = '0;
+    for (int w = 0; w < 5; w++) case_words[case_index][w] = config_words[w];
+    for (int l = 0; l < 2; l++)
+      for (int g = 0; g < 256; g++)
+        case_words[case_index][ROUTE_BASE + 256 * l + g] = model_word(config_words, g, 1'(l));
+  endfunction
+
+  // the model against every generated case, so that both agree before either is used
+  function automatic void check_model();
+    logic [31:0] config_words [5];
+    logic [31:0] expected;
+    logic [31:0] modelled;
+    int mismatches;
+    for (int i = 0; i < CASE_COUNT; i++) begin
+      mismatches = 0;
+      for (int w = 0; w < 5; w++) config_words[w] = case_words[i][w];
+      for (int l = 0; l < 2; l++)
+        for (int g = 0; g < 256; g++) begin
+          expected = route_word(i, 1'(l), g);
+          modelled = model_word(config_words, g, 1'(l));
+          if (modelled !== expected) begin
+            if (mismatches == 0)
+              fail($sformatf("route model disagrees with case %s, group %0d local %0d: %h, file %h",
+                             case_names[i], g, l, modelled, expected));
+            mismatches++;
+          end
+        end
+    end
   endfunction
 
   // ------------------------------------------------------------------
@@ -780,6 +901,8 @@ module palmas_rtr_tb;
             if (!request_prev[p][v] && choice < 0) choice = v;
         GRANT_REPEAT:
           if (previous >= 0 && !more_prev[p][previous]) choice = previous;
+        GRANT_GIVEN_VC:
+          choice = inject_grant_vc[p];
         default:
           choice = $urandom_range(7, vcs);
       endcase
@@ -1155,6 +1278,7 @@ module palmas_rtr_tb;
   // Sampled on the rising edge, so the driver's changes on the falling
   // edge never race it.
   always @(posedge reg_clk) begin
+    if (csr_ack === 1'b1) ack_count++;
     if (reg_monitor_on && $realtime - reg_fall_time > 16.0) begin
       if (csr_ack === 1'b1) begin
         if (csr_outstanding > 0) csr_outstanding--;
@@ -1439,12 +1563,13 @@ module palmas_rtr_tb;
     check_credits_settled();
   endtask
 
-  // every group and endpoint of both epochs, on every port
-  task automatic sweep_routes();
+  // every group and endpoint of the selected epochs, on every port
+  task automatic sweep_routes(logic [1:0] epochs = 2'b11);
     packet_t packet;
-    note("route sweep of both tables on every port");
+    note($sformatf("route sweep of tables %b on every port", epochs));
     for (int p = 0; p < port_count; p++)
-      for (int e = 0; e < epoch_count; e++)
+      for (int e = 0; e < epoch_count; e++) begin
+        if (!epochs[e]) continue;
         for (int l = 0; l < endpoint_count; l++)
           for (int g = 0; g < 256; g++) begin
             packet.vc = (g + p) % vcs;
@@ -1455,6 +1580,7 @@ module palmas_rtr_tb;
             packet.checked = 1;
             directed_push(p, packet);
           end
+      end
     resume(0);
     wait_directed();
     wait_until_quiet();
@@ -1533,6 +1659,50 @@ module palmas_rtr_tb;
         expected_route[p] = 0;
         csr_expect(REG_ERRORS + 16'(4 * p), 32'h0);
       end
+    end
+  endtask
+
+  // Rings of 1 to 16 chips in every dimension, each routed on every port.
+  // Own coordinates beyond a ring of 1 or 2 and twists into rings of 2
+  // reach the corners of the ring masks.
+  task automatic sweep_ring_sizes();
+    logic [31:0] settings [10][5];
+    logic [31:0] config_words [5];
+    int case_index;
+    settings = '{
+      // DIM          COORD         TWIST         PATCH         DATELINE
+      '{32'h0000_0111, 32'h0000_0113, 32'h0000_0011, 32'h0000_0110, 32'h0000_0007},
+      '{32'h0000_0111, 32'h0000_0002, 32'h0000_0053, 32'h0000_0101, 32'h0000_0005},
+      '{32'h0000_0210, 32'h0000_0235, 32'h0000_0064, 32'h0000_0310, 32'h0000_0007},
+      '{32'h0000_0032, 32'h0000_07E6, 32'h0000_0025, 32'h0000_0063, 32'h0000_0003},
+      '{32'h0000_0103, 32'h0000_0124, 32'h0000_0017, 32'h0000_0105, 32'h0000_0006},
+      '{32'h0000_0324, 32'h0000_063B, 32'h0000_0039, 32'h0000_0527, 32'h0000_0007},
+      '{32'h0000_0440, 32'h0000_05C1, 32'h0000_00AD, 32'h0000_0E90, 32'h0000_0006},
+      '{32'h0000_0121, 32'h0000_0E21, 32'h0000_0012, 32'h0000_0131, 32'h0000_0007},
+      '{32'h0000_0000, 32'h0000_0ABC, 32'h0000_00FF, 32'h0000_0FFF, 32'h0000_0007},
+      '{32'h0000_0012, 32'h0000_0F1D, 32'h0000_001F, 32'h0000_00F2, 32'h0000_0007}
+    };
+    note("route sweeps over rings of every size");
+    for (int i = 0; i < 12; i++) begin
+      if (i < 10) begin
+        config_words = settings[i];
+      end else begin
+        config_words[0] = {21'h0, 3'($urandom_range(4, 0)), 1'b0, 3'($urandom_range(4, 0)), 1'b0, 3'($urandom_range(4, 0))};
+        config_words[1] = 32'($urandom_range(32'hFFF, 0));
+        config_words[2] = 32'($urandom_range(32'hFF, 0));
+        config_words[3] = 32'($urandom_range(32'hFFF, 0));
+        config_words[4] = 32'($urandom_range(7, 0));
+      end
+      note($sformatf("DIM %h COORD %h TWIST %h PATCH %h DATELINE %h", config_words[0], config_words[1],
+                     config_words[2], config_words[3], config_words[4]));
+      case_index = CASE_MODEL + int'(!current_epoch);
+      model_case(case_index, config_words);
+      load_config(case_index);
+      rebuild(case_index);
+      csr_write(REG_EPOCH, {31'h0, !current_epoch});
+      current_epoch = !current_epoch;
+      sweep_routes(2'b01 << current_epoch);
+      check_errors(1);
     end
   endtask
 
@@ -1791,6 +1961,8 @@ module palmas_rtr_tb;
     wait_cycles(500);
     stop_traffic();
     sweep_routes();
+    check_errors(1);
+    sweep_ring_sizes();
   endtask
 
   // protocol errors and their counts
@@ -1858,6 +2030,34 @@ module palmas_rtr_tb;
     drain_traffic();
     check_errors(1);
 
+    // Each VC number from VCS to 7 is granted while every real VC
+    // requests, so that a decode of fewer grant bits would serve a flit.
+    note("grants of VC numbers at or above VCS while every VC requests");
+    for (int p = 0; p < port_count; p++) begin
+      alloc_on[p] = 0;
+      for (int v = 0; v < vcs; v++) begin
+        packet = random_packet(p, v);
+        packet.length = 2;
+        directed_push(p, packet);
+      end
+    end
+    wait_directed();
+    wait_cycles(8);
+    for (int high = vcs; high < 8; high++) begin
+      for (int p = 0; p < port_count; p++) begin
+        if (request_prev[p] != vc_mask)
+          fail($sformatf("port %0d requests %b before the grant of VC %0d", p, request_prev[p], high));
+        inject_grant[p] = GRANT_GIVEN_VC;
+        inject_grant_vc[p] = high;
+      end
+      wait_cycles(3);
+      for (int p = 0; p < port_count; p++)
+        if (inject_grant[p] != 0) fail($sformatf("port %0d: grant of VC %0d not placed", p, high));
+    end
+    resume(0);
+    wait_until_quiet();
+    check_errors(1);
+
     note("heads of the shadow epoch during a rebuild");
     send_percent = 100;
     load_config(CASE_E0);
@@ -1922,6 +2122,78 @@ module palmas_rtr_tb;
     if (data[31:24] !== 8'hFF) fail($sformatf("ERR_ROUTE did not saturate at 255 (ERRORS0 %h)", data));
     check_errors(1);
     sweep_routes();
+  endtask
+
+  // STATUS bit 2 while one VC of one port holds a packet, for every VC
+  task automatic check_empty_each_vc();
+    packet_t packet;
+    note("unit not empty while one VC of one port holds a packet");
+    stop_traffic();
+    for (int p = 0; p < port_count; p++) alloc_on[p] = 0;
+    wait_until_quiet();
+    epoch_mode = EPOCH_CURRENT;
+    for (int p = 0; p < port_count; p++)
+      for (int v = 0; v < vcs; v++) begin
+        packet = random_packet(p, v);
+        packet.length = 1 + (p + v) % 2;
+        directed_push(p, packet);
+        wait_directed();
+        wait_cycles(8);
+        csr_expect(REG_STATUS, 32'h0, STATUS_EMPTY);
+        alloc_on[p] = 1;
+        wait_until_quiet();
+        wait_status(STATUS_EMPTY, STATUS_EMPTY, "unit empty");
+        alloc_on[p] = 0;
+      end
+    resume(0);
+  endtask
+
+  // a chain of accesses, each holding csr_req over the acknowledge of the one before
+  task automatic held_access_chain(int length);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] written;
+    logic [15:0] address;
+    bit we;
+    bit err;
+    bit acked;
+    int acks_before;
+    note($sformatf("%0d accesses, each held over the acknowledge of the one before", length));
+    acks_before = ack_count;
+    written = 32'h0;
+    for (int k = 0; k < length; k++) begin
+      case (k % 4)
+        0: begin
+          we = 0;
+          address = REG_ID;
+          expected = {16'h5254, 12'h0, 4'(vcs)};
+        end
+        1: begin
+          we = 1;
+          address = REG_REPATCH;
+          written = 32'((k * 37 + 5) % 256);
+          expected = 32'h0;
+        end
+        2: begin
+          we = 0;
+          address = REG_REPATCH;
+          expected = written;
+        end
+        default: begin
+          we = 0;
+          address = REG_EPOCH;
+          expected = {31'h0, current_epoch};
+        end
+      endcase
+      csr_access(we, address, written, data, err, acked, 400, k != length - 1);
+      if (!acked || err || data !== expected)
+        fail($sformatf("held access %0d to %h: acknowledged %b csr_err %b data %h, expected %h", k, address, acked,
+                       err, data, expected));
+    end
+    repeat (12) @(negedge reg_clk);
+    if (ack_count - acks_before != length)
+      fail($sformatf("%0d acknowledges for %0d held accesses", ack_count - acks_before, length));
+    csr_write(REG_REPATCH, 32'h0);
   endtask
 
   // every register read and written
@@ -2063,6 +2335,7 @@ module palmas_rtr_tb;
     resume(0);
     wait_until_quiet();
     csr_expect(REG_STATUS, STATUS_EMPTY);
+    check_empty_each_vc();
 
     note("an access held over the acknowledge starts the next");
     csr_access(0, REG_ID, '0, data, err, acked, 400, 1);
@@ -2073,6 +2346,7 @@ module palmas_rtr_tb;
     if (!acked || err) fail("third back-to-back access wrong");
     csr_expect(REG_REPATCH, 32'h81);
     csr_write(REG_REPATCH, 32'h0);
+    held_access_chain(24);
     smoke_traffic();
   endtask
 
@@ -2325,6 +2599,7 @@ module palmas_rtr_tb;
     core_fall_cycle = 0;
     core_rise_cycle = 0;
     csr_outstanding = 0;
+    ack_count = 0;
     last_ack_time = 0;
     reg_fall_time = 0;
     reg_monitor_on = 0;
@@ -2340,6 +2615,7 @@ module palmas_rtr_tb;
       idle_rise_cycle[p] = 0;
       inject_link[p] = 0;
       inject_grant[p] = 0;
+      inject_grant_vc[p] = 0;
       flit_serial[p] = 0;
       delivered[p] = 0;
       expected_link[p] = 0;
@@ -2422,6 +2698,7 @@ module palmas_rtr_tb;
     core_half_ps = int'(period_ns * 500.0);
     void'($urandom(seed));
     load_cases();
+    check_model();
     $display("run %s, seed %0d, clk period %0d ps", test_name, seed, 2 * core_half_ps);
     run_clocks();
 
