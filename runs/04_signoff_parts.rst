@@ -51,5 +51,12 @@ register is now not reset.
 Five mutants survived the draw: two ring-mask constants in route
 compute, one bit of the unit-empty status, the top VC bit in the
 servable check of port 6, and the start condition of the register port
-with ``csr_req`` held after ``csr_ack``. They are answered by further
-bench cases.
+with ``csr_req`` held after ``csr_ack``. The bench now sweeps every ring
+size in every dimension, checks the unit-empty bit with one packet in
+each VC, grants VC numbers 3 to 7 on every port and holds ``csr_req``
+across acknowledges. Each of the first four mutants, applied by hand to
+a copy of the RTL, then fails a run. The fifth stays a survivor. Its
+change shows only when the acknowledge synchronizer falls within one
+register cycle, which only a reset does, and the synchronized reset
+then blocks the start of an access in any case. A reset sweep in 97 ps
+steps over 39 ns did not show it.
