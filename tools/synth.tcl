@@ -78,7 +78,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Synthesis
 # ------------------------------------------------------------------
 
-synthesize -effort high
+synthesize -effort high -stages $out_dir/stages
 
 report_results
 report_results           > $out_dir/results.txt

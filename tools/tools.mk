@@ -24,12 +24,23 @@ tools_flow_keep = -o $(1)/results/asap7/palmas_rtr/base/1_2_yosys.v \
 # Synthesis
 # ------------------------------------------------------------------
 
-# $(1) is the output folder, $(2) more words for the script.
+# The reference knows the clock gate and the SRAMs by their Liberty.
+REFERENCE_LIBS = $(wildcard $(PLATFORM_7M)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib) \
+                 $(PLATFORM_7M)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_7M)/lib/NLDM/fakeram7_256x32.lib
+
+# $(1) is the output folder, $(2) more words for the script. Each run
+# also writes the reference for the equivalence check, without the
+# scan outputs that the RTL ties low and the layout's chains drive.
 define tools_synthesize
 	mkdir -p $(1)
 	set -o pipefail; $(GATESYN) tools/synth.tcl $(PLATFORM_7M) $(FUNC_SDC) $(1) \
 	    THREADS=$(FLOW_THREADS) $(SYNTH_PARAMETERS) $(2) -- $(RTL_FILES) 2>&1 | tee $(1)/synth.log
 	test -s $(1)/palmas_rtr.v
+	$(GATESYN) ref --top palmas_rtr --ignore-assertions $(foreach parameter,$(SYNTH_PARAMETERS),-G $(parameter)) \
+	    $(foreach lib,$(REFERENCE_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --findings $(1)/reference_findings.txt -o $(1)/palmas_rtr_ref.v \
+	    $(RTL_FILES) > $(1)/reference.log 2>&1
+	test -s $(1)/palmas_rtr_ref.v
 endef
 
 # The first netlist is floorplanned alone, so that the second synthesis
@@ -67,6 +78,25 @@ define tools_flow_cts
 	$(call tools_flow_make,$(FLOW_WORK),$(SYNTH_NETLIST)) $(call tools_flow_keep,$(FLOW_WORK)) do-cts
 endef
 
+define tools_flow_grt
+	$(call tools_flow_make,$(FLOW_WORK),$(SYNTH_NETLIST)) $(call tools_flow_keep,$(FLOW_WORK)) do-5_1_grt
+endef
+
+define tools_flow_route
+	$(call tools_flow_make,$(FLOW_WORK),$(SYNTH_NETLIST)) $(call tools_flow_keep,$(FLOW_WORK)) \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+endef
+
+define tools_flow_finish
+	$(call tools_flow_make,$(FLOW_WORK),$(SYNTH_NETLIST)) $(call tools_flow_keep,$(FLOW_WORK)) do-finish
+endef
+
+# The fake SRAMs have no layout; GDS_ALLOW_EMPTY in the flow settings
+# lets the merge leave them empty.
+define tools_flow_gds
+	$(call tools_flow_make,$(FLOW_WORK),$(SYNTH_NETLIST)) $(call tools_flow_keep,$(FLOW_WORK)) do-gds
+endef
+
 # ------------------------------------------------------------------
 # Placed timing
 # ------------------------------------------------------------------
@@ -77,4 +107,50 @@ define tools_placed_timing
 	    PALMAS_PLATFORM=$(PLATFORM_7M) PALMAS_SDC=$(CURDIR)/$(FUNC_SDC) \
 	    $(LAYPNR) -exit flow/report_placed.tcl 2>&1 | tee $(FLOW_REPORTS)/placed_timing.log
 	test -s $(PLACED_TIMING)
+endef
+
+# ------------------------------------------------------------------
+# Equivalence of the last netlist with the RTL
+# ------------------------------------------------------------------
+
+# eqcheck refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the real folder with its inputs one below. Both
+# clocks are listed; with two of them the pulse rule is off, and the
+# crossings are left to the crossing check. Only exit 0 passes.
+EQCHECK ?= eqcheck
+EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+                 $(wildcard $(PLATFORM_7M)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+             $(PLATFORM_7M)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_7M)/lib/NLDM/fakeram7_256x32.lib
+
+define tools_equivalence
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/inputs/lib
+	PALMAS_DB=$(EQUIV_DB) PALMAS_NETLIST=$(EQUIV_DIR)/inputs/palmas_rtr.v \
+	    $(LAYPNR) -exit flow/equivalence_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+	cp $(SYNTH_DIR)/palmas_rtr_ref.v $(EQUIV_DIR)/inputs/
+	test ! -e $(SYNTH_DIR)/palmas_rtr_ref.v.boxes || cp $(SYNTH_DIR)/palmas_rtr_ref.v.boxes $(EQUIV_DIR)/inputs/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	for lib in $(EQUIV_LIBS); do \
+	    case $$lib in *.gz) gunzip -c $$lib > $(EQUIV_DIR)/inputs/lib/$$(basename $$lib .gz) ;; \
+	                  *) cp $$lib $(EQUIV_DIR)/inputs/lib/ ;; esac; \
+	done
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/palmas_rtr_ref.v', 'inputs/palmas_rtr_ref.v.boxes']"; \
+	  echo "  - ['inputs/palmas_rtr.v', 'inputs/palmas_rtr_ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'palmas_rtr'"; \
+	  echo "verilog_design2_top: 'palmas_rtr'"; \
+	  echo "liberty_files: [$$(cd $(EQUIV_DIR) && ls inputs/lib/* | sed "s/.*/'&'/" | paste -sd, -)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'reg_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	    status=$$?; tail -5 run.log; echo "eqcheck exit $$status"; exit $$status
 endef
