@@ -46,8 +46,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 # The platform bars every cell below x1; of these, the delay cells
 # (HB*xp67) are freed for hold repair, which pads about 2,000 link
 # inputs and the SRAM inputs.
-override export DONT_USE_CELLS = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HA*xp*_ASAP7* ICG* \
-                                 DFFHQx4* DFFLQx4* DFFASRHQN*
+# Cell patterns take only * and ?, so the cells below x1 are barred by
+# initial letter.
+BARRED_INITIALS = A I M N O X
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach initial,$(BARRED_INITIALS),$(initial)*xp*_ASAP7*) \
+                                 HA*xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -114,6 +117,7 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(PALMAS_ROOT)/flow/grt_pre.tcl
 
 # ------------------------------------------------------------------
 # Run

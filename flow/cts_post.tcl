@@ -8,93 +8,6 @@ source $::env(PALMAS_ROOT)/flow/clock_tree.tcl
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------
-# Register leaves
-# ------------------------------------------------------------------
-
-# A leaf is a tree cell that drives register clock pins and hangs on a
-# port's clock through buffers and inverters alone.
-array unset port_of
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-        continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set name [$net getName]
-    if {![info exists port_of($name)]} {
-        set port_of($name) [palmas_clock_port $net]
-        set driver [palmas_net_driver $net]
-        if {$port_of($name) ne "" && [string match *dbITerm* $driver]} {
-            lappend leaves [list [$driver getInst] $port_of($name)]
-        }
-    }
-}
-
-# ------------------------------------------------------------------
-# SRAM clock pins on the register tree
-# ------------------------------------------------------------------
-
-# Each SRAM gets a strong buffer of the nearest register leaf's type,
-# driven from that leaf's own input net, so that its clock arrives
-# with the registers'. An SRAM clock pin takes 25 fF, as much as fifty
-# register clock pins.
-set pins_of {}
-foreach entry $::palmas_sram_clock_pins {
-    lassign $entry inst_name pin_name port
-    dict lappend pins_of $inst_name [list $pin_name $port]
-}
-
-set count 0
-dict for {inst_name pins} $pins_of {
-    set inst [$block findInst $inst_name]
-    set port [lindex $pins 0 1]
-    set iterm [$inst findITerm [lindex $pins 0 0]]
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-    set nearest ""
-    set best 0
-    foreach entry $leaves {
-        lassign $entry leaf leaf_port
-        if {$leaf_port ne $port} {
-            continue
-        }
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $leaf
-            set best $distance
-        }
-    }
-    if {$nearest eq ""} {
-        utl::error FLW 941 "No register leaf of $port for $inst_name"
-    }
-
-    set parent [[lindex [palmas_inputs $nearest] 0] getNet]
-    regexp {_ASAP7_75t_(\w+)$} [[$nearest getMaster] getName] -> vt
-    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
-    if {![string match BUF* [[$nearest getMaster] getName]] || $master eq "NULL"} {
-        utl::error FLW 942 "Leaf [$nearest getName] of $inst_name is no buffer"
-    }
-    set copy [odb::dbInst_create $block $master "sram_clock_[incr count]"]
-    set net  [odb::dbNet_create $block "sram_clock_net_$count"]
-    $net setSigType CLOCK
-    [lindex [palmas_inputs $copy] 0] connect $parent
-    [palmas_output $copy] connect $net
-    foreach pin $pins {
-        [$inst findITerm [lindex $pin 0]] connect $net
-    }
-    $copy setLocation $pin_x $pin_y
-    $copy setPlacementStatus PLACED
-}
-global_connect
-utl::report "Clock: $count SRAMs hung on register leaves"
-
-# ------------------------------------------------------------------
 # Trunk
 # ------------------------------------------------------------------
 
@@ -124,9 +37,6 @@ foreach level {root branch} {
     set net [[palmas_output $cell] getNet]
 }
 
-set trunk_count [palmas_route_trunk clk]
-utl::report "Clock: $trunk_count trunk nets of clk on M5 to M7 with a double rule"
-
 # ------------------------------------------------------------------
 # Port budgets on the tree
 # ------------------------------------------------------------------
@@ -140,6 +50,162 @@ read_sdc $::env(PALMAS_SDC)
 set_propagated_clock [all_clocks]
 palmas_clock_wire_rc
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ------------------------------------------------------------------
+
+# Each SRAM gets a strong buffer, driven from the net of the clk tree
+# nearby whose arrival, plus that buffer's delay, comes nearest the
+# registers' mean. An SRAM clock pin takes 25 fF, as much as fifty
+# register clock pins, and an SRAM clocked late misses hold at its
+# inputs from the grant ports.
+set register_arrivals {}
+foreach pin [get_pins -hierarchical */CLK -filter "is_register_clock"] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_full_name $clocks] eq "clk"
+        && ![string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+        lappend register_arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+
+# taps: tree cells of clk ahead of any gate, by place and arrival
+set taps {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![palmas_is_tree_cell [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [palmas_output $inst]
+        lappend taps [list $inst [$output getNet] \
+                          [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]]
+        lappend pending [$output getNet]
+    }
+}
+
+# The wire from a tap to the buffer adds about 0.45 ps/um at the slow
+# corner.
+proc palmas_best_tap {taps x y delay target} {
+    set best ""
+    set best_cost 0
+    foreach tap $taps {
+        lassign $tap inst net arrival
+        lassign [$inst getLocation] tap_x tap_y
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
+        if {$distance > 80} {
+            continue
+        }
+        set cost [expr {abs($arrival + $delay + 0.45 * $distance - $target) + 0.1 * $distance}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $tap
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+set pins_of {}
+foreach entry $::palmas_sram_clock_pins {
+    lassign $entry inst_name pin_name port
+    if {$port ne "clk"} {
+        utl::error FLW 941 "$inst_name/$pin_name is clocked by $port, not clk"
+    }
+    dict lappend pins_of $inst_name $pin_name
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set sram_buffers {}
+set count 0
+dict for {inst_name pins} $pins_of {
+    set inst [$block findInst $inst_name]
+    set box [[$inst findITerm [lindex $pins 0]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set tap [palmas_best_tap $taps $x $y 40.0 $mean_arrival]
+    if {$tap eq ""} {
+        utl::error FLW 942 "No clk tree net within 80 um of $inst_name"
+    }
+
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_[incr count]"]
+    set net [odb::dbNet_create $block "sram_clock_net_$count"]
+    $net setSigType CLOCK
+    [lindex [palmas_inputs $buffer] 0] connect [lindex $tap 1]
+    [palmas_output $buffer] connect $net
+    foreach pin $pins {
+        [$inst findITerm $pin] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend sram_buffers [list $buffer $inst [lindex $pins 0] $x $y $tap]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Each buffer's own delay, once known, picks its tap again.
+set moved 0
+foreach entry $sram_buffers {
+    lassign $entry buffer inst pin x y tap
+    set delay [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
+                     - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    set better [palmas_best_tap $taps $x $y $delay $mean_arrival]
+    if {[lindex $better 1] ne [lindex $tap 1]} {
+        set input [lindex [palmas_inputs $buffer] 0]
+        $input disconnect
+        $input connect [lindex $better 1]
+        incr moved
+    }
+}
+estimate_parasitics -placement
+utl::report [format "Clock: %d SRAMs hung on the clk tree (%d taps moved), register mean arrival %.1f ps" \
+                 $count $moved $mean_arrival]
+
+# Inputs with under 100 ps of setup slack, the grant paths, cannot be
+# padded for hold without costing setup. An SRAM whose such inputs
+# miss hold is clocked earlier, and one short of setup later, by half
+# the difference of their worst setup and hold slack, at most 30 ps.
+set skewed 0
+foreach entry $sram_buffers {
+    lassign $entry buffer inst pin x y tap
+    set setup_slack 1e9
+    set hold_slack 1e9
+    foreach data [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+        if {[get_property $data is_clock] || [get_property $data slack_max] > 100.0} {
+            continue
+        }
+        set setup_slack [expr {min($setup_slack, [get_property $data slack_max])}]
+        set hold_slack  [expr {min($hold_slack,  [get_property $data slack_min])}]
+    }
+    if {$setup_slack > 1e8} {
+        continue
+    }
+    set shift [expr {max(-30.0, min(30.0, ($hold_slack - $setup_slack) / 2))}]
+    if {abs($shift) < 5.0} {
+        continue
+    }
+    set input  [lindex [palmas_inputs $buffer] 0]
+    set arrival [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+    set driver [palmas_net_driver [$input getNet]]
+    set tap_arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    set better [palmas_best_tap $taps $x $y [expr {$arrival - $tap_arrival}] [expr {$arrival + $shift}]]
+    if {$better ne "" && [lindex $better 1] ne [$input getNet]} {
+        $input disconnect
+        $input connect [lindex $better 1]
+        incr skewed
+    }
+}
+estimate_parasitics -placement
+utl::report "Clock: $skewed SRAM clocks moved for their setup and hold slack"
+
+set trunk_count [palmas_route_trunk clk]
+utl::report "Clock: $trunk_count trunk nets of clk on M5 to M7 with a double rule"
+
+
 report_clock_skew -setup
 report_clock_skew -hold
 report_worst_slack -max -digits 1

@@ -77,12 +77,64 @@ $(PLACED_DEF): $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(tools_flow_place)
 	test -s $@
 
-$(FLOW_RESULTS)/4_cts.odb: $(PLACED_DEF) flow/cts_post.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(PLACED_DEF) flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree.tcl
 	$(tools_flow_cts)
 
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 flow-place: $(PLACED_DEF)
 flow-cts: $(FLOW_RESULTS)/4_cts.odb
+
+# ------------------------------------------------------------------
+# Routing and final views
+# ------------------------------------------------------------------
+
+# Each stage keeps its database, so a change reruns from the stage it
+# touches. Detailed routing follows global routing only on request
+# (flow-route), once the congestion and the slack there are read.
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_pre.tcl
+	$(tools_flow_grt)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(tools_flow_route)
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
+	$(tools_flow_finish)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(tools_flow_gds)
+
+FINAL_DIR = $(FLOW_BUILD)/final
+FINAL_DEF = $(FINAL_DIR)/palmas_rtr.def
+FINAL_GDS = $(FINAL_DIR)/palmas_rtr.gds
+
+$(FINAL_DEF): $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(FINAL_DIR)
+	cp $< $@
+
+$(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(FINAL_DIR)
+	cp $< $@
+
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+flow-route: $(FLOW_RESULTS)/5_route.odb
+flow-final: $(FINAL_DEF) $(FINAL_GDS)
+
+.PHONY: flow-grt flow-route flow-final
+
+# ------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------
+
+# The last netlist of the flow, scan outputs aside, against the RTL
+# with the reference and stages of its synthesis
+EQUIV_DB     ?= $(FLOW_RESULTS)/6_final.odb
+EQUIV_DIR     = $(FLOW_BUILD)/equivalence
+EQUIV_WALL_S ?= 3600
+
+equivalence: $(EQUIV_DB) $(SYNTH_NETLIST) flow/equivalence_netlist.tcl
+	$(tools_equivalence)
+
+.PHONY: equivalence
 
 # ------------------------------------------------------------------
 # Placed timing and picture
@@ -114,3 +166,61 @@ floorplan-check: $(PLACED_DEF)
 floorplan-check-bad: $(PLACED_DEF)
 	tests/cases/floorplan_bad/run.sh $(PLACED_DEF) $(PLATFORM_7M) \
 	    $(FLOW_RESULTS)/outline.txt $(CURDIR)/$(FLOW_BUILD)/tests
+
+# ------------------------------------------------------------------
+# Track usage and layout checks
+# ------------------------------------------------------------------
+
+CHECK_DEF    ?= $(FINAL_DEF)
+CHECK_DIR     = $(FLOW_BUILD)/checks
+TRACK_REPORT  = $(FLOW_REPORTS)/track_usage.txt
+LAYOUT_TOOL   = PALMAS_PLATFORM=$(PLATFORM_7M) openroad -exit -no_splash
+
+# The report and the checks read the layout as it stands; they never
+# start a layout run of their own.
+track-report:
+	mkdir -p $(FLOW_REPORTS)
+	PALMAS_DEF=$(CHECK_DEF) PALMAS_REPORT=$(TRACK_REPORT) \
+	    $(LAYOUT_TOOL) flow/track_usage.tcl > $(FLOW_REPORTS)/track_usage.log 2>&1
+	cat $(TRACK_REPORT)
+
+# Insertion delay binds at the slow corner; the others are reported.
+# CHECK_SPEF_DIR may name a folder of SS.spef, TT.spef and FF.spef
+# from sign-off's own extraction, which the check then reads.
+export CHECK_SPEF_DIR
+clock-check:
+	mkdir -p $(CHECK_DIR)
+	status=0; for corner in SS TT FF; do \
+	    PALMAS_DEF=$(CHECK_DEF) PALMAS_SDC=$(FUNC_SDC) PALMAS_CORNER=$$corner \
+	    PALMAS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    PALMAS_SPEF=$${CHECK_SPEF_DIR:+$$CHECK_SPEF_DIR/$$corner.spef} \
+	        $(LAYOUT_TOOL) checks/clock_insertion_check.tcl > $(CHECK_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL) " $(CHECK_DIR)/clock_$$corner.log || { echo "FAIL clock insertion $$corner: no verdict"; status=1; }; \
+	done; exit $$status
+
+slvt-check:
+	mkdir -p $(CHECK_DIR)
+	PALMAS_DEF=$(CHECK_DEF) $(LAYOUT_TOOL) checks/slvt_share_check.tcl > $(CHECK_DIR)/slvt.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL) " $(CHECK_DIR)/slvt.log || status=1; exit $$status
+
+grid-check:
+	mkdir -p $(CHECK_DIR)
+	PALMAS_DEF=$(CHECK_DEF) PALMAS_REPORT=$(CHECK_DIR)/track_usage.txt \
+	    $(LAYOUT_TOOL) checks/grid_track_check.tcl > $(CHECK_DIR)/grid.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL) " $(CHECK_DIR)/grid.log || status=1; exit $$status
+
+layout-checks: clock-check slvt-check grid-check
+
+# Each check on a layout with a laid-in fault; the target fails if a
+# check passes one.
+BAD_RUN = tests/cases/run_check_bad.sh
+
+layout-checks-bad:
+	$(BAD_RUN) tests/cases/clock_insertion_bad checks/clock_insertion_check.tcl $(CHECK_DEF) \
+	    $(PLATFORM_7M) $(CURDIR)/$(CHECK_DIR)/clock_insertion_bad PALMAS_SDC=$(FUNC_SDC) PALMAS_CORNER=SS
+	$(BAD_RUN) tests/cases/slvt_share_bad checks/slvt_share_check.tcl $(CHECK_DEF) \
+	    $(PLATFORM_7M) $(CURDIR)/$(CHECK_DIR)/slvt_share_bad
+	$(BAD_RUN) tests/cases/grid_track_bad checks/grid_track_check.tcl $(CHECK_DEF) \
+	    $(PLATFORM_7M) $(CURDIR)/$(CHECK_DIR)/grid_track_bad PALMAS_REPORT=$(CURDIR)/$(CHECK_DIR)/grid_track_bad/track_usage.txt
+
+.PHONY: track-report clock-check slvt-check grid-check layout-checks layout-checks-bad

@@ -115,7 +115,10 @@ array unset signal_length
 foreach name $layers {
     set signal_length($name) 0
 }
-set shape [odb::dbShape]
+
+# The wire is decoded path by path; each point adds its distance from
+# the one before on the layer that the path is on.
+set decoder [odb::new_dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -124,15 +127,27 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            continue
+    $decoder begin $wire
+    set layer ""
+    set last ""
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+            break
         }
-        set name [[$shape getTechLayer] getName]
-        if {[info exists signal_length($name)]} {
-            incr signal_length($name) [$shape getLength]
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                            $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set layer [[$decoder getLayer] getName]
+            set last ""
+        } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+            set layer [[$decoder getLayer] getName]
+        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            lassign [$decoder getPoint] x y
+            if {$last ne "" && [info exists signal_length($layer)]} {
+                lassign $last last_x last_y
+                incr signal_length($layer) [expr {abs($x - $last_x) + abs($y - $last_y)}]
+            }
+            set last [list $x $y]
         }
     }
 }
