@@ -41,4 +41,5 @@ signoff-early: $(PLACED_DEF)
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: model-test signoff-function flow-place floorplan-check floorplan-check-bad flow-timing signoff-early
+ci: model-test signoff-function flow-place floorplan-check floorplan-check-bad flow-timing signoff-early \
+    flow-final equivalence track-report layout-checks layout-checks-bad
