@@ -62,8 +62,9 @@ if {[info exists ::env(PALMAS_SPEF)] && $::env(PALMAS_SPEF) ne ""} {
     read_spef $::env(PALMAS_SPEF)
     set wires "extracted"
 } elseif {[llength [get_nets -quiet clk]] && [[[ord::get_db_block] findNet clk] getWire] ne "NULL"} {
-    # The kit's own rules, as sign-off extracts with them; the copy cut
-    # to seven layers reads the clock wires about a third faster.
+    # PALMAS_RULES names the rules that sign-off extracts with. This
+    # extraction reads the clock about a third faster than sign-off's
+    # own SPEF, so PALMAS_SPEF is the figure to judge by.
     set rules $platform/rcx_patterns.rules
     if {[info exists ::env(PALMAS_RULES)] && $::env(PALMAS_RULES) ne ""} {
         set rules $::env(PALMAS_RULES)
