@@ -375,6 +375,8 @@ module palmas_rtr_tb;
   int           inject_link    [PORTS];
   int           inject_grant   [PORTS];
   int           inject_grant_vc[PORTS];
+  bit           link_hold      [PORTS];
+  logic [MAX_VCS-1:0] grant_mask [PORTS];
   int           partner_mode;
   int           length_min;
   int           length_max;
@@ -413,6 +415,9 @@ module palmas_rtr_tb;
   int           last_grant     [PORTS][MAX_VCS];
   bit           last_grant_tail[PORTS][MAX_VCS];
   int           delivered      [PORTS];
+  int           credit_total   [PORTS][MAX_VCS];
+  int           credit_run     [PORTS][MAX_VCS];
+  int           credit_last    [PORTS][MAX_VCS];
   int           expected_link  [PORTS];
   int           expected_grant [PORTS];
   int           expected_shadow[PORTS];
@@ -922,7 +927,7 @@ module palmas_rtr_tb;
     end
     if (!alloc_on[p] || $urandom_range(99, 0) >= grant_percent) return;
 
-    eligible = request_prev[p];
+    eligible = request_prev[p] & grant_mask[p];
     if (previous >= 0 && !more_prev[p][previous]) eligible[previous] = 1'b0;
     if (eligible == '0) return;
 
@@ -1098,7 +1103,7 @@ module palmas_rtr_tb;
       default: ;
     endcase
 
-    if (idle_now[p]) return;
+    if (idle_now[p] || link_hold[p]) return;
     if ($urandom_range(99, 0) >= send_percent) return;
     count = 0;
     for (int v = 0; v < vcs; v++)
@@ -1163,6 +1168,9 @@ module palmas_rtr_tb;
     if ($isunknown(pulses)) fail($sformatf("port %0d credit unknown", p));
     for (int v = 0; v < vcs; v++) begin
       if (pulses[v]) begin
+        credit_total[p][v]++;
+        credit_run[p][v] = (credit_last[p][v] == c - 1) ? credit_run[p][v] + 1 : 1;
+        credit_last[p][v] = c;
         if (c - core_rise_cycle <= 1 && !scan_mode)
           fail($sformatf("port %0d VC %0d credit before the core reset has been released", p, v));
         if (idle_now[p]) begin
@@ -1509,6 +1517,27 @@ module palmas_rtr_tb;
     wait_cycles(4);
   endtask
 
+
+  // Returns at the rising edge that starts cycle target, so that a knob
+  // set next acts on the inputs of that cycle.
+  task automatic to_cycle(int target);
+    if (clk !== 1'b0) @(negedge clk);
+    if (cycle > target - 1) fail($sformatf("cycle %0d had passed before its stimulus", target));
+    while (cycle < target - 1) @(negedge clk);
+    @(posedge clk);
+  endtask
+
+  // the current cycle, read at the falling edge where outputs are stable
+  task automatic next_cycle(output int c);
+    @(negedge clk);
+    c = cycle;
+  endtask
+
+  task automatic wait_idle(int p, int timeout = 400);
+    for (int i = 0; i < timeout && !idle_now[p]; i++) wait_cycles(1);
+    if (!idle_now[p]) fail($sformatf("port %0d link did not reach a packet boundary to idle", p));
+  endtask
+
   // ------------------------------------------------------------------
   // Traffic set-up
   // ------------------------------------------------------------------
@@ -1526,6 +1555,8 @@ module palmas_rtr_tb;
       vc_use[p] = vc_mask;
       alloc_on[p] = 1;
       traffic_on[p] = on;
+      link_hold[p] = 0;
+      grant_mask[p] = '1;
     end
   endtask
 
@@ -1752,6 +1783,389 @@ module palmas_rtr_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Directed cases with exact cycles
+  // ------------------------------------------------------------------
+
+  function automatic packet_t make_packet(int v, int length, int group, bit epoch, bit checked);
+    packet_t packet;
+    packet.vc = v;
+    packet.length = length;
+    packet.group = group;
+    packet.local_port = 0;
+    packet.epoch = epoch;
+    packet.checked = checked;
+    return packet;
+  endfunction
+
+  // first valid group of the current table whose route avoids a port
+  function automatic int group_avoiding(int avoid_port);
+    logic [31:0] word;
+    for (int g = 0; g < 256; g++) begin
+      word = route_word(table_case[current_epoch], 0, g);
+      if (!word[4] && int'(word[2:0]) != avoid_port) return g;
+    end
+    return 0;
+  endfunction
+
+  // cycles from a head on the pins of an empty VC to its first request
+  task automatic probe_latency(int p, int v, output int latency);
+    int c;
+    int sent;
+    alloc_on[p] = 0;
+    link_hold[p] = 1;
+    directed_push(p, make_packet(v, 1, group_avoiding(-1), current_epoch, 1));
+    next_cycle(c);
+    sent = c + 2;
+    to_cycle(sent);
+    link_hold[p] = 0;
+    to_cycle(sent + 1);
+    link_hold[p] = 1;
+    if (directed_count[p] != 0) fail($sformatf("port %0d probe head not sent", p));
+    latency = -1;
+    for (int i = 0; i < 12 && latency < 0; i++) begin
+      next_cycle(c);
+      if (sa_req[p][v] === 1'b1) latency = c - sent;
+    end
+    if (latency < 0) fail($sformatf("port %0d VC %0d probe head never requested", p, v));
+    alloc_on[p] = 1;
+    wait_until_quiet();
+    note($sformatf("port %0d VC %0d requests a head %0d cycles after the pins", p, v, latency));
+  endtask
+
+  // req_more stays 0 for a single-flit packet while the next packet's head is buffered
+  task automatic more_across_packets(int p);
+    int latency;
+    int start;
+    int c;
+    int first_group;
+    note($sformatf("port %0d: single-flit packet, then the head of a two-flit packet before its request", p));
+    set_traffic(MODE_SATURATE, 1, 1, EPOCH_CURRENT, POLICY_STICKY, 0);
+    probe_latency(p, 0, latency);
+    if (latency < 3) fail($sformatf("route latency %0d leaves no cycle for the second head", latency));
+    first_group = group_avoiding(-1);
+    directed_push(p, make_packet(0, 1, first_group, current_epoch, 1));
+    directed_push(p, make_packet(0, 2, group_avoiding(int'(route_word(table_case[current_epoch], 0, first_group) & 7)),
+                                 current_epoch, 1));
+    grant_mask[p] = '1;
+    next_cycle(c);
+    start = c + 2;
+    to_cycle(start);
+    alloc_on[p] = 1;
+    link_hold[p] = 0;
+    to_cycle(start + 1);
+    link_hold[p] = 1;
+    to_cycle(start + latency - 1);
+    link_hold[p] = 0;
+    to_cycle(start + latency + 1);
+    @(negedge clk);
+    if (sa_req[p][0] !== 1'b1 || sa_req_more[p][0] !== 1'b0)
+      fail($sformatf("port %0d VC 0 req %b req_more %b in the cycle after the grant of a single-flit packet",
+                     p, sa_req[p][0], sa_req_more[p][0]));
+    wait_cycles(1);
+    if (last_grant[p][0] != start + latency + 1)
+      fail($sformatf("port %0d single-flit packet granted in cycle %0d, expected %0d", p, last_grant[p][0],
+                     start + latency + 1));
+    wait_until_quiet();
+    if (delivered[p] == 0) fail($sformatf("port %0d delivered nothing", p));
+  endtask
+
+  // the flit after the granted one enters the input register in the grant cycle
+  task automatic arrival_on_grant(int p);
+    int latency;
+    int start;
+    int c;
+    note($sformatf("port %0d: second flit written in the cycle of the head's grant, grants two cycles apart", p));
+    set_traffic(MODE_SATURATE, 1, 1, EPOCH_CURRENT, POLICY_STICKY, 0);
+    probe_latency(p, 0, latency);
+    directed_push(p, make_packet(0, 2, group_avoiding(-1), current_epoch, 1));
+    grant_mask[p] = '1;
+    alloc_on[p] = 0;
+    next_cycle(c);
+    start = c + 2;
+    to_cycle(start);
+    link_hold[p] = 0;
+    to_cycle(start + 1);
+    link_hold[p] = 1;
+    to_cycle(start + latency);
+    link_hold[p] = 0;
+    to_cycle(start + latency + 1);
+    link_hold[p] = 1;
+    alloc_on[p] = 1;
+    to_cycle(start + latency + 2);
+    alloc_on[p] = 0;
+    @(negedge clk);
+    if (xb_valid[p] !== 1'b1 || xb_head[p] !== 1'b1) fail($sformatf("port %0d head not delivered after its grant", p));
+    to_cycle(start + latency + 3);
+    alloc_on[p] = 1;
+    to_cycle(start + latency + 4);
+    alloc_on[p] = 0;
+    @(negedge clk);
+    if (xb_valid[p] !== 1'b1 || xb_tail[p] !== 1'b1 || last_grant[p][0] != start + latency + 3)
+      fail($sformatf("port %0d second flit not delivered in cycle %0d", p, start + latency + 4));
+    alloc_on[p] = 1;
+    wait_until_quiet();
+  endtask
+
+  // a repeated grant while the tail is still on its way: counted, no flit, the tail later leaves
+  task automatic repeat_grant_mid_packet(int p);
+    int latency;
+    int start;
+    int c;
+    note($sformatf("port %0d: head of a two-flit packet granted in two cycles without req_more", p));
+    set_traffic(MODE_SATURATE, 1, 1, EPOCH_CURRENT, POLICY_STICKY, 0);
+    probe_latency(p, 0, latency);
+    directed_push(p, make_packet(0, 2, group_avoiding(-1), current_epoch, 1));
+    grant_mask[p] = '1;
+    alloc_on[p] = 0;
+    next_cycle(c);
+    start = c + 2;
+    to_cycle(start);
+    link_hold[p] = 0;
+    to_cycle(start + 1);
+    link_hold[p] = 1;
+    to_cycle(start + latency + 1);
+    alloc_on[p] = 1;
+    to_cycle(start + latency + 2);
+    alloc_on[p] = 0;
+    inject_grant[p] = GRANT_REPEAT;
+    to_cycle(start + latency + 3);
+    @(negedge clk);
+    if (inject_grant[p] != 0) fail($sformatf("port %0d repeated grant not placed", p));
+    if (xb_valid[p] !== 1'b0) fail($sformatf("port %0d sent a flit for a grant without req_more", p));
+    to_cycle(start + latency + 10);
+    link_hold[p] = 0;
+    alloc_on[p] = 1;
+    wait_until_quiet();
+    if (waiting_size(p, 0) != 0 || last_grant_tail[p][0] != 1) fail($sformatf("port %0d tail not delivered", p));
+  endtask
+
+  // Credit pulses around the rise of idle on port 0, with the last flit
+  // of VC 1 granted in the cycle before the rise or in the rise cycle.
+  task automatic credit_at_idle_rise(bit same_cycle);
+    int p;
+    int c;
+    int grant;
+    int rise;
+    int fall;
+    int earlier [MAX_VCS];
+    int free_slots [MAX_VCS];
+    p = 0;
+    note(same_cycle ? "port 0: last flit of VC 1 granted in the cycle of the rise of idle"
+                    : "port 0: last flit of VC 1 granted one cycle before the rise of idle");
+    set_traffic(MODE_SATURATE, 1, 1, EPOCH_CURRENT, POLICY_STICKY, 0);
+    alloc_on[p] = 0;
+    for (int v = 0; v < vcs; v++) directed_push(p, make_packet(v, (v == 1) ? 1 : 2, group_avoiding(-1), current_epoch, 1));
+    wait_directed();
+    wait_cycles(10);
+    if (request_prev[p] != vc_mask) fail($sformatf("port 0 requests %b before the grant near idle", request_prev[p]));
+    grant_mask[p] = MAX_VCS'(2);
+
+    next_cycle(c);
+    grant = c + 2;
+    rise = same_cycle ? grant : grant + 1;
+    to_cycle(grant);
+    alloc_on[p] = 1;
+    if (same_cycle) idle_request[p] = 1;
+    to_cycle(grant + 1);
+    alloc_on[p] = 0;
+    idle_request[p] = 1;
+    to_cycle(grant + 2);
+    if (!idle_now[p] || idle_rise_cycle[p] != rise) fail($sformatf("port 0 idle did not rise in cycle %0d", rise));
+    if (last_grant[p][1] != grant || waiting_size(p, 1) != 0) fail($sformatf("port 0 VC 1 not granted in cycle %0d", grant));
+
+    // none after the first idle cycle
+    for (int v = 0; v < vcs; v++) earlier[v] = credit_total[p][v];
+    wait_cycles(40);
+    for (int v = 0; v < vcs; v++)
+      if (credit_total[p][v] != earlier[v])
+        fail($sformatf("port 0 VC %0d: %0d credit pulses while idle stayed at 1", v, credit_total[p][v] - earlier[v]));
+
+    // one credit for each free slot, one a cycle, after the fall
+    next_cycle(c);
+    fall = c + 2;
+    to_cycle(fall);
+    for (int v = 0; v < vcs; v++) begin
+      earlier[v] = credit_total[p][v];
+      free_slots[v] = share[v] - waiting_size(p, v);
+    end
+    idle_request[p] = 0;
+    wait_cycles(IDLE_CREDIT_LAG + share[0] + 10);
+    for (int v = 0; v < vcs; v++)
+      if (credit_total[p][v] - earlier[v] != free_slots[v] || credit_run[p][v] != free_slots[v]
+          || partner_credit[p][v] != free_slots[v])
+        fail($sformatf("port 0 VC %0d: %0d credits after idle fell (last run %0d), %0d slots free", v,
+                       credit_total[p][v] - earlier[v], credit_run[p][v], free_slots[v]));
+    grant_mask[p] = '1;
+    alloc_on[p] = 1;
+    wait_until_quiet();
+    wait_cycles(IDLE_CREDIT_LAG);
+    check_credits_settled();
+  endtask
+
+  // re-patched ports 0 and 1 idle 100 cycles apart, one swap once both are quiesced
+  task automatic drain_links_apart();
+    int rise;
+    note("re-patched ports 0 and 1 idle 100 cycles apart");
+    set_traffic(MODE_SATURATE, 1, 8, EPOCH_CURRENT, POLICY_RANDOM);
+    wait_old_gone();
+    load_config(CASE_C);
+    rebuild(CASE_C);
+    epoch_mode = EPOCH_BOTH;
+    csr_write(REG_REPATCH, 32'h3);
+    csr_write(REG_COMMAND, 32'h2);
+    idle_request[0] = 1;
+    traffic_on[1] = 0;
+    wait_idle(0);
+    rise = idle_rise_cycle[0];
+    csr_expect(REG_QUIESCED, 32'h1);
+    csr_expect(REG_STATUS, STATUS_DRAIN_BUSY, STATUS_DRAIN_BUSY | STATUS_SWAP_DONE);
+    to_cycle(rise + 100);
+    idle_request[1] = 1;
+    wait_cycles(1);
+    if (!idle_now[1] || idle_rise_cycle[1] != rise + 100) fail("port 1 idle did not rise 100 cycles after port 0");
+    freeze();
+    wait_status(STATUS_DRAIN_BUSY | STATUS_SWAP_DONE, STATUS_SWAP_DONE, "swap done");
+    current_epoch = !current_epoch;
+    csr_expect(REG_EPOCH, {31'h0, current_epoch});
+    csr_expect(REG_QUIESCED, 32'h3);
+    csr_expect(REG_OLD_PACKETS, old_packets());
+    csr_write(REG_STATUS, STATUS_SWAP_DONE);
+    wait_cycles(100);
+    csr_expect(REG_STATUS, 32'h0, STATUS_DRAIN_BUSY | STATUS_SWAP_DONE);
+    csr_expect(REG_EPOCH, {31'h0, current_epoch});
+    idle_request[0] = 0;
+    idle_request[1] = 0;
+    resume();
+    wait_cycles(300);
+  endtask
+
+  // Port 0 leaves idle before port 1 is quiesced, which the link layer must
+  // not do: the drain stays busy until port 0 idles again.
+  task automatic drain_link_returns();
+    int rise;
+    packet_t packet;
+    note("re-patched port 0 leaves idle before port 1 idles");
+    epoch_mode = EPOCH_CURRENT;
+    wait_old_gone();
+    load_config(CASE_B);
+    rebuild(CASE_B);
+    epoch_mode = EPOCH_BOTH;
+    csr_write(REG_REPATCH, 32'h3);
+    csr_write(REG_COMMAND, 32'h2);
+    idle_request[0] = 1;
+    traffic_on[1] = 0;
+    wait_idle(0);
+    rise = idle_rise_cycle[0];
+    csr_expect(REG_QUIESCED, 32'h1);
+    to_cycle(rise + 50);
+    idle_request[0] = 0;
+    packet = random_packet(0, 0);
+    packet.length = 3;
+    directed_push(0, packet);
+    to_cycle(rise + 100);
+    idle_request[1] = 1;
+    wait_cycles(1);
+    if (!idle_now[1] || idle_rise_cycle[1] != rise + 100) fail("port 1 idle did not rise 100 cycles after port 0");
+    for (int k = 0; k < 4; k++) begin
+      csr_expect(REG_QUIESCED, 32'h2);
+      csr_expect(REG_STATUS, STATUS_DRAIN_BUSY, STATUS_DRAIN_BUSY | STATUS_SWAP_DONE);
+      csr_expect(REG_EPOCH, {31'h0, current_epoch});
+      wait_cycles(50);
+    end
+    if (directed_count[0] != 0) fail("port 0 sent no packet after its idle fell");
+
+    note("port 0 idles again and the drain ends");
+    traffic_on[0] = 0;
+    idle_request[0] = 1;
+    wait_status(STATUS_DRAIN_BUSY | STATUS_SWAP_DONE, STATUS_SWAP_DONE, "swap done");
+    current_epoch = !current_epoch;
+    csr_expect(REG_EPOCH, {31'h0, current_epoch});
+    csr_expect(REG_QUIESCED, 32'h3);
+    csr_write(REG_STATUS, STATUS_SWAP_DONE);
+    idle_request[0] = 0;
+    idle_request[1] = 0;
+    resume();
+    wait_cycles(300);
+  endtask
+
+  // A head of the shadow epoch on port 1 is placed one cycle later in each
+  // rebuild until it is counted, which puts its lookup in the rebuild's
+  // first cycle. Each rebuild starts at the same phase of reg_clk against
+  // clk, so the offset means the same cycle in every try, and alternates
+  // between two configurations so that a lost write shows.
+  task automatic shadow_head_first_cycle();
+    int p;
+    int reference;
+    int first_phase;
+    int phase;
+    int config_index;
+    int hit_offset;
+    int built;
+    int refused;
+    logic [31:0] data;
+    bit err;
+    bit acked;
+    p = 1;
+    note("rebuild and swap, then a rebuild of the old epoch's table for each place of a shadow head");
+    drain_traffic();
+    check_errors(1);
+    load_config(CASE_D1);
+    rebuild(CASE_D1);
+    drain_swap(8'h00);
+    first_phase = -1;
+    hit_offset = -1;
+    built = table_case[!current_epoch];
+    refused = 0;
+    for (int offset = 2; offset < 60 && hit_offset < 0; offset++) begin
+      config_index = (built == CASE_D0) ? CASE_D1 : CASE_D0;
+      load_config(config_index);
+      for (int i = 0; i < 200; i++) begin
+        @(negedge reg_clk);
+        phase = int'(longint'($realtime * 1000.0) % longint'(2 * core_half_ps));
+        if (first_phase < 0) first_phase = phase;
+        if (phase == first_phase) break;
+      end
+      if (phase != first_phase) fail("reg_clk never returned to the phase of the first try");
+      fork
+        csr_access(1, REG_COMMAND, 32'h1, data, err, acked);
+        begin
+          next_cycle(reference);
+          to_cycle(reference + offset);
+          directed_push(p, make_packet(0, 2, 0, !current_epoch, 0));
+          wait_cycles(1);
+          if (packet_head[p][0].sent != reference + offset) fail("shadow head not sent in its cycle");
+        end
+      join
+      wait_until_quiet();
+
+      // A head that reaches the unit before the command makes OLD_PACKETS
+      // non-zero, and the rebuild is then refused.
+      if (!acked) fail("rebuild command not acknowledged");
+      if (err) begin
+        refused++;
+        continue;
+      end
+      wait_status(STATUS_REBUILD_BUSY | STATUS_REBUILD_DONE, STATUS_REBUILD_DONE, "rebuild done");
+      csr_write(REG_STATUS, STATUS_REBUILD_DONE);
+      table_case[!current_epoch] = config_index;
+      built = config_index;
+      csr_read(REG_ERRORS + 16'(4 * p), data);
+      if (int'(data[23:16]) == expected_shadow[p] + 1) begin
+        expected_shadow[p]++;
+        hit_offset = offset;
+      end else if (int'(data[23:16]) != expected_shadow[p]) begin
+        fail($sformatf("port 1 ERR_SHADOW %0d after one shadow head, expected %0d or %0d", data[23:16],
+                       expected_shadow[p], expected_shadow[p] + 1));
+      end
+    end
+    note($sformatf("shadow head counted from %0d cycles after the reference, %0d rebuilds refused before", hit_offset, refused));
+    if (hit_offset < 0) fail("no shadow head on port 1 counted during a rebuild");
+    if (hit_offset == 2) fail("shadow head counted at the first offset tried, so the rebuild's first cycle is not bracketed");
+    sweep_routes(2'b01 << !current_epoch);
+    check_errors(1);
+  endtask
+
+  // ------------------------------------------------------------------
   // Runs
   // ------------------------------------------------------------------
 
@@ -1814,6 +2228,7 @@ module palmas_rtr_tb;
     for (int p = 0; p < port_count; p++) vc_use[p] = MAX_VCS'(1) << ((p + 2) % vcs);
     wait_cycles(600);
     drain_traffic();
+    more_across_packets(3);
   endtask
 
   // arrivals against refills, grants and the bypass
@@ -1841,6 +2256,7 @@ module palmas_rtr_tb;
     send_percent = 70;
     wait_cycles(1200);
     drain_traffic();
+    arrival_on_grant(5);
   endtask
 
   // re-patch with one idle and one busy link, and the swap on every port
@@ -1927,6 +2343,11 @@ module palmas_rtr_tb;
     set_traffic(MODE_SATURATE, 1, 8, EPOCH_BOTH, POLICY_RANDOM);
     wait_cycles(500);
     drain_traffic();
+
+    credit_at_idle_rise(0);
+    credit_at_idle_rise(1);
+    drain_links_apart();
+    drain_link_returns();
   endtask
 
   // core reset at epoch 1, epoch restored, then a re-patch
@@ -2029,6 +2450,8 @@ module palmas_rtr_tb;
       if (inject_grant[p] != 0) fail($sformatf("port %0d: unservable grant not placed", p));
     drain_traffic();
     check_errors(1);
+    repeat_grant_mid_packet(2);
+    check_errors(1);
 
     // Each VC number from VCS to 7 is granted while every real VC
     // requests, so that a decode of fewer grant bits would serve a flit.
@@ -2122,6 +2545,7 @@ module palmas_rtr_tb;
     if (data[31:24] !== 8'hFF) fail($sformatf("ERR_ROUTE did not saturate at 255 (ERRORS0 %h)", data));
     check_errors(1);
     sweep_routes();
+    shadow_head_first_cycle();
   endtask
 
   // STATUS bit 2 while one VC of one port holds a packet, for every VC
@@ -2616,6 +3040,8 @@ module palmas_rtr_tb;
       inject_link[p] = 0;
       inject_grant[p] = 0;
       inject_grant_vc[p] = 0;
+      link_hold[p] = 0;
+      grant_mask[p] = '1;
       flit_serial[p] = 0;
       delivered[p] = 0;
       expected_link[p] = 0;
@@ -2643,6 +3069,9 @@ module palmas_rtr_tb;
         latency_start[p][v] = -1;
         last_grant[p][v] = -10;
         last_grant_tail[p][v] = 0;
+        credit_total[p][v] = 0;
+        credit_run[p][v] = 0;
+        credit_last[p][v] = -10;
         clear_rings(p, v);
       end
       lnk_valid[p] = 0;
