@@ -1,0 +1,48 @@
+#!/bin/bash
+# ------------------------------------------------------------------
+# run_own_checks.sh
+# Project checks on the final layout, against the pending list
+# ------------------------------------------------------------------
+
+# Each check is a make target with a key of its own. A check that
+# fails, or cannot run, fails this script unless signoff/pending lists
+# its key.
+set -u
+cd "$(dirname "$0")/.."
+
+pending=signoff/pending
+checks=(
+    "floorplan         floorplan-check"
+    "floorplan_bad     floorplan-check-bad"
+    "clock_insertion   clock-check"
+    "slvt_share        slvt-check"
+    "grid_track        grid-check"
+    "layout_checks_bad layout-checks-bad"
+    "scan_chain        scan-check"
+    "scan_chain_bad    scan-check-bad"
+    "scan_shift        scan-shift"
+    "scan_shift_bad    scan-shift-bad"
+    "reset_unknown     reset-sim"
+    "reset_unknown_bad reset-sim-bad"
+    "feed_points       sources-check"
+    "feed_points_bad   sources-check-bad"
+)
+
+status=0
+summary=()
+for entry in "${checks[@]}"; do
+    read -r key target <<< "$entry"
+    echo "=== $key (make $target)"
+    if make --no-print-directory "$target" "$@"; then
+        summary+=("PASS     $key")
+    elif [ -f "$pending" ] && grep -qE "^$key([[:space:]]|$)" "$pending"; then
+        summary+=("PENDING  $key")
+    else
+        summary+=("FAIL     $key")
+        status=1
+    fi
+done
+
+echo "=== project checks"
+printf '%s\n' "${summary[@]}"
+exit $status
