@@ -94,7 +94,7 @@ flow-cts: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_pre.tcl
 	$(tools_flow_grt)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_eco.tcl
 	$(tools_flow_route)
 
 $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
@@ -224,3 +224,33 @@ layout-checks-bad:
 	    $(PLATFORM_7M) $(CURDIR)/$(CHECK_DIR)/grid_track_bad PALMAS_REPORT=$(CURDIR)/$(CHECK_DIR)/grid_track_bad/track_usage.txt
 
 .PHONY: track-report clock-check slvt-check grid-check layout-checks layout-checks-bad
+
+# ------------------------------------------------------------------
+# Supply feed points
+# ------------------------------------------------------------------
+
+# The committed feed points must be those of the final layout.
+SOURCES_FILE = signoff/palmas_rtr.sources.toml
+
+sources-check:
+	mkdir -p $(CHECK_DIR)
+	python3 flow/bump_sources.py $(CHECK_DEF) $(CHECK_DIR)/sources.toml
+	diff -q $(SOURCES_FILE) $(CHECK_DIR)/sources.toml || \
+	    { echo "FAIL feed points: $(SOURCES_FILE) differs from the final layout's; run make sources"; exit 1; }
+	@echo "PASS feed points: $(SOURCES_FILE) matches the final layout"
+
+sources: $(FINAL_DEF)
+	python3 flow/bump_sources.py $(FINAL_DEF) $(SOURCES_FILE)
+
+.PHONY: sources sources-check
+
+# A feed point list with one point moved must fail the comparison.
+sources-check-bad:
+	mkdir -p $(CHECK_DIR)
+	python3 flow/bump_sources.py $(CHECK_DEF) $(CHECK_DIR)/sources_bad.toml
+	sed -i '0,/\["M7", /s/\["M7", \([0-9.]*\), /["M7", 1\1, /' $(CHECK_DIR)/sources_bad.toml
+	if $(MAKE) --no-print-directory sources-check SOURCES_FILE=$(CHECK_DIR)/sources_bad.toml; then \
+	    echo "sources-check passed a moved feed point"; exit 1; fi
+	@echo "sources-check failed on a moved feed point, as it must"
+
+.PHONY: sources-check-bad

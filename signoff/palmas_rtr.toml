@@ -3,13 +3,23 @@
 # Sign-off configuration of the palmas_rtr level
 # ------------------------------------------------------------------
 
-include = "signoff/palmas_rtr.limits.toml"
+include = ["signoff/palmas_rtr.limits.toml", "signoff/palmas_rtr.sources.toml"]
 design  = "design.json"
 
+# The clock check alone took 55 minutes at 87,000 instances.
+patience = 3
+
+# A trial layout in another build folder is judged with -D flow=FOLDER.
+# sram_views names the SRAMs' timing views; make ir-spec-power points
+# it at copies without energy tables.
+[vars]
+flow       = "build/flow"
+sram_views = "$FLOW_HOME/platforms/asap7/lib/NLDM"
+
 [files]
-synth = "build/flow/synth/palmas_rtr.v"
-def   = "build/flow/final/palmas_rtr.def"
-gds   = "build/flow/final/palmas_rtr.gds"
+synth = "$flow/synth/palmas_rtr.v"
+def   = "$flow/final/palmas_rtr.def"
+gds   = "$flow/final/palmas_rtr.gds"
 
 # ------------------------------------------------------------------
 # Seven-layer technology built from the kit's platform
@@ -42,10 +52,12 @@ sdc  = ["constraints/palmas_rtr_shift.sdc"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+lib   = "$sram_views/fakeregfile_128x64.lib"
 
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
+lib   = "$sram_views/fakeram7_256x32.lib"
 
 # ------------------------------------------------------------------
 # Scan inserted after synthesis
@@ -58,16 +70,20 @@ stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------
-# Clock-domain crossings
+# Inputs that no logic reads
 # ------------------------------------------------------------------
 
-# Scan mode takes both reset pins straight to every register, so in
-# shift the pins are test inputs, not resets.
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_n", "reg_rst_n"]
-reason = "scan mode selects the reset pins over the synchronized resets"
+[[allow]]
+what   = "unread_input"
+names  = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]",
+          "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]",
+          "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]",
+          "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "registers are word addressed and no writable field lies above bit 11, so these bits are never stored"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
 
 [[crossing]]
 scheme = "reset"
