@@ -119,6 +119,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(PALMAS_ROOT)/flow/grt_pre.tcl
 
+# Hold repair on extracted wires after detailed routing, in ps. Its
+# timing came within 2 ps of sign-off's on the grant paths into the
+# SRAMs, whose hold and setup windows leave no room for wider margins.
+export POST_DETAIL_ROUTE_TCL   = $(PALMAS_ROOT)/flow/route_eco.tcl
+export PALMAS_ECO_HOLD_MARGIN  = 3
+export PALMAS_ECO_SETUP_MARGIN = 3
+
 # ------------------------------------------------------------------
 # Run
 # ------------------------------------------------------------------

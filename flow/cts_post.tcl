@@ -89,18 +89,28 @@ while {[llength $pending]} {
 }
 
 # The wire from a tap to the buffer adds about 0.45 ps/um at the slow
-# corner.
+# corner, and as much at the fast one. Cells are twice as fast there,
+# so a long tap wire puts an SRAM 40 ps behind the registers at the
+# fast corner while it is ahead of them at the slow one, and the grant
+# paths into it lose their hold window. Taps are therefore taken
+# within 10 um of the nearest one, and each um counts as much as a ps
+# of arrival.
 proc palmas_best_tap {taps x y delay target} {
+    set nearest 1e9
+    foreach tap $taps {
+        lassign [[lindex $tap 0] getLocation] tap_x tap_y
+        set nearest [expr {min($nearest, (abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0)}]
+    }
     set best ""
     set best_cost 0
     foreach tap $taps {
         lassign $tap inst net arrival
         lassign [$inst getLocation] tap_x tap_y
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
-        if {$distance > 80} {
+        if {$distance > $nearest + 10} {
             continue
         }
-        set cost [expr {abs($arrival + $delay + 0.45 * $distance - $target) + 0.1 * $distance}]
+        set cost [expr {abs($arrival + $delay + 0.45 * $distance - $target) + $distance}]
         if {$best eq "" || $cost < $best_cost} {
             set best $tap
             set best_cost $cost
@@ -128,7 +138,7 @@ dict for {inst_name pins} $pins_of {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set tap [palmas_best_tap $taps $x $y 40.0 $mean_arrival]
     if {$tap eq ""} {
-        utl::error FLW 942 "No clk tree net within 80 um of $inst_name"
+        utl::error FLW 942 "No clk tree net found for $inst_name"
     }
 
     set buffer [odb::dbInst_create $block $buffer_master "sram_clock_[incr count]"]
