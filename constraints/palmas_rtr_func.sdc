@@ -108,12 +108,29 @@ set_output_delay {*}$register_outside -min 0    $csr_outputs
 # Scan pins
 # ------------------------------------------------------------------
 
-# Nothing samples the scan pins outside shift mode, so they take a
-# tenth of the core period outside the block.
-set_input_delay  {*}$core_outside -max 75 [get_ports scan_in*]
-set_input_delay  {*}$core_outside -min 0  [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 75 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0  [get_ports scan_out*]
+# Chains 0 to 30 shift on clk and chain 31 on reg_clk. Nothing samples
+# the scan pins outside shift mode, so they take a tenth of their
+# clock's period outside the block.
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 31} {incr chain} {
+    lappend core_scan_inputs  "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set core_scan_inputs     [get_ports $core_scan_inputs]
+set core_scan_outputs    [get_ports $core_scan_outputs]
+set register_scan_input  [get_ports {scan_in[31]}]
+set register_scan_output [get_ports {scan_out[31]}]
+
+set_input_delay  {*}$core_outside -max 75 $core_scan_inputs
+set_input_delay  {*}$core_outside -min 0  $core_scan_inputs
+set_output_delay {*}$core_outside -max 75 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0  $core_scan_outputs
+
+set_input_delay  {*}$register_outside -max 500 $register_scan_input
+set_input_delay  {*}$register_outside -min 0   $register_scan_input
+set_output_delay {*}$register_outside -max 500 $register_scan_output
+set_output_delay {*}$register_outside -min 0   $register_scan_output
 
 # ------------------------------------------------------------------
 # Crossings between clk and reg_clk
