@@ -62,9 +62,12 @@ ir-spec-power: flow-final
 own-checks: flow-final
 	checks/run_own_checks.sh
 
+# SIGNOFF_ARGS may add --record, to renew runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: flow-final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory ir-spec-power || status=1; \
 	checks/run_own_checks.sh || status=1; \
 	exit $$status
