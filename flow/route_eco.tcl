@@ -68,9 +68,10 @@ global_route -start_incremental
 # gets a delay cell on its shortest path at the input pin with the most
 # setup slack, usually where the short branch from one grant bit joins
 # the others, one cell a round. A cell that leaves that pin or the SRAM
-# input short of setup is taken out again. The cell is an SLVT buffer:
-# at these pins it adds about 14 ps at the fast corner for 33 ps at
-# the slow one, where the RVT delay cell adds 34 ps for 91.
+# input short of setup is taken out again, and a stronger one, with
+# less delay, is tried. The cells are SLVT buffers: at these pins
+# BUFx2 adds about 14 ps at the fast corner for 33 ps at the slow one,
+# where the RVT delay cell adds 34 ps for 91.
 proc palmas_pin_slack {pin corner delay} {
     set paths [find_timing_paths -to $pin -path_delay $delay -corner $corner]
     if {![llength $paths]} {
@@ -122,7 +123,7 @@ foreach inst [get_cells -hierarchical * -filter "ref_name =~ fake*"] {
 
 set hold_margin  $::env(PALMAS_ECO_HOLD_MARGIN)
 set setup_margin $::env(PALMAS_ECO_SETUP_MARGIN)
-set pad_cell     BUFx2_ASAP7_75t_SL
+set pad_cells    {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set pad_count    0
 set given_up     {}
 for {set round 1} {$round <= 8} {incr round} {
@@ -149,28 +150,36 @@ for {set round 1} {$round <= 8} {incr round} {
         }
         set site_name [get_full_name $site]
         set iterm [$block findITerm $site_name]
-        incr pad_count
-        insert_buffer -load_pins $site -buffer_cell $pad_cell -buffer_name "sram_hold_$pad_count" \
-            -net_name "sram_hold_net_$pad_count"
-        set site_after [palmas_setup_slack [get_pins $site_name]]
-        set setup_after [palmas_pin_slack $pin slow max]
-        utl::report [format "Route ECO: %s at %s, hold %.1f to %.1f, setup %.1f to %.1f" $name $site_name \
-                         $hold_before [palmas_pin_slack $pin fast min] $site_slack [expr {min($site_after, $setup_after)}]]
-        if {$site_after >= $setup_margin && $setup_after >= $setup_margin} {
-            incr padded
-            continue
-        }
+        set kept 0
+        foreach cell $pad_cells {
+            incr pad_count
+            insert_buffer -load_pins $site -buffer_cell $cell -buffer_name "sram_hold_$pad_count" \
+                -net_name "sram_hold_net_$pad_count"
+            set site_after [palmas_setup_slack [get_pins $site_name]]
+            set setup_after [palmas_pin_slack $pin slow max]
+            set hold_after [palmas_pin_slack $pin fast min]
+            utl::report [format "Route ECO: %s at %s with %s, hold %.1f to %.1f, setup %.1f to %.1f" $name \
+                             $site_name $cell $hold_before $hold_after $site_slack [expr {min($site_after, $setup_after)}]]
+            if {$site_after >= $setup_margin && $setup_after >= $setup_margin} {
+                set kept 1
+                break
+            }
 
-        # The router names the new cell itself, so it is found as the
-        # pin's driver. remove_buffers with a name it cannot find
-        # takes out every buffer, so the driver is checked first.
-        set driver [palmas_net_driver [$iterm getNet]]
-        if {$driver eq "NULL" || [catch {$driver getInst} buffer]
-            || [[$buffer getMaster] getName] ne $pad_cell} {
-            utl::error FLW 961 "Route ECO: no $pad_cell drives $site_name after insertion"
+            # The router names the new cell itself, so it is found as the
+            # pin's driver. remove_buffers with a name it cannot find
+            # takes out every buffer, so the driver is checked first.
+            set driver [palmas_net_driver [$iterm getNet]]
+            if {$driver eq "NULL" || [catch {$driver getInst} buffer]
+                || [[$buffer getMaster] getName] ne $cell} {
+                utl::error FLW 961 "Route ECO: no $cell drives $site_name after insertion"
+            }
+            remove_buffers [$buffer getName]
         }
-        remove_buffers [$buffer getName]
-        lappend given_up $name
+        if {$kept} {
+            incr padded
+        } else {
+            lappend given_up $name
+        }
     }
     utl::report "Route ECO: round $round, [llength $short] SRAM inputs short of hold, $padded padded"
 }
