@@ -120,11 +120,12 @@ export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(PALMAS_ROOT)/flow/grt_pre.tcl
 
 # Hold repair on extracted wires after detailed routing, in ps. Its
-# timing came within 2 ps of sign-off's on the grant paths into the
-# SRAMs, whose hold and setup windows leave no room for wider margins.
+# hold came within 1 ps of sign-off's on the grant paths into the
+# SRAMs. Its setup read up to 5 ps high there, since a new buffer's
+# wires are not yet routed, so setup keeps the larger margin.
 export POST_DETAIL_ROUTE_TCL   = $(PALMAS_ROOT)/flow/route_eco.tcl
 export PALMAS_ECO_HOLD_MARGIN  = 3
-export PALMAS_ECO_SETUP_MARGIN = 3
+export PALMAS_ECO_SETUP_MARGIN = 6
 
 # ------------------------------------------------------------------
 # Run
