@@ -56,9 +56,17 @@ synchronized inside, and must be held low for at least 20 ns.
 The M7 straps are the block's supply pins. The drop analysis assumes
 chip bumps of 16 um on a 40 um pitch for each rail, with VDD and VSS
 offset by 20 um in both directions, and feeds each rail only where its
-M7 straps pass under its bumps. The block's share of the static drop
-is 3% of the supply on each rail. Where the chip adds its own drop
-above the block, the shares add.
+M7 straps pass under its bumps. The bump array is centred on the die,
+with the VDD centres 10 um below and left of a 40 um grid through the
+die's centre and the VSS centres 10 um above and right of it, so that
+each rail has 28 bumps and neither is far from an edge. Each strap
+under a bump is fed at points 2 um apart over the bump's height, since
+the bump joins it over that whole length. The points are written into
+the sign-off configuration by ``flow/bump_sources.py`` from the routed
+DEF, and ``make sources-check`` fails when the committed list no longer
+matches the layout. The block's share of the static drop is 3% of the
+supply on each rail. Where the chip adds its own drop above the block,
+the shares add.
 
 5 Link layer
 ============

@@ -266,8 +266,8 @@ The macros take 14,607 um2 (32 x 8.36 x 33.6 plus 16 x 8.36 x 42).
 With the planned 11,000 um2 of cells the core is 41,300 um2, or 272.7
 x 151.5 um. The outline follows the synthesized cell area and is
 computed by the floorplan script. At ``VCS`` = 3 the cells take
-9,819 um2, so the core is 266.33 x 147.96 um (39,400 um2) inside a die
-of 268.49 x 150.12 um.
+9,959 um2, so the core is 267.08 x 148.50 um (39,662 um2) inside a die
+of 269.24 x 150.66 um.
 
 8.3 Floorplan
 -------------
@@ -284,15 +284,15 @@ between slots 3 and 4 carries the clock trunk.
 
 The sixteen columns, two edge strips, six gaps and the spine take
 170.8 um of the width, so each channel is (W - 170.8 um) / 8, or
-12.7 um at the planned outline and 12.2 um at ``VCS`` = 3. Below
+12.7 um at the planned outline and 12.0 um at ``VCS`` = 3. Below
 12 um the tables would move to a band of their own along the north
 edge. A column is 113.2 um tall (109.2 um of
 macros and two 2 um gaps). Under it a strip of 20 um holds each
 port's head registers, output multiplexer, output and request
 registers, and above it a strip of at least 12 um holds the
 coordinate engine, drain controller and register file. At 151.5 um of
-height that leaves 6.3 um of margin, and at the 147.96 um core of
-``VCS`` = 3 the north strip is 16.6 um.
+height that leaves 6.3 um of margin, and at the 148.50 um core of
+``VCS`` = 3 the north strip is 15.3 um.
 
 8.4 Power grid
 --------------
@@ -337,3 +337,14 @@ before the RTL, as described in the protocol model notes.
 The sign-off command judges the level ``palmas_rtr`` in modes
 ``func`` and ``shift`` at the kit's SS, TT and FF corners with 5% OCV.
 Items not yet met stand in the pending list with their figures.
+
+11 RTL freeze
+=============
+
+The RTL and the SRAM and clock-gate models were frozen at commit
+6ef8fc7, with ``VCS`` = 3. Coverage then met the specification's 90%
+of lines and branches, with no exclusion, and every testbench run and
+the mutant check passed. At the 62% starting utilization the outline
+is a die of 269.24 x 150.66 um (40,564 um2) around a core of 267.08 x
+148.50 um. A later RTL change needs a reason from a report, a review
+or a failing test, and is listed here with that reason.
