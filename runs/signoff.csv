@@ -1,0 +1,13 @@
+name,figure,value
+palmas_rtr,bench_port_gbps,345.6
+palmas_rtr,bench_pressure_port_gbps,343.8
+palmas_rtr,bench_route_latency_cycles,4
+palmas_rtr,cell_area_um2,12955.7
+palmas_rtr,core_area_um2,39662
+palmas_rtr,die_area_um2,40564.3
+palmas_rtr,hold_slack_ns,-0.014001
+palmas_rtr,period_ns,0.7407
+palmas_rtr,power_mw,424.621
+palmas_rtr,setup_slack_ns,0.006184
+palmas_rtr,synth_cells,66585
+palmas_rtr,wire_length_um,758903
