@@ -23,8 +23,27 @@ Run   Commit   VCS   Stage reached     WNS ps   TNS ns    Hold ps  Overflow  DRC
 4     9605514  2     clock tree, hold  +2.3     0         -10.9    \-        \-    72,630    \-          2
 5     2b4e324  3     placement         -55.5    -1.84     \-       \-        \-    77,316    11,929.4    3
 6     6ef8fc7  3     placement         +12.7    0         \-       \-        \-    77,821    11,972.8    3
+7     e33d760  3     routed, sign-off  +3.9     0         -24.4    40        0     87,457    12,816      5, 6, 7
+8     1971377  3     routed, sign-off  +6.2     0         -14.0    1         0     89,952    12,955.7    5, 6, 7
 ===== ======== ===== ================= ======== ========= ======== ========= ===== ========= =========== ========
 
 Runs 2 to 4 used the clock-tree hooks in development at that commit's
 RTL, which are not in the commit itself, so they cannot be rebuilt from
 it. Their figures decided ``VCS`` and nothing else.
+
+From run 7 on, the figures come from the whole sign-off run (worst slack
+over both modes and all three corners, hold at FF), overflow is the
+number of gcell edges over the global router's adjusted capacity, DRC
+is the router's count, and cells are all instances but fill, taps and
+decap. The trial layouts between runs 7 and 8 are compared in the
+records of runs 5 and 6 and are not in this table.
+
+Records:
+
+1. Run 1: first placement, VCS 4
+2. Runs 2 to 4: choice of VCS
+3. Runs 5 and 6: placement at VCS 3
+4. Sign-off checks before routing
+5. Hold at the SRAM read ports
+6. Static drop and power grid
+7. Whole sign-off run
