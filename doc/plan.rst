@@ -297,13 +297,18 @@ height that leaves 6.3 um of margin, and at the 148.50 um core of
 8.4 Power grid
 --------------
 
-The grid has M1 followpin rails, M5 vertical straps over every macro
-to reach its M4 pins, and M6 horizontal and M7 vertical straps. The M7
-straps are the block's supply pins, fed by chip bumps of 16 um on a 40
-um pitch for each rail, VDD and VSS offset by 20 um in both
-directions. The grid takes at most 30% of the tracks of M6 and M7.
-Static IR drop is at most 3% on each rail, with each buffer SRAM taken
-as 2.0 mW and each table SRAM as 0.6 mW (estimates).
+The grid has M1 followpin rails doubled on M2, M5 vertical straps
+every 5.4 um for each net and over every macro to reach its M4 pins,
+and M6 horizontal and M7 vertical straps every 5.4 um for each net
+(0.416 um and 0.544 um wide). The M7 straps are the block's supply
+pins, fed by chip bumps of 16 um on a 40 um pitch for each rail, VDD
+and VSS offset by 20 um in both directions. The grid takes at most 30%
+of the tracks of M6 and M7 (18.7% and 23.1% as built). Static IR drop
+is at most 3% on each rail, with each buffer SRAM taken as 2.0 mW and
+each table SRAM as 0.6 mW (estimates). Because the bumps are the only
+feeds, most of the drop is the current spreading out from under each
+bump, which the M6 and M7 widths set, and the M2 rails carry the cells
+in the channels to the nearest M5 strap.
 
 8.5 Clock
 ---------
@@ -342,9 +347,10 @@ Items not yet met stand in the pending list with their figures.
 =============
 
 The RTL and the SRAM and clock-gate models were frozen at commit
-6ef8fc7, with ``VCS`` = 3. Coverage then met the specification's 90%
-of lines and branches, with no exclusion, and every testbench run and
-the mutant check passed. At the 62% starting utilization the outline
+6ef8fc7, with ``VCS`` = 3. In the whole sign-off run at commit 1971377
+the testbench covered 100% of the RTL's lines and branches, against the
+90% required, with no exclusion, every testbench run passed, and the
+mutants were caught at 100% and 95% (control). At the 62% starting utilization the outline
 is a die of 269.24 x 150.66 um (40,564 um2) around a core of 267.08 x
 148.50 um. A later RTL change needs a reason from a report, a review
 or a failing test, and is listed here with that reason.
