@@ -51,16 +51,16 @@ final-netlist:
 # The kit models only the RVT cells. LVT and SLVT copies are made by
 # name, with the kit's primitives kept in the RVT file only, and the
 # kit's clock gate gives way to the project's own model in sim/.
-KIT_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-KIT_MODELS    = $(addprefix $(KIT_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+KIT_MODEL_DIR  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS     = $(addprefix $(KIT_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
                   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
-MODEL_DIR     = $(SIM_DIR)/models
-CELL_MODELS   = $(MODEL_DIR)/cells_R.v $(MODEL_DIR)/cells_L.v $(MODEL_DIR)/cells_SL.v
+CELL_MODEL_DIR = $(SIM_DIR)/models
+CELL_MODELS    = $(CELL_MODEL_DIR)/cells_R.v $(CELL_MODEL_DIR)/cells_L.v $(CELL_MODEL_DIR)/cells_SL.v
 
-$(MODEL_DIR)/cells_R.v: $(KIT_MODELS)
-	mkdir -p $(MODEL_DIR)
+$(CELL_MODEL_DIR)/cells_R.v: $(KIT_MODELS)
+	mkdir -p $(CELL_MODEL_DIR)
 	awk '/^module ICGx1_ASAP7_75t_R /{skip=1} !skip{print} /^endmodule/{skip=0}' $^ > $@
 
-$(MODEL_DIR)/cells_%.v: $(KIT_MODELS)
-	mkdir -p $(MODEL_DIR)
+$(CELL_MODEL_DIR)/cells_%.v: $(KIT_MODELS)
+	mkdir -p $(CELL_MODEL_DIR)
 	awk '/^`ifdef _udp_def/{skip=1} !skip{print} /^`endif/{skip=0}' $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@

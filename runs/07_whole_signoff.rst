@@ -68,7 +68,32 @@ on VSS (134 mW). Only the pending row for ``ir`` failed that run, as a
 row with nothing under it, so ``make ir-spec-power`` reads the drop
 items alone.
 
-@@OWN@@
+Project checks
+==============
+
+The project's own checks ran on the same layout in the CI rehearsal,
+and each bad case failed, as it must. The first rehearsal failed the
+scan shift and reset simulations before they started: the make
+variable that names their cell models also named the protocol models'
+folder, so the models were written to the wrong place. With the name
+changed, both simulations and their bad cases were run again on that
+layout.
+
+===================== =============================================================
+Check                 Result
+===================== =============================================================
+Floorplan             PASS (pins, macros, keep-outs, outline, utilization, scan plan)
+Clock insertion       PASS, 331.2 ps at SS (limit 380), 257.4 at TT, 217.4 at FF
+SLVT share            PASS, 11.2% of 89,952 instances (limit 28%)
+Grid track share      PASS, 18.7% of M6 and 23.1% of M7 (limit 30%)
+Scan chains           PASS, 32 chains, 18,654 scan flops, none ends on a first stage
+Scan shift            PASS, 32 chains of 71 to 600 flops, 664 pattern bits each
+Reset, four-state     PASS, no control output unknown over 2,702 clk cycles
+Feed points           PASS, the committed list matches the layout
+===================== =============================================================
+
+The SDC sets no slew limit on clock paths, so no clock slew check is
+made beyond sign-off's electrical check.
 
 A first whole run, on the layout of commit e33d760, had failed
 ``structure`` (the port buffers had taken the ports' net names, so the
