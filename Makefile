@@ -9,7 +9,8 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/palmas_rtr.toml
 CI_OUT         = build/ci
 
-include tools/tools.mk flow/flow.mk flow/tests.mk tools/sim.mk
+include tools/tools.mk flow/flow.mk flow/checks.mk flow/tests.mk tools/sim.mk
+-include flow/handoff.mk tools/handoff.mk
 -include formal/model.mk
 
 .PHONY: help ci model-test signoff-function signoff-early signoff-layout own-checks signoff ir-spec-power

@@ -103,5 +103,14 @@ figure = "bench_port_gbps"
 min    = 345.6
 
 [[goal]]
-figure = "bench_max_route_latency_cycles"
+figure = "bench_route_latency_cycles"
 max    = 5
+
+# ------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------
+
+# 62% starting utilization at the frozen RTL gives 269.24 x 150.66 um
+[[goal]]
+figure = "die_area_um2"
+max    = 40600
