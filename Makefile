@@ -13,7 +13,7 @@ include tools/tools.mk flow/flow.mk flow/checks.mk flow/tests.mk tools/sim.mk
 -include flow/handoff.mk tools/handoff.mk
 -include formal/model.mk
 
-.PHONY: help ci model-test signoff-function signoff-early signoff-layout own-checks signoff ir-spec-power
+.PHONY: help ci model-test signoff-function signoff-early signoff-layout own-checks signoff sram-views
 
 help:
 	@echo "make ci               tests that every landing runs"
@@ -33,10 +33,10 @@ model-test:
 # Sign-off command, in parts
 # ------------------------------------------------------------------
 
-signoff-function:
+signoff-function: $(SRAM_VIEW_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
-signoff-early: $(PLACED_DEF)
+signoff-early: $(PLACED_DEF) $(SRAM_VIEW_FILES)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
 
 # The routed layout: a failure that signoff/pending does not list
@@ -45,21 +45,23 @@ signoff-early: $(PLACED_DEF)
 # same constraints; on the routed design that audit takes over an hour.
 LAYOUT_GROUPS = structure,placement,macros,grid,routing,parasitics,slack
 
-signoff-layout: flow-final
+signoff-layout: flow-final $(SRAM_VIEW_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_GROUPS) --out $(CI_OUT)/layout
 
-# The drop at the specification's SRAM powers, with the SRAMs' own
-# energy tables left out of the views (signoff/pending gives the reason).
-# The pending row for the drop fails that run as a row with nothing
-# under it, so the drop items alone decide.
-SPEC_VIEWS = build/sram_spec_power
+# The SRAMs count the specification's power (power.macro_mw) in every
+# run. Sign-off adds that figure to the energy tables of the kit's fake
+# SRAM views, so its views are copies with those tables removed and the
+# timing arcs unchanged.
+SRAM_VIEWS     = build/sram_views
+SRAM_KIT_VIEWS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+SRAM_VIEW_FILES = $(addprefix $(SRAM_VIEWS)/,$(notdir $(SRAM_KIT_VIEWS)))
 
-ir-spec-power: flow-final
-	mkdir -p $(SPEC_VIEWS)
-	python3 flow/sram_views.py $(SPEC_VIEWS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
-	    $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
-	-signoff run $(SIGNOFF_CONFIG) --only power,ir -D sram_views=$(SPEC_VIEWS) --out build/signoff/ir_spec_power
-	python3 checks/ir_spec_power.py build/signoff/ir_spec_power/report.json
+$(SRAM_VIEW_FILES) &: $(SRAM_KIT_VIEWS) flow/sram_views.py
+	mkdir -p $(SRAM_VIEWS)
+	python3 flow/sram_views.py $(SRAM_VIEWS) $(SRAM_KIT_VIEWS)
+
+sram-views: $(SRAM_VIEW_FILES)
 
 # ------------------------------------------------------------------
 # Whole run
@@ -71,10 +73,9 @@ own-checks: flow-final
 # SIGNOFF_ARGS may add --record, to renew runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: flow-final
+signoff: flow-final $(SRAM_VIEW_FILES)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory ir-spec-power || status=1; \
 	checks/run_own_checks.sh || status=1; \
 	exit $$status
 

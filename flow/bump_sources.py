@@ -12,6 +12,7 @@ PITCH_UM = 40.0
 STEP_UM = 2.0
 RAIL_OFFSET_UM = 20.0
 STRAP_LAYER = "M7"
+ALIGNMENTS = {"centre": "centred on the die", "corner": "aligned to the die's lower left corner"}
 
 
 def read_def(path):
@@ -51,10 +52,14 @@ def read_def(path):
     return die, straps
 
 
-# The bump array is centred on the die, VDD half an offset below and
-# left of the centre and VSS half an offset above and right of it, so
-# neither rail is far from the die's edges.
-def pad_origin(die, net):
+# A centred array sets VDD half an offset below and left of the die's
+# centre and VSS half an offset above and right of it. A corner-aligned
+# array puts a VDD pad on the die's lower left corner and the first VSS
+# pad one offset inside it.
+def pad_origin(die, net, align):
+    if align == "corner":
+        shift = 0.0 if net == "VDD" else RAIL_OFFSET_UM
+        return shift, shift
     shift = -RAIL_OFFSET_UM / 2 if net == "VDD" else RAIL_OFFSET_UM / 2
     return tuple((size / 2 + shift) % PITCH_UM for size in die)
 
@@ -86,8 +91,9 @@ def feed_points(die, straps, origin):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: bump_sources.py DEF OUTPUT_TOML")
+    if len(sys.argv) not in (3, 4) or (len(sys.argv) == 4 and sys.argv[3] not in ALIGNMENTS):
+        sys.exit("usage: bump_sources.py DEF OUTPUT_TOML [centre|corner]")
+    align = sys.argv[3] if len(sys.argv) == 4 else "centre"
     die, straps = read_def(sys.argv[1])
     lines = [
         "# ------------------------------------------------------------------",
@@ -96,14 +102,14 @@ def main():
         "# ------------------------------------------------------------------",
         "",
         "# Written by flow/bump_sources.py from the routed DEF: 16 um pads on",
-        "# a 40 um pitch for each rail, centred on the die, VSS offset from",
-        "# VDD by 20 um in both directions, fed only where an M7 strap passes",
-        "# under a pad, at points 2 um apart over the pad's height.",
+        f"# a 40 um pitch for each rail, {ALIGNMENTS[align]}, VSS offset",
+        "# from VDD by 20 um in both directions, fed only where an M7 strap",
+        "# passes under a pad, at points 2 um apart over the pad's height.",
         "",
         "[power]",
     ]
     for net in ("VDD", "VSS"):
-        points = feed_points(die, straps[net], pad_origin(die, net))
+        points = feed_points(die, straps[net], pad_origin(die, net, align))
         if not points:
             sys.exit(f"FAIL bump sources: no {net} strap under a pad")
         body = ",\n    ".join(f'["{STRAP_LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)

@@ -111,3 +111,79 @@ proc palmas_route_trunk {port} {
     set_net_routing -layers M5-M7 [get_nets [lmap net $trunk {$net getName}]]
     return [llength $trunk]
 }
+
+# ------------------------------------------------------------------
+# Arrivals by corner
+# ------------------------------------------------------------------
+
+proc palmas_scenes {} {
+    if {[info commands sta::scenes] ne ""} {
+        return [lmap scene [sta::scenes] {$scene name}]
+    }
+    return [lmap corner [sta::corners] {$corner name}]
+}
+
+# Rising clk arrival at a pin in one corner, midway between early and
+# late, as the port budgets count it
+proc palmas_arrival {pin scene} {
+    set option [expr {[info commands sta::scenes] ne "" ? "-scene" : "-corner"}]
+    with_output_to_variable text {report_arrival $option $scene -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        utl::error FLW 944 "No rising clk arrival at $pin in $scene"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Mean arrival of the rising-edge registers of clk in each corner, clock
+# gates and macros aside
+proc palmas_register_means {} {
+    set pins {}
+    foreach pin [get_pins -hierarchical */CLK -filter "is_register_clock"] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 1 && [get_full_name $clocks] eq "clk"
+            && ![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend pins $pin
+        }
+    }
+    set means {}
+    foreach scene [palmas_scenes] {
+        set sum 0.0
+        foreach pin $pins {
+            set sum [expr {$sum + [palmas_arrival $pin $scene]}]
+        }
+        dict set means $scene [expr {$sum / [llength $pins]}]
+    }
+    return $means
+}
+
+# Each SRAM clock pin against the register mean, in every corner
+proc palmas_sram_clock_table {means} {
+    set rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+            set row [list [get_full_name $pin]]
+            foreach scene [palmas_scenes] {
+                lappend row [expr {[palmas_arrival $pin $scene] - [dict get $means $scene]}]
+            }
+            lappend rows $row
+        }
+    }
+    return $rows
+}
+
+proc palmas_report_sram_clocks {title means} {
+    set scenes [palmas_scenes]
+    utl::report "$title: SRAM clock arrival minus the register mean, ps"
+    utl::report [format "  %-44s %s" "register mean" [join [lmap scene $scenes {format "%8s %6.1f" $scene [dict get $means $scene]}]]]
+    set worst 0.0
+    foreach row [palmas_sram_clock_table $means] {
+        utl::report [format "  %-44s %s" [lindex $row 0] [join [lmap scene $scenes value [lrange $row 1 end] {format "%8s %6.1f" $scene $value}]]]
+        foreach value [lrange $row 1 end] {
+            set worst [expr {max($worst, abs($value))}]
+        }
+    }
+    utl::report [format "%s: worst SRAM clock offset %.1f ps" $title $worst]
+}

@@ -55,68 +55,60 @@ estimate_parasitics -placement
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------
 
-# Each SRAM gets a strong buffer, driven from the net of the clk tree
-# nearby whose arrival, plus that buffer's delay, comes nearest the
-# registers' mean. An SRAM clock pin takes 25 fF, as much as fifty
-# register clock pins, and an SRAM clocked late misses hold at its
-# inputs from the grant ports.
-set register_arrivals {}
-foreach pin [get_pins -hierarchical */CLK -filter "is_register_clock"] {
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] == 1 && [get_full_name $clocks] eq "clk"
-        && ![string match ICG* [get_property [get_property $pin instance] ref_name]]} {
-        lappend register_arrivals [get_property $pin arrival_max_rise]
-    }
-}
-set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+# Each SRAM is clocked like the registers that take its read data. The
+# path of the nearest such register, from the last tree net ahead of
+# its clock gate down to the register, is copied with buffers of the
+# same strength in the same places, the last one at the SRAM's clock
+# pin. The SRAM then has the register's depth and share of wire, and
+# its arrival follows the registers at every corner. A clock gate is
+# copied as an RVT buffer, since the gate itself is RVT.
+set gate_copy_master BUFx2_ASAP7_75t_R
 
-# taps: tree cells of clk ahead of any gate, by place and arrival
-set taps {}
-set pending [list [[$block findBTerm clk] getNet]]
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![palmas_is_tree_cell [[$inst getMaster] getName]]} {
-            continue
-        }
-        set output [palmas_output $inst]
-        lappend taps [list $inst [$output getNet] \
-                          [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]]
-        lappend pending [$output getNet]
-    }
-}
-
-# The wire from a tap to the buffer adds about 0.45 ps/um at the slow
-# corner, and as much at the fast one. Cells are twice as fast there,
-# so a long tap wire puts an SRAM 40 ps behind the registers at the
-# fast corner while it is ahead of them at the slow one, and the grant
-# paths into it lose their hold window. Taps are therefore taken
-# within 10 um of the nearest one, and each um counts as much as a ps
-# of arrival.
-proc palmas_best_tap {taps x y delay target} {
-    set nearest 1e9
-    foreach tap $taps {
-        lassign [[lindex $tap 0] getLocation] tap_x tap_y
-        set nearest [expr {min($nearest, (abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0)}]
-    }
+proc palmas_capture_register {inst x y} {
+    set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]
     set best ""
-    set best_cost 0
-    foreach tap $taps {
-        lassign $tap inst net arrival
-        lassign [$inst getLocation] tap_x tap_y
-        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
-        if {$distance > $nearest + 10} {
+    set best_distance 1e12
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || ![llength [get_pins -of_objects $cell -filter "is_register_clock"]]} {
             continue
         }
-        set cost [expr {abs($arrival + $delay + 0.45 * $distance - $target) + $distance}]
-        if {$best eq "" || $cost < $best_cost} {
-            set best $tap
-            set best_cost $cost
+        set register [sta::sta_to_db_inst $cell]
+        lassign [$register getLocation] register_x register_y
+        set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $register
+            set best_distance $distance
         }
     }
     return $best
+}
+
+# Cells from the register up to and including its clock gate, and the
+# net that feeds the gate. An ungated register gives its leaf buffer
+# and the net above it.
+proc palmas_register_clock_path {register} {
+    set net [[$register findITerm CLK] getNet]
+    set cells {}
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [palmas_net_driver $net]
+        if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+            break
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} {
+            lappend cells $cell
+            return [list [lreverse $cells] [[$cell findITerm CLK] getNet]]
+        }
+        if {![palmas_is_tree_cell $master]} {
+            break
+        }
+        lappend cells $cell
+        set net [[lindex [palmas_inputs $cell] 0] getNet]
+    }
+    set leaf [lindex $cells 0]
+    return [list [list $leaf] [[lindex [palmas_inputs $leaf] 0] getNet]]
 }
 
 set pins_of {}
@@ -128,89 +120,119 @@ foreach entry $::palmas_sram_clock_pins {
     dict lappend pins_of $inst_name $pin_name
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set sram_buffers {}
+set sram_chains {}
 set count 0
 dict for {inst_name pins} $pins_of {
     set inst [$block findInst $inst_name]
     set box [[$inst findITerm [lindex $pins 0]] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set tap [palmas_best_tap $taps $x $y 40.0 $mean_arrival]
-    if {$tap eq ""} {
-        utl::error FLW 942 "No clk tree net found for $inst_name"
+    set register [palmas_capture_register $inst $x $y]
+    if {$register eq ""} {
+        utl::error FLW 942 "No register takes the read data of $inst_name"
     }
+    lassign [palmas_register_clock_path $register] path tap_net
+    incr count
 
-    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_[incr count]"]
-    set net [odb::dbNet_create $block "sram_clock_net_$count"]
-    $net setSigType CLOCK
-    [lindex [palmas_inputs $buffer] 0] connect [lindex $tap 1]
-    [palmas_output $buffer] connect $net
+    set net $tap_net
+    set chain {}
+    foreach cell $path stage [lrange {a b c d e f g h} 0 [expr {[llength $path] - 1}]] {
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} {
+            set master $gate_copy_master
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "sram_clock_${count}_$stage"]
+        [lindex [palmas_inputs $buffer] 0] connect $net
+        set net [odb::dbNet_create $block "sram_clock_net_${count}_$stage"]
+        $net setSigType CLOCK
+        [palmas_output $buffer] connect $net
+        if {$cell eq [lindex $path end]} {
+            $buffer setLocation $x $y
+        } else {
+            $buffer setLocation {*}[$cell getLocation]
+        }
+        $buffer setPlacementStatus PLACED
+        lappend chain $buffer
+    }
     foreach pin $pins {
         [$inst findITerm $pin] connect $net
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend sram_buffers [list $buffer $inst [lindex $pins 0] $x $y $tap]
+    lappend sram_chains [list $inst $chain]
+    utl::report [format "Clock: %s follows %s (%s)" $inst_name [$register getName] \
+                     [join [lmap cell $path {[$cell getMaster] getName}] " "]]
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Each buffer's own delay, once known, picks its tap again.
-set moved 0
-foreach entry $sram_buffers {
-    lassign $entry buffer inst pin x y tap
-    set delay [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
-                     - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
-    set better [palmas_best_tap $taps $x $y $delay $mean_arrival]
-    if {[lindex $better 1] ne [lindex $tap 1]} {
-        set input [lindex [palmas_inputs $buffer] 0]
-        $input disconnect
-        $input connect [lindex $better 1]
-        incr moved
-    }
-}
-estimate_parasitics -placement
-utl::report [format "Clock: %d SRAMs hung on the clk tree (%d taps moved), register mean arrival %.1f ps" \
-                 $count $moved $mean_arrival]
+# ------------------------------------------------------------------
+# SRAM taps on the worse corner
+# ------------------------------------------------------------------
 
-# Inputs with under 100 ps of setup slack, the grant paths, cannot be
-# padded for hold without costing setup. An SRAM whose such inputs
-# miss hold is clocked earlier, and one short of setup later, by half
-# the difference of their worst setup and hold slack, at most 30 ps.
-set skewed 0
-foreach entry $sram_buffers {
-    lassign $entry buffer inst pin x y tap
-    set setup_slack 1e9
-    set hold_slack 1e9
-    foreach data [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
-        if {[get_property $data is_clock] || [get_property $data slack_max] > 100.0} {
+# Where an SRAM still lands away from the register mean, its first
+# buffer moves to another tree net within 15 um, ahead of every gate,
+# chosen on the worse of the slow and fast corners' offsets.
+set taps {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isInputSignal] || ![palmas_is_tree_cell [[$cell getMaster] getName]]
+            || [string match sram_clock_* [$cell getName]]} {
             continue
         }
-        set setup_slack [expr {min($setup_slack, [get_property $data slack_max])}]
-        set hold_slack  [expr {min($hold_slack,  [get_property $data slack_min])}]
-    }
-    if {$setup_slack > 1e8} {
-        continue
-    }
-    set shift [expr {max(-30.0, min(30.0, ($hold_slack - $setup_slack) / 2))}]
-    if {abs($shift) < 5.0} {
-        continue
-    }
-    set input  [lindex [palmas_inputs $buffer] 0]
-    set arrival [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
-    set driver [palmas_net_driver [$input getNet]]
-    set tap_arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-    set better [palmas_best_tap $taps $x $y [expr {$arrival - $tap_arrival}] [expr {$arrival + $shift}]]
-    if {$better ne "" && [lindex $better 1] ne [$input getNet]} {
-        $input disconnect
-        $input connect [lindex $better 1]
-        incr skewed
+        set output [palmas_output $cell]
+        set pin [get_pins [$cell getName]/[[$output getMTerm] getName]]
+        dict set taps [$output getNet] [list $cell [lmap scene [palmas_scenes] {palmas_arrival $pin $scene}]]
+        lappend pending [$output getNet]
     }
 }
-estimate_parasitics -placement
-utl::report "Clock: $skewed SRAM clocks moved for their setup and hold slack"
+
+set means [palmas_register_means]
+palmas_report_sram_clocks "Clock before tap choice" $means
+foreach round {1 2} {
+    set moved 0
+    foreach entry $sram_chains {
+        lassign $entry inst chain
+        set first [lindex [palmas_inputs [lindex $chain 0]] 0]
+        set net [$first getNet]
+        if {![dict exists $taps $net]} {
+            continue
+        }
+        set pin [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] 0]
+        set offsets [lmap scene [palmas_scenes] {expr {[palmas_arrival $pin $scene] - [dict get $means $scene]}}]
+        set arrivals [lindex [dict get $taps $net] 1]
+        lassign [[lindex $chain 0] getLocation] x y
+        set best $net
+        set best_worst [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+        if {$best_worst < 5.0} {
+            continue
+        }
+        dict for {candidate tap} $taps {
+            lassign $tap cell candidate_arrivals
+            lassign [$cell getLocation] tap_x tap_y
+            if {abs($tap_x - $x) + abs($tap_y - $y) > 15000} {
+                continue
+            }
+            set worst [tcl::mathfunc::max {*}[lmap offset $offsets arrival $arrivals candidate_arrival $candidate_arrivals {
+                expr {abs($offset + $candidate_arrival - $arrival)}}]]
+            if {$worst < $best_worst - 3.0} {
+                set best $candidate
+                set best_worst $worst
+            }
+        }
+        if {$best ne $net} {
+            $first disconnect
+            $first connect $best
+            incr moved
+        }
+    }
+    estimate_parasitics -placement
+    utl::report "Clock: round $round moved $moved SRAM taps"
+}
+palmas_report_sram_clocks "Clock after tap choice" $means
 
 set trunk_count [palmas_route_trunk clk]
 utl::report "Clock: $trunk_count trunk nets of clk on M5 to M7 with a double rule"

@@ -45,6 +45,7 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc $::env(PALMAS_SDC)
 set_propagated_clock [all_clocks]
+palmas_report_sram_clocks "Route ECO" [palmas_register_means]
 
 # ------------------------------------------------------------------
 # Start of the change

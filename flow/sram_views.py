@@ -46,10 +46,16 @@ def main():
         stripped = strip_groups(text, "internal_power")
         if "internal_power" in stripped or stripped == text:
             sys.exit(f"FAIL SRAM views: {path} has no energy table to remove, or one was left")
+        stripped, leakages = re.subn(r"(\bcell_leakage_power\s*:\s*)[0-9.eE+-]+", r"\g<1>0", stripped)
+        if leakages != 1:
+            sys.exit(f"FAIL SRAM views: {path} has {leakages} cell leakage figures, not one")
+        if stripped.count("timing()") != text.count("timing()") or not stripped.count("timing()"):
+            sys.exit(f"FAIL SRAM views: {path} lost timing arcs")
         name = path.rsplit("/", 1)[-1]
         with open(f"{sys.argv[1]}/{name}", "w") as handle:
             handle.write(stripped)
-        print(f"{name}: {text.count('internal_power')} energy tables removed")
+        print(f"{name}: {text.count('internal_power')} energy tables removed, leakage set to zero, "
+              f"{stripped.count('timing()')} timing arcs kept")
 
 
 if __name__ == "__main__":

@@ -10,11 +10,11 @@ design  = "design.json"
 patience = 3
 
 # A trial layout in another build folder is judged with -D flow=FOLDER.
-# sram_views names the SRAMs' timing views; make ir-spec-power points
-# it at copies without energy tables.
+# sram_views holds the SRAMs' timing views that make sram-views derives
+# from the kit's, without their energy tables.
 [vars]
 flow       = "build/flow"
-sram_views = "$FLOW_HOME/platforms/asap7/lib/NLDM"
+sram_views = "build/sram_views"
 
 [files]
 synth = "$flow/synth/palmas_rtr.v"
