@@ -108,8 +108,21 @@ proc palmas_route_trunk {port} {
     foreach net $trunk {
         assign_ndr -ndr palmas_trunk -net [$net getName]
     }
-    set_net_routing -layers M5-M7 [get_nets [lmap net $trunk {$net getName}]]
+    palmas_hold_trunk_layers [lmap net $trunk {$net getName}]
     return [llength $trunk]
+}
+
+# OpenROAD sets layer ranges by net class only. Where the router takes
+# a range per net, PALMAS_ROUTER_HOOK names a script with a proc that
+# keeps the trunk on M5 to M7; without it the trunk takes the clock
+# layers, M4 to M7.
+proc palmas_hold_trunk_layers {names} {
+    if {[info exists ::env(PALMAS_ROUTER_HOOK)] && $::env(PALMAS_ROUTER_HOOK) ne ""} {
+        source $::env(PALMAS_ROUTER_HOOK)
+        palmas_trunk_layers [get_nets $names]
+        return 1
+    }
+    return 0
 }
 
 # ------------------------------------------------------------------

@@ -7,11 +7,13 @@ SHELL     := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 
 # FLOW_BUILD and SYNTH_PARAMETERS (such as VCS=3) may come from the
-# command line, so that sizing runs go side by side.
-FLOW_BUILD       ?= build/flow
-FLOW_THREADS     ?= 8
-PLATFORM_7M    = $(CURDIR)/$(FLOW_BUILD)/platform/asap7_7m
-PLATFORM_STAMP = $(PLATFORM_7M)/config.mk
+# command line, so that sizing runs go side by side. The rules write
+# $(CURDIR)/$(FLOW_BUILD), so an absolute FLOW_BUILD is made relative.
+FLOW_BUILD          ?= build/flow
+override FLOW_BUILD := $(shell realpath -m -s --relative-to=$(CURDIR) $(FLOW_BUILD))
+FLOW_THREADS        ?= 8
+PLATFORM_7M     = $(CURDIR)/$(FLOW_BUILD)/platform/asap7_7m
+PLATFORM_CONFIG = $(PLATFORM_7M)/config.mk
 
 RTL_FILES      = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FUNC_SDC       = constraints/palmas_rtr_func.sdc
@@ -38,13 +40,42 @@ PLACE_SCRIPTS     = flow/scan_stitch.tcl flow/place_repair.tcl flow/placed_def.t
         floorplan-check floorplan-check-bad
 
 # ------------------------------------------------------------------
+# Input stamps
+# ------------------------------------------------------------------
+
+# A stage reruns when the content of its own files or settings
+# changes, not their dates, since a new checkout dates every file
+# anew. Each stage has a stamp that stamp.sh rewrites only when that
+# content changes. Results pass from stage to stage by date, as only
+# the build writes them. FLOW_THREADS is left out, because runs at 4
+# and 8 threads gave the same netlists, DEF and SPEF to the byte.
+STAMPS = $(FLOW_BUILD)/stamps
+
+# $(1) files, $(2) settings as NAME=VALUE words. The + runs it under
+# make -n too, which then shows what a real run would do.
+stamp = +@flow/stamp.sh $@ $(1) -- $(2)
+
+# The last line of a stage keeps its stamp, the first prerequisite, as
+# the record of what the stage was built from. An edit undone before
+# the next run, or a make -n with other settings, then reruns nothing.
+built = @cp -p $< $<.built
+
+FORCE:
+
+# ------------------------------------------------------------------
 # Seven-layer platform
 # ------------------------------------------------------------------
 
-$(PLATFORM_STAMP): flow/make_platform.tcl
-	tclsh flow/make_platform.tcl $(FLOW_HOME)/platforms/asap7 $(PLATFORM_7M)
+$(STAMPS)/platform: FORCE
+	$(call stamp,flow/make_platform.tcl,FLOW_HOME=$(FLOW_HOME))
 
-flow-platform: $(PLATFORM_STAMP)
+# The copy keeps the kit's file dates, so its date is set here.
+$(PLATFORM_CONFIG): $(STAMPS)/platform
+	tclsh flow/make_platform.tcl $(FLOW_HOME)/platforms/asap7 $(PLATFORM_7M)
+	touch $@
+	$(built)
+
+flow-platform: $(PLATFORM_CONFIG)
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -52,11 +83,19 @@ flow-platform: $(PLATFORM_STAMP)
 
 # Synthesis runs twice: the first netlist sizes the outline, and its
 # floorplan gives the second one its wires.
-$(SYNTH_FIRST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(PLATFORM_STAMP)
-	$(call tools_synthesize,$(SYNTH_FIRST_DIR))
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,'SYNTH_PARAMETERS=$(SYNTH_PARAMETERS)')
 
-$(SYNTH_FLOORPLAN): $(SYNTH_FIRST) $(FLOORPLAN_SCRIPTS) flow/floorplan_def.tcl
+$(SYNTH_FIRST): $(STAMPS)/synth $(PLATFORM_CONFIG)
+	$(call tools_synthesize,$(SYNTH_FIRST_DIR))
+	$(built)
+
+$(STAMPS)/synth_floorplan: FORCE
+	$(call stamp,$(FLOORPLAN_SCRIPTS) flow/floorplan_def.tcl)
+
+$(SYNTH_FLOORPLAN): $(STAMPS)/synth_floorplan $(SYNTH_FIRST)
 	$(tools_floorplan_for_synthesis)
+	$(built)
 
 $(SYNTH_NETLIST): $(SYNTH_FLOORPLAN)
 	$(call tools_synthesize,$(SYNTH_DIR),FLOORPLAN=$(SYNTH_FLOORPLAN))
@@ -67,18 +106,34 @@ flow-synth: $(SYNTH_NETLIST)
 # Floorplan and placement
 # ------------------------------------------------------------------
 
-$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(FUNC_SDC) $(PLATFORM_STAMP)
+$(STAMPS)/netlist: FORCE
+	$(call stamp,$(FUNC_SDC))
+
+$(FLOW_RESULTS)/1_synth.odb: $(STAMPS)/netlist $(SYNTH_NETLIST) $(PLATFORM_CONFIG)
 	$(tools_flow_synth)
+	$(built)
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
+$(STAMPS)/floorplan: FORCE
+	$(call stamp,$(FLOORPLAN_SCRIPTS))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(FLOW_RESULTS)/1_synth.odb
 	$(tools_flow_floorplan)
+	$(built)
 
-$(PLACED_DEF): $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(STAMPS)/place: FORCE
+	$(call stamp,$(PLACE_SCRIPTS))
+
+$(PLACED_DEF): $(STAMPS)/place $(FLOW_RESULTS)/2_floorplan.odb
 	$(tools_flow_place)
 	test -s $@
+	$(built)
 
-$(FLOW_RESULTS)/4_cts.odb: $(PLACED_DEF) flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree.tcl
+$(STAMPS)/cts: FORCE
+	$(call stamp,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree.tcl $(ROUTER_HOOK))
+
+$(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts $(PLACED_DEF)
 	$(tools_flow_cts)
+	$(built)
 
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 flow-place: $(PLACED_DEF)
@@ -91,11 +146,19 @@ flow-cts: $(FLOW_RESULTS)/4_cts.odb
 # Each stage keeps its database, so a change reruns from the stage it
 # touches. Detailed routing follows global routing only on request
 # (flow-route), once the congestion and the slack there are read.
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_pre.tcl
-	$(tools_flow_grt)
+$(STAMPS)/grt: FORCE
+	$(call stamp,flow/grt_pre.tcl flow/clock_tree.tcl $(ROUTER_HOOK))
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_eco.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(STAMPS)/grt $(FLOW_RESULTS)/4_cts.odb
+	$(tools_flow_grt)
+	$(built)
+
+$(STAMPS)/route: FORCE
+	$(call stamp,flow/route_eco.tcl flow/clock_tree.tcl)
+
+$(FLOW_RESULTS)/5_route.odb: $(STAMPS)/route $(FLOW_RESULTS)/5_1_grt.odb
 	$(tools_flow_route)
+	$(built)
 
 $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
 	$(tools_flow_finish)
@@ -119,7 +182,23 @@ flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
 flow-route: $(FLOW_RESULTS)/5_route.odb
 flow-final: $(FINAL_DEF) $(FINAL_GDS)
 
-.PHONY: flow-grt flow-route flow-final
+# The route ECO alone, on the database that its hook saved after
+# detailed routing, then the steps after it. That database must be
+# newer than the global route, or it belongs to an older layout.
+ROUTE_BEFORE_ECO = $(FLOW_RESULTS)/5_2_route_before_eco.odb
+
+flow-route-eco: $(STAMPS)/route $(FLOW_RESULTS)/5_1_grt.odb
+	@test $(ROUTE_BEFORE_ECO) -nt $(FLOW_RESULTS)/5_1_grt.odb || \
+	    { echo "$(ROUTE_BEFORE_ECO) is missing or older than the global route; run make flow-route"; exit 1; }
+	$(tools_flow_route_eco)
+	$(built)
+	$(tools_flow_finish)
+	$(tools_flow_gds)
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+
+.PHONY: flow-grt flow-route flow-final flow-route-eco
 
 # ------------------------------------------------------------------
 # Equivalence
@@ -140,13 +219,21 @@ equivalence: $(EQUIV_DB) $(SYNTH_NETLIST) flow/equivalence_netlist.tcl
 # Placed timing and picture
 # ------------------------------------------------------------------
 
-$(PLACED_TIMING): $(PLACED_DEF) flow/report_placed.tcl
-	$(tools_placed_timing)
+$(STAMPS)/placed_timing: FORCE
+	$(call stamp,flow/report_placed.tcl $(FUNC_SDC))
 
-$(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
+$(PLACED_TIMING): $(STAMPS)/placed_timing $(PLACED_DEF)
+	$(tools_placed_timing)
+	$(built)
+
+$(STAMPS)/picture: FORCE
+	$(call stamp,flow/picture.tcl)
+
+$(PLACED_PICTURE): $(STAMPS)/picture $(PLACED_DEF)
 	mkdir -p $(FLOW_REPORTS)
 	QT_QPA_PLATFORM=offscreen PALMAS_DEF=$(PLACED_DEF) PALMAS_PLATFORM=$(PLATFORM_7M) \
 	    PALMAS_PICTURE=$@ openroad -exit -no_splash flow/picture.tcl
+	$(built)
 
 flow-timing: $(PLACED_TIMING)
 flow-picture: $(PLACED_PICTURE)

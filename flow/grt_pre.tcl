@@ -17,8 +17,11 @@ foreach net [[ord::get_db_block] getNets] {
 if {![llength $trunk]} {
     utl::error FLW 950 "No net carries the clock trunk rule"
 }
-set_net_routing -layers M5-M7 [get_nets $trunk]
-utl::report "Clock: [llength $trunk] trunk nets held to M5 to M7"
+if {[palmas_hold_trunk_layers $trunk]} {
+    utl::report "Clock: [llength $trunk] trunk nets held to M5 to M7"
+} else {
+    utl::report "Clock: [llength $trunk] trunk nets on the clock layers"
+}
 
 palmas_clock_wire_rc
 

@@ -306,7 +306,4 @@ if {[regexp {Metal (8|9|10) |UNDER (8|9|10)\s} $rules_text match]} {
     fail "rcx_patterns.rules still holds '$match'"
 }
 
-# The copy keeps the kit's file times; the stamp for make is new.
-file mtime [file join $target_dir config.mk] [clock seconds]
-
 puts "make_platform: $target_dir ends at M7"
