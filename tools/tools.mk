@@ -6,12 +6,16 @@
 GATESYN ?= gatesyn
 LAYPNR  ?= laypnr
 
+# laypnr keeps the clock trunk on its layers by a command of its own.
+ROUTER_HOOK = tools/trunk_layers.tcl
+
 # $(1) is the flow's work folder, $(2) the netlist it takes.
 tools_flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                   WORK_HOME=$(1) \
                   PALMAS_BUILD=$(CURDIR)/$(FLOW_BUILD) \
                   NUM_CORES=$(FLOW_THREADS) \
+                  PALMAS_ROUTER_HOOK=$(CURDIR)/$(ROUTER_HOOK) \
                   SYNTH_NETLIST_FILES=$(CURDIR)/$(2) \
                   OPENROAD_EXE=$(shell command -v $(LAYPNR))
 
@@ -85,6 +89,15 @@ endef
 define tools_flow_route
 	$(call tools_flow_make,$(FLOW_WORK),$(SYNTH_NETLIST)) $(call tools_flow_keep,$(FLOW_WORK)) \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+endef
+
+# The route ECO alone runs in the flow's settings, as its detailed-route
+# step would, and the fill and copy steps follow.
+define tools_flow_route_eco
+	$(call tools_flow_make,$(FLOW_WORK),$(SYNTH_NETLIST)) $(call tools_flow_keep,$(FLOW_WORK)) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/route_eco_rerun.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(call tools_flow_make,$(FLOW_WORK),$(SYNTH_NETLIST)) $(call tools_flow_keep,$(FLOW_WORK)) \
+	    do-5_3_fillcell do-5_route do-5_route.sdc
 endef
 
 define tools_flow_finish
