@@ -47,7 +47,8 @@ set_case_analysis 0 [get_ports scan_mode]
 
 # Layout leaves scan_en free (SCAN_EN_FREE in the flow's environment),
 # so that the shift paths get hold repair; sign-off holds it at 0.
-if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {
+set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
+if {!$scan_en_free} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -131,6 +132,14 @@ set_input_delay  {*}$register_outside -max 500 $register_scan_input
 set_input_delay  {*}$register_outside -min 0   $register_scan_input
 set_output_delay {*}$register_outside -max 500 $register_scan_output
 set_output_delay {*}$register_outside -min 0   $register_scan_output
+
+# During layout scan_en is timed as a scan pin of the core, so that its
+# tree to every scan flop and clock gate is buffered as a timed net.
+# The budget is tighter than shift needs.
+if {$scan_en_free} {
+    set_input_delay {*}$core_outside -max 75 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0  [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------
 # Crossings between clk and reg_clk

@@ -35,9 +35,8 @@ set_timing_derate -late  -cell_check 1.10 $sram_cells
 # Test mode
 # ------------------------------------------------------------------
 
-# Shift holds every scan flop on its scan input and every clock gate
-# open, and takes the resets from their pins.
-set_case_analysis 1 [get_ports scan_en]
+# Scan mode takes the resets from their pins. The tester moves scan_en
+# between shift and capture, so it is timed like the scan pins below.
 set_case_analysis 1 [get_ports scan_mode]
 
 # The tester holds both resets inactive while it shifts. Scan mode
@@ -81,6 +80,12 @@ set_output_delay {*}$core_outside -min 0    $core_scan_outputs
 
 set_input_delay  {*}$register_outside -max 5000 $register_scan_input
 set_input_delay  {*}$register_outside -min 0    $register_scan_input
+
+# scan_en reaches the scan flops and clock gates of both clocks. The
+# tester moves it on the core's scan clock, and both scan clocks run
+# from one tester period.
+set_input_delay {*}$core_outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0    [get_ports scan_en]
 set_output_delay {*}$register_outside -max 5000 $register_scan_output
 set_output_delay {*}$register_outside -min 0    $register_scan_output
 
@@ -109,16 +114,20 @@ set_output_delay {*}$register_outside -min 0    $register_outputs
 # Crossings between clk and reg_clk
 # ------------------------------------------------------------------
 
-# The two scan clocks stay asynchronous, and no chain crosses between
-# them. Functional crossing paths keep the core-period bound of the
-# functional mode, without hold, as the register port's handshake
-# qualifies them there.
+# No chain crosses between the two scan clocks. Functional crossing
+# paths between registers keep the core-period bound of the functional
+# mode, without hold, as the register port's handshake qualifies them
+# there. The bound starts at the registers, so that scan_en, which the
+# tester moves on clk, keeps its shift budget into the reg_clk flops.
+set core_registers     [all_registers -clock clk]
+set register_registers [all_registers -clock reg_clk]
+
 # acknowledge, interrupt and held read data into the register domain
-set_max_delay 740 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 740 -ignore_clock_latency -from $core_registers -to [get_clocks reg_clk]
 # no hold check on an asynchronous crossing
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from $core_registers -to [get_clocks reg_clk]
 
 # request and held address and data into the core domain
-set_max_delay 740 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 740 -ignore_clock_latency -from $register_registers -to [get_clocks clk]
 # no hold check on an asynchronous crossing
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from $register_registers -to [get_clocks clk]

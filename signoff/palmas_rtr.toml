@@ -117,7 +117,8 @@ reason = "held by the core side from before the acknowledge rises until the requ
 
 # Nothing samples the scan pins in the functional mode, so they take a
 # tenth of the period outside. The tester holds the functional pins in
-# shift and gives them half the shift period, as the scan pins.
+# shift and gives them half the shift period, as the scan pins, and
+# moves scan_en between shift and capture with the same budget.
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
 modes      = ["func"]
@@ -125,7 +126,7 @@ input_pct  = [0, 10]
 output_pct = [0, 10]
 
 [[timing.port]]
-name       = ["lnk*", "sa*", "xb*", "csr_*"]
+name       = ["lnk*", "sa*", "xb*", "csr_*", "scan_en"]
 modes      = ["shift"]
 input_pct  = [0, 50]
 output_pct = [0, 50]
