@@ -120,11 +120,11 @@ export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(PALMAS_ROOT)/flow/grt_pre.tcl
 
 # Hold repair on extracted wires after detailed routing, in ps. Its
-# hold came within 1 ps of sign-off's on the grant paths into the
-# SRAMs. Its setup read up to 5 ps high there, since a new buffer's
-# wires are not yet routed, so setup keeps the larger margin.
+# hold read up to 4.2 ps better than sign-off's on the grant paths into
+# the SRAMs. Its setup read up to 5 ps high there, since a new buffer's
+# wires are not yet routed.
 export POST_DETAIL_ROUTE_TCL   = $(PALMAS_ROOT)/flow/route_eco.tcl
-export PALMAS_ECO_HOLD_MARGIN  = 3
+export PALMAS_ECO_HOLD_MARGIN  = 6
 export PALMAS_ECO_SETUP_MARGIN = 6
 
 # ------------------------------------------------------------------
