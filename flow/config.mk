@@ -121,11 +121,13 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PALMAS_ROOT)/flow/grt_pre.tcl
 
 # Hold repair on extracted wires after detailed routing, in ps. Its
 # hold read up to 4.2 ps better than sign-off's on the grant paths into
-# the SRAMs. Its setup read up to 5 ps high there, since a new buffer's
-# wires are not yet routed.
-export POST_DETAIL_ROUTE_TCL   = $(PALMAS_ROOT)/flow/route_eco.tcl
-export PALMAS_ECO_HOLD_MARGIN  = 6
-export PALMAS_ECO_SETUP_MARGIN = 6
+# the SRAMs, so those inputs keep a larger margin than the rest. Its
+# setup read up to 5 ps high there, since a new buffer's wires are not
+# yet routed.
+export POST_DETAIL_ROUTE_TCL       = $(PALMAS_ROOT)/flow/route_eco.tcl
+export PALMAS_ECO_HOLD_MARGIN      = 3
+export PALMAS_ECO_SRAM_HOLD_MARGIN = 6
+export PALMAS_ECO_SETUP_MARGIN     = 6
 
 # ------------------------------------------------------------------
 # Run

@@ -122,7 +122,7 @@ foreach inst [get_cells -hierarchical * -filter "ref_name =~ fake*"] {
     }
 }
 
-set hold_margin  $::env(PALMAS_ECO_HOLD_MARGIN)
+set hold_margin  $::env(PALMAS_ECO_SRAM_HOLD_MARGIN)
 set setup_margin $::env(PALMAS_ECO_SETUP_MARGIN)
 set pad_cells    {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set pad_count    0
