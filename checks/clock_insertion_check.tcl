@@ -32,11 +32,11 @@ set platform $::env(PALMAS_PLATFORM)
 set lib_dir  $platform/lib/NLDM
 if {[catch {
     foreach vt {R L SL} {
-        # Where the kit ships two releases of a library, the later one
-        # is the platform's.
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib]] end]
+        # Where the kit ships two releases of a library, sign-off reads
+        # the earlier one.
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib]] 0]
         foreach group {INVBUF SIMPLE AO OA} {
-            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz]] end]
+            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz]] 0]
         }
     }
     read_liberty $lib_dir/fakeregfile_128x64.lib
@@ -55,153 +55,179 @@ if {[catch {
     give_up "design could not be read: $message"
 }
 
-# Routed wires are extracted; a placed design gets estimates, with
-# clock wires priced as M4 and M5.
-source $platform/setRC.tcl
+# ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+
+# The timer sees the extracted wires only once they are written out
+# and read back as SPEF; without that it times pin loads alone. The
+# platform's RC settings must come first, because they give the tech
+# its via resistances, which the extraction uses and the LEF lacks.
+# With PALMAS_SPEF the check reads that file (sign-off's extraction)
+# instead of extracting.
 if {[info exists ::env(PALMAS_SPEF)] && $::env(PALMAS_SPEF) ne ""} {
-    read_spef $::env(PALMAS_SPEF)
-    set wires "extracted"
-} elseif {[llength [get_nets -quiet clk]] && [[[ord::get_db_block] findNet clk] getWire] ne "NULL"} {
-    # PALMAS_RULES names the rules that sign-off extracts with. This
-    # extraction reads the clock about a third faster than sign-off's
-    # own SPEF, so PALMAS_SPEF is the figure to judge by.
-    set rules $platform/rcx_patterns.rules
-    if {[info exists ::env(PALMAS_RULES)] && $::env(PALMAS_RULES) ne ""} {
-        set rules $::env(PALMAS_RULES)
+    set spef $::env(PALMAS_SPEF)
+    if {![file readable $spef]} {
+        give_up "SPEF $spef cannot be read"
     }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    set wires "extracted"
+    set wires "read from $spef"
 } else {
-    set_wire_rc -clock -layers {M4 M5}
-    estimate_parasitics -placement
-    set wires "estimated"
+    foreach name {PALMAS_RULES PALMAS_SPEF_OUT} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            give_up "$name is not set"
+        }
+    }
+    set clock_net [[ord::get_db_block] findNet clk]
+    if {$clock_net eq "NULL" || [$clock_net getWire] eq "NULL"} {
+        give_up "clk has no routed wires in $::env(PALMAS_DEF)"
+    }
+    set spef $::env(PALMAS_SPEF_OUT)
+    if {[catch {
+        file mkdir [file dirname $spef]
+        source $platform/setRC.tcl
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(PALMAS_RULES)
+        write_spef $spef
+    } message]} {
+        give_up "extraction failed: $message"
+    }
+    set wires "extracted with [file tail $::env(PALMAS_RULES)] to $spef"
+}
+if {[catch {read_spef $spef} message]} {
+    give_up "SPEF $spef could not be read: $message"
 }
 unset_timing_derate
+
+# Every clock pin on a routed net must have its wires from the SPEF.
+# The report lists unannotated drivers, and the loads that a partly
+# annotated net leaves out. A net without wires in the layout rightly
+# has no parasitics.
+set block [ord::get_db_block]
+set clock_sources [lmap source [get_property [get_clocks clk] sources] {get_full_name $source}]
+with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [split $report "\n"] {
+    if {[string match Found* $line]} {
+        puts "Parasitics: $line"
+    }
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+        continue
+    }
+    if {$name in $clock_sources} {
+        set net [[$block findBTerm $name] getNet]
+    } else {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin] || ![llength [get_property $pin clocks]]} {
+            continue
+        }
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend unannotated $name
+    }
+}
+if {[llength $unannotated]} {
+    give_up "[llength $unannotated] clock pins of routed nets have no parasitics in $spef, such as [lindex $unannotated 0]"
+}
 
 # ------------------------------------------------------------------
 # Arrival at every clk sink
 # ------------------------------------------------------------------
 
-set arrivals {}
-set port_arrivals {}
-set macro_count 0
-
-# Registers on a path from or to a port, traced through logic in the
-# layout: forward from the inputs to data pins, backward from the
-# outputs. Clock and scan ports have no functional budget.
-set skipped_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend skipped_ports [get_full_name $source]
-    }
-}
-
-proc is_register {inst} {
+set registers {}
+set srams {}
+set sram_instances {}
+set unclocked {}
+foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    return [expr {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]}]
-}
-
-proc port_registers {} {
-    set block [ord::get_db_block]
-    set found [dict create]
-    foreach direction {INPUT OUTPUT} {
-        set pending {}
-        array unset seen
-        foreach bterm [$block getBTerms] {
-            set name [$bterm getName]
-            if {[$bterm getIoType] eq $direction && [$bterm getNet] ne "NULL"
-                && $name ni $::skipped_ports && ![string match scan_* $name]} {
-                lappend pending [$bterm getNet]
-            }
-        }
-        while {[llength $pending]} {
-            set next {}
-            foreach net $pending {
-                if {[info exists seen([$net getName])]} {
-                    continue
-                }
-                set seen([$net getName]) 1
-                foreach iterm [$net getITerms] {
-                    set wanted [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-                    if {!$wanted} {
-                        continue
-                    }
-                    set inst [$iterm getInst]
-                    if {[is_register $inst]} {
-                        set pin [[$iterm getMTerm] getName]
-                        if {[[$inst getMaster] isBlock] || $pin in {D QN Q}} {
-                            dict set found [$inst getName] 1
-                        }
-                        continue
-                    }
-                    foreach other [$inst getITerms] {
-                        set onward [expr {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]}]
-                        if {$onward && [$other getNet] ne "NULL"} {
-                            lappend next [$other getNet]
-                        }
-                    }
-                }
-            }
-            set pending $next
-        }
-    }
-    return $found
-}
-if {[catch {set port_registers [port_registers]} message]} {
-    give_up "port registers could not be traced: $message"
-}
-
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![is_register $inst]} {
+    set macro [$master isBlock]
+    if {!$macro && ![regexp {^(SDF|DFF)} [$master getName]]} {
         continue
     }
-    set macro [[$inst getMaster] isBlock]
     set name [$inst getName]
     foreach pin [get_pins -of_objects [get_cells $name] -filter "is_clock==1"] {
-        set clocks [get_property $pin clocks]
-        if {[llength $clocks] != 1 || [get_full_name $clocks] ne "clk"} {
+        set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+        if {[llength $clocks] == 0} {
+            lappend unclocked [get_full_name $pin]
+            continue
+        }
+        if {$clocks ne "clk"} {
             continue
         }
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || $arrival eq "INF"} {
             give_up "no arrival at [get_full_name $pin]"
         }
-        lappend arrivals [list $arrival [get_full_name $pin]]
-        if {[dict exists $port_registers $name]} {
-            lappend port_arrivals $arrival
+        if {$macro} {
+            lappend srams [list $arrival $name [get_property $pin lib_pin_name]]
+            dict set sram_instances $name 1
+        } else {
+            lappend registers [list $arrival [get_full_name $pin]]
         }
-        incr macro_count $macro
     }
 }
-if {$macro_count == 0 || [llength $arrivals] < 1000 || [llength $port_arrivals] == 0} {
-    give_up "found [llength $arrivals] clk sinks, $macro_count macro clock pins, [llength $port_arrivals] port registers"
+if {[llength $unclocked]} {
+    give_up "[llength $unclocked] clock pins see no clock, such as [lindex $unclocked 0]"
+}
+if {[llength $registers] < 1000 || [llength $srams] == 0} {
+    give_up "found [llength $registers] clk registers and [llength $srams] SRAM clock pins"
 }
 
 # ------------------------------------------------------------------
 # Figures
 # ------------------------------------------------------------------
 
-set arrivals [lsort -real -index 0 $arrivals]
-lassign [lindex $arrivals 0] earliest earliest_pin
-lassign [lindex $arrivals end] latest latest_pin
-set values [lmap entry $arrivals {lindex $entry 0}]
-set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-set port_spread 0.0
-foreach arrival $port_arrivals {
-    set port_spread [expr {max($port_spread, abs($arrival - $mean))}]
+# Count, earliest, latest, mean and skew of {arrival name} entries
+proc spread {entries} {
+    set entries [lsort -real -index 0 $entries]
+    set earliest [lindex $entries 0]
+    set latest [lindex $entries end]
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]] / [llength $entries]}]
+    return [list [llength $entries] $earliest $latest $mean \
+                 [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
 }
 
-puts [format "clk at %s (%s wires): %d sinks, %d of them SRAM clock pins, %d port registers" \
-          $corner $wires [llength $arrivals] $macro_count [llength $port_arrivals]]
-puts [format "  earliest %6.1f ps  %s" $earliest $earliest_pin]
-puts [format "  latest   %6.1f ps  %s" $latest $latest_pin]
-puts [format "  mean %.1f ps, skew %.1f ps, port registers within %.1f ps of the mean" \
-          $mean [expr {$latest - $earliest}] $port_spread]
+set sram_pins [lmap entry $srams {list [lindex $entry 0] [join [lrange $entry 1 2] /]}]
+set groups [list registers [spread $registers] "SRAM clock pins" [spread $sram_pins] \
+                "all sinks" [spread [concat $registers $sram_pins]]]
+set register_mean [lindex [dict get $groups registers] 3]
 
-set figures [format "insertion %.1f ps (limit %.0f at SS), skew %.1f ps, port registers within %.1f ps of the mean" \
-                 $latest $limit_ps [expr {$latest - $earliest}] $port_spread]
-if {$corner eq "SS" && $latest > $limit_ps} {
+puts ""
+puts "clk at $corner, wires $wires"
+puts [format "%-16s %6s %9s %9s %9s %9s" Sinks Count Earliest Latest Mean Skew]
+dict for {group figures} $groups {
+    lassign $figures count earliest latest mean skew
+    puts [format "%-16s %6d %9.1f %9.1f %9.1f %9.1f" \
+              $group $count [lindex $earliest 0] [lindex $latest 0] $mean $skew]
+}
+foreach group {registers "SRAM clock pins"} {
+    lassign [dict get $groups $group] count earliest latest
+    puts [format "  %-16s earliest at %s, latest at %s" $group [lindex $earliest 1] [lindex $latest 1]]
+}
+
+puts ""
+puts [format "SRAM clock pins at %s (%d SRAMs), against the register mean of %.1f ps" \
+          $corner [dict size $sram_instances] $register_mean]
+puts [format "%-40s %-5s %9s %9s" Instance Pin Arrival Offset]
+foreach entry [lsort -dictionary -index 1 $srams] {
+    lassign $entry arrival instance pin
+    puts [format "%-40s %-5s %9.1f %+9.1f" $instance $pin $arrival [expr {$arrival - $register_mean}]]
+}
+puts ""
+
+# ------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------
+
+lassign [dict get $groups "all sinks"] count earliest latest mean skew
+set insertion [lindex $latest 0]
+set figures [format "insertion %.1f ps (limit %.0f at SS), skew %.1f ps" $insertion $limit_ps $skew]
+foreach {group label} {registers registers "SRAM clock pins" SRAMs} {
+    lassign [dict get $groups $group] count earliest latest mean skew
+    append figures [format ", %s %.1f to %.1f ps (skew %.1f)" \
+                        $label [lindex $earliest 0] [lindex $latest 0] $skew]
+}
+if {$corner eq "SS" && $insertion > $limit_ps} {
     puts "FAIL clock insertion $corner: $figures"
     exit 1
 }

@@ -21,16 +21,24 @@ track-report:
 	cat $(TRACK_REPORT)
 
 # Insertion delay binds at the slow corner; the others are reported.
-# CHECK_SPEF_DIR may name a folder of SS.spef, TT.spef and FF.spef
-# from sign-off's own extraction, which the check then reads.
-export CHECK_SPEF_DIR
+# At each corner the check extracts the routed wires with the kit's
+# rules, as sign-off does, writes them to CLOCK_SPEF_DIR and times the
+# tree from that SPEF. CHECK_SPEF_DIR, given on the make command line,
+# names a folder of SS.spef, TT.spef and FF.spef (sign-off's own
+# parasitics folder, for one) that the check reads instead.
+CHECK_SPEF_DIR ?=
+CLOCK_RULES     = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+CLOCK_SPEF_DIR  = $(CHECK_DIR)/clock_spef
+CLOCK_THREADS  ?= 4
+
 clock-check:
-	mkdir -p $(CHECK_DIR)
+	mkdir -p $(CLOCK_SPEF_DIR)
 	status=0; for corner in SS TT FF; do \
-	    PALMAS_DEF=$(CHECK_DEF) PALMAS_SDC=$(FUNC_SDC) PALMAS_CORNER=$$corner \
-	    PALMAS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	    PALMAS_SPEF=$${CHECK_SPEF_DIR:+$$CHECK_SPEF_DIR/$$corner.spef} \
-	        $(LAYOUT_TOOL) checks/clock_insertion_check.tcl > $(CHECK_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	    PALMAS_DEF=$(CHECK_DEF) PALMAS_SDC=$(FUNC_SDC) PALMAS_CORNER=$$corner PALMAS_RULES=$(CLOCK_RULES) \
+	    PALMAS_SPEF=$(if $(CHECK_SPEF_DIR),$(CHECK_SPEF_DIR)/$$corner.spef) \
+	    PALMAS_SPEF_OUT=$(CLOCK_SPEF_DIR)/$$corner.spef \
+	        $(LAYOUT_TOOL) -threads $(CLOCK_THREADS) checks/clock_insertion_check.tcl \
+	        > $(CHECK_DIR)/clock_$$corner.log 2>&1 || status=1; \
 	    grep -E "^(PASS|FAIL) " $(CHECK_DIR)/clock_$$corner.log || { echo "FAIL clock insertion $$corner: no verdict"; status=1; }; \
 	done; exit $$status
 
@@ -48,12 +56,18 @@ grid-check:
 layout-checks: clock-check slvt-check grid-check
 
 # Each check on a layout with a laid-in fault; the target fails if a
-# check passes one.
-BAD_RUN = tests/cases/run_check_bad.sh
+# check passes one. The clock check meets a delay chain at one register
+# and a detour on the wire to one SRAM clock pin, both at the slow corner.
+BAD_RUN   = tests/cases/run_check_bad.sh
+CLOCK_BAD = PALMAS_SDC=$(FUNC_SDC) PALMAS_CORNER=SS PALMAS_RULES=$(CLOCK_RULES)
 
 layout-checks-bad:
 	$(BAD_RUN) tests/cases/clock_insertion_bad checks/clock_insertion_check.tcl $(CHECK_DEF) \
-	    $(PLATFORM_7M) $(CURDIR)/$(CHECK_DIR)/clock_insertion_bad PALMAS_SDC=$(FUNC_SDC) PALMAS_CORNER=SS
+	    $(PLATFORM_7M) $(CURDIR)/$(CHECK_DIR)/clock_insertion_bad $(CLOCK_BAD) \
+	    PALMAS_SPEF_OUT=$(CURDIR)/$(CHECK_DIR)/clock_insertion_bad/SS.spef
+	$(BAD_RUN) tests/cases/clock_insertion_bad_wire checks/clock_insertion_check.tcl $(CHECK_DEF) \
+	    $(PLATFORM_7M) $(CURDIR)/$(CHECK_DIR)/clock_insertion_bad_wire $(CLOCK_BAD) \
+	    PALMAS_SPEF_OUT=$(CURDIR)/$(CHECK_DIR)/clock_insertion_bad_wire/SS.spef
 	$(BAD_RUN) tests/cases/slvt_share_bad checks/slvt_share_check.tcl $(CHECK_DEF) \
 	    $(PLATFORM_7M) $(CURDIR)/$(CHECK_DIR)/slvt_share_bad
 	$(BAD_RUN) tests/cases/grid_track_bad checks/grid_track_check.tcl $(CHECK_DEF) \

@@ -20,6 +20,12 @@ if {$target eq ""} {
 set clock_pin [$target findITerm CLK]
 set net [$clock_pin getNet]
 $clock_pin disconnect
+
+# The leaf net's route ends on the register's pin, not on the chain's
+# input, so it is removed; the extraction would drop the open net, and
+# the check refuses a routed clock net without parasitics.
+odb::dbWire_destroy [$net getWire]
+
 lassign [$target getLocation] x y
 for {set i 0} {$i < 12} {incr i} {
     set cell [odb::dbInst_create $block $master "clock_delay_$i"]
