@@ -20,7 +20,9 @@ help:
 	@echo "make model            protocol models (not in CI)"
 	@echo "make flow-place       synthesis, floorplan and placement"
 	@echo "make own-checks       project checks on the final layout"
-	@echo "make signoff          layout to GDS, whole sign-off run and project checks"
+	@echo "make signoff          layout to GDS, hand-off views, whole sign-off run and project checks"
+	@echo "make handoff          layout to GDS and the hand-off views in build/handoff"
+	@echo "make views            hand-off views, with the LEF and Liberty copied into views/"
 
 # ------------------------------------------------------------------
 # Reference model
@@ -74,6 +76,7 @@ own-checks: flow-final
 SIGNOFF_ARGS ?=
 
 signoff: flow-final $(SRAM_VIEW_FILES)
+	$(MAKE) --no-print-directory handoff-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	checks/run_own_checks.sh || status=1; \

@@ -130,3 +130,16 @@ name       = ["lnk*", "sa*", "xb*", "csr_*", "scan_en"]
 modes      = ["shift"]
 input_pct  = [0, 50]
 output_pct = [0, 50]
+# ------------------------------------------------------------------
+# Hand-off views committed in views/
+# ------------------------------------------------------------------
+
+# make handoff builds them in build/handoff and make views copies them
+# into views/, so each committed view must equal the one last built.
+[[rebuilt]]
+committed = "views/palmas_rtr.lef"
+built     = "build/handoff/palmas_rtr.lef"
+
+[[rebuilt]]
+committed = "views/palmas_rtr_*.lib"
+built     = "build/handoff/palmas_rtr_*.lib"
