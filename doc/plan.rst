@@ -315,9 +315,18 @@ in the channels to the nearest M5 strap.
 
 The ``clk`` pin sits at the centre of the south edge. The trunk runs
 north up the central spine and branches east and west on M5 to M7
-with a non-default rule. SRAM clock pins join the register tree.
-Insertion delay from the pin to every flop and macro clock pin is at
-most 380 ps at the slow corner.
+with a non-default rule. Each SRAM clock pin is clocked like the
+register nearest it that takes its read data. The path of that
+register from the last tree net ahead of its clock gate is copied with
+buffers of the same strength in the same places, a clock gate by an
+RVT buffer, and the last buffer stands at the SRAM's clock pin. The
+SRAM then has the register's depth and share of wire and follows the
+registers at every corner, which the grant paths into the SRAM read
+ports need, since their hold and setup windows are a few tens of ps.
+Where an SRAM still lands more than 5 ps from the register mean, its
+first buffer moves to another tree net within 15 um, chosen on the
+worse of the slow and fast corners. Insertion delay from the pin to
+every flop and macro clock pin is at most 380 ps at the slow corner.
 
 8.6 Threshold voltage
 ---------------------

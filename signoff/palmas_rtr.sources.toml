@@ -4,9 +4,9 @@
 # ------------------------------------------------------------------
 
 # Written by flow/bump_sources.py from the routed DEF: 16 um pads on
-# a 40 um pitch for each rail, centred on the die, VSS offset from
-# VDD by 20 um in both directions, fed only where an M7 strap passes
-# under a pad, at points 2 um apart over the pad's height.
+# a 40 um pitch for each rail, centred on the die, VSS offset
+# from VDD by 20 um in both directions, fed only where an M7 strap
+# passes under a pad, at points 2 um apart over the pad's height.
 
 [power]
 sources.VDD = [
