@@ -13,7 +13,7 @@ include tools/tools.mk flow/flow.mk flow/checks.mk flow/tests.mk tools/sim.mk
 -include flow/handoff.mk tools/handoff.mk
 -include formal/model.mk
 
-.PHONY: help ci model-test signoff-function signoff-early signoff-layout own-checks signoff sram-views
+.PHONY: help ci model-test signoff-function signoff-early signoff-layout own-checks signoff sram-views sram-views-bad
 
 help:
 	@echo "make ci               tests that every landing runs"
@@ -64,6 +64,13 @@ $(SRAM_VIEW_FILES) &: $(SRAM_KIT_VIEWS) flow/sram_views.py
 	python3 flow/sram_views.py $(SRAM_VIEWS) $(SRAM_KIT_VIEWS)
 
 sram-views: $(SRAM_VIEW_FILES)
+
+# Views that have no energy table left must be refused.
+sram-views-bad: $(SRAM_VIEW_FILES)
+	mkdir -p build/sram_views_bad
+	if python3 flow/sram_views.py build/sram_views_bad $(SRAM_VIEW_FILES); then \
+	    echo "sram_views.py took views without energy tables"; exit 1; fi
+	@echo "sram_views.py refused views without energy tables, as it must"
 
 # ------------------------------------------------------------------
 # Whole run

@@ -26,6 +26,7 @@ checks=(
     "reset_unknown_bad reset-sim-bad"
     "feed_points       sources-check"
     "feed_points_bad   sources-check-bad"
+    "sram_views_bad    sram-views-bad"
 )
 
 status=0

@@ -12,7 +12,8 @@ Palmas-RTR design review
 ==========
 
 The plan was reviewed against the requirements by working concrete
-cases through it. Each finding, its fix and the test or run that
+cases through it. Rows R10 to R13 come from a reading of the first
+routed layout and its flow. Each finding, its fix and the test or run that
 covers it are listed in the following table. A row names its cover
 only where that test or run exists and passes; the run table in runs/
 gives the figures.
@@ -52,6 +53,21 @@ R8   Hold padding at about 3,000 SRAM inputs is    Minor    ``VCS`` is chosen on
 R9   The locked ceiling of 160,000 cells is above  Minor    None to the ceiling. Synthesized cells are     The sizing runs: 66,193 synthesized cells at
      what one sign-off level holds here (about              kept under 100,000.                            ``VCS`` = 3.
      110,000 synthesized).
+R10  SRAM clock pins hung on tree nets ahead of    Serious  Each SRAM copies the clock path of the         Run record "SRAM clock paths and hold at FF":
+     every gate, chosen on the slow corner alone,           register that takes its read data, and a tap   SRAM offsets within -8.6 to +21.8 ps at SS, TT
+     spread 139 ps at SS, and grant paths into              is chosen on the worse of the slow and fast    and FF, hold met at FF in sign-off's slack run.
+     the SRAM read ports missed hold at FF.                 corners (specification, section 8.5).
+R11  ``scan_en`` under case analysis in both       Minor    In ``shift`` it has half the shift period on   Sign-off ``slack`` and ``crossings`` in both
+     modes: its tree was never timed, and it had            ``clk``, and the crossing bounds start at the   modes on the routed layout.
+     no input delay during layout.                          registers. The flow times it at a tenth of
+                                                            the core period.
+R12  The drop depends on where the chip's bump     Minor    Sign-off's drop check run with the array       Run record "SRAM power and bump alignment";
+     grid falls; a corner-aligned array was                 centred and corner-aligned; the worse one      the integration notes give the alignment.
+     never checked on the final grid.                       (centred) is the array of record.
+R13  The SRAM powers of the specification were     Minor    Sign-off reads SRAM views derived at build     Run record "SRAM power and bump alignment":
+     added to the fake views' own energy and                time without energy tables and leakage, with   73.6 mW of SRAM power, slack equal on both
+     leakage, so every whole run counted about              the timing arcs unchanged.                     views.
+     three times the specified SRAM power.
 ==== ============================================= ======== ============================================= ==============================================
 
 The ``VCS`` = 2 run of R7 is not in the bench list, because the bench
