@@ -11,91 +11,567 @@ Palmas-RTR integration notes
 1 Block
 =======
 
-Palmas-RTR is delivered as one hardened block, ``palmas_rtr``, with
-its routed database, GDS, LEF, Liberty timing views, the technology
-set-up script, the pin order and a per-layer track-usage report. It
-uses metal up to M7 only. Its behaviour at the ports is given in the
-Palmas-RTR interface specification.
+Palmas-RTR is the input unit of the torus router. It is delivered as
+one hard macro, ``palmas_rtr``, of 269.244 x 150.660 um on ASAP7 with
+a metal stack that ends at M7. It takes 256-bit flits on eight input
+ports, buffers them in 48 SRAM macros, routes each packet and presents
+routed flits to the switch allocator and crossbar. Its behaviour at the
+ports is given in the Palmas-RTR interface specification, and its
+structure and clocking in the Palmas-RTR specification. The sizing
+parameter ``VCS`` is 3, so every port has three VCs.
+
+The block uses every layer from M1 to M7, and its abstract blocks all
+seven over the whole die, so the top routes nothing across it.
+
+Unless a figure names another run, it comes from the layout from which
+``make views`` built the hand-off views (the hand-off layout), and from
+the checks of section 1.2 on it.
+
+1.1 Views
+---------
+
+The views are listed in the following table. Files under
+``build/handoff`` are built and not committed, and the two committed
+views are in ``views/``.
+
+================== ============================================ ==============================================
+View               File                                         Use
+================== ============================================ ==============================================
+Routed database    ``build/handoff/palmas_rtr.odb``             Assembly and ECO in the router
+Routed DEF         ``build/handoff/palmas_rtr.def``             Assembly in other tools
+GDS                ``build/handoff/palmas_rtr.gds``             Stream-out, chip DRC and LVS
+Abstract           ``views/palmas_rtr.lef``                     Floorplan and routing of the top
+Timing models      ``views/palmas_rtr_{SS,TT,FF}.lib``          Timing of the top in mode ``func``
+Gate netlist       ``build/handoff/palmas_rtr.v``               Simulation, equivalence, timing with the SPEF
+Physical netlist   ``build/handoff/palmas_rtr_physical.v``      LVS and power connection
+Parasitics         ``build/handoff/palmas_rtr_{SS,TT,FF}.spef`` Timing of the netlist at each corner
+Constraints        ``build/handoff/palmas_rtr_func.sdc``,       Block constraints of each mode, read with the
+                   ``build/handoff/palmas_rtr_shift.sdc``       netlist and the SPEF
+Technology script  ``build/handoff/make_platform.tcl``          Seven-layer platform from the installed kit
+Pin order          ``build/handoff/palmas_rtr_pins.txt``        Side, layer and place of every pin
+Track report       ``build/handoff/palmas_rtr_tracks.txt``      Track use per layer, grid share of M6 and M7
+================== ============================================ ==============================================
+
+The abstract holds the die outline, the 4,555 signal pins as laid out
+(1,064 on M4, 1,213 on M5, 1,064 on M6 and 1,214 on M7) and
+obstructions over the whole die on M1 to M7. Its ``VDD`` and ``VSS``
+pins are not the whole M7 straps. Each is cut down to the strap
+pieces under the bumps of section 5, 80 pieces for each rail, which
+cover that rail's 680 feed points.
+
+The timing models describe mode ``func`` at the corners of the
+following table. Each was written from the routed database, the
+hand-off SPEF of its corner and the functional constraints without
+their driving cells, so the top adds its own drivers. The models carry
+no on-chip variation derate and no timing exception (section 9).
+
+====== ======== =============
+Corner Supply   Temperature
+====== ======== =============
+SS     0.63 V   100 C
+TT     0.70 V   25 C
+FF     0.77 V   0 C
+====== ======== =============
+
+Each model has 4,555 pins and 9,066 arcs. ``scan_en`` and
+``scan_mode`` have no arcs, because the functional constraints hold
+them at 0, and neither have the 22 register-port inputs that no logic
+reads (``csr_addr[1:0]`` and ``csr_wdata[31:12]``). The models carry
+the ``clk`` and ``reg_clk`` trees as clock-tree-path arcs. The model
+check times a sample of arcs in a one-instance top at 740.7 ps, with
+the results of the following table, all taken against the edge at the
+block's ``clk`` pin.
+
+====== ======================== ======================== ==================
+Corner ``clk`` to ``xb0_valid`` ``clk`` to ``xb0_valid`` ``sa0_gnt`` setup,
+       late (ps)                early (ps)               hold (ps)
+====== ======================== ======================== ==================
+SS     488.0                    454.1                    31.1, 209.7
+TT     358.0                    339.9                    21.9, 161.3
+FF     287.1                    274.7                    16.0, 151.7
+====== ======================== ======================== ==================
+
+The gate netlist holds the 88,650 instances that have signal pins. The
+physical netlist adds the 92,223 taps, fill and decap cells and the
+supply connections of all 180,873 instances.
+
+The kit ships one set of extraction rules, so the three SPEF files are
+one extraction and differ only in their date line. The corners differ
+in the cell libraries alone.
+
+The constraints are those of the block, written on the routed layout
+after the clock tree in ps and fF. Each sources no file and names no
+path or variable, and gives the same slack as the source constraints
+at SS, TT and FF. Their port delays name a register clock pin inside
+the block as reference (section 4), so they apply to the netlist and
+not to the models.
+
+The technology script runs alone with Tcl, as ``tclsh make_platform.tcl
+SOURCE_PLATFORM TARGET_FOLDER``, where ``SOURCE_PLATFORM`` is the
+installed ASAP7 platform. It deletes every layer above M7 from the
+technology LEF, the RC settings, the extraction rules and the router's
+settings, and changes nothing else, so the kit's DRC and LVS decks
+still apply.
+
+1.2 Building the views
+----------------------
+
+``make handoff`` runs the flow to the final layout, with its route ECO,
+and then builds every view in ``build/handoff``, each with its check.
+``make views`` builds the views from the layout as it stands and
+copies the abstract and the three timing models into ``views/``, where
+they are committed. ``make signoff`` also builds the views before it
+runs the sign-off command, whose rebuilt check compares each committed
+view with the one last built and fails when they differ. The checks
+write their verdicts to ``build/handoff/checks.txt``, and on the
+hand-off layout they gave the results of the following table.
+
+================ =========================================================================
+Check            Result
+================ =========================================================================
+Top layer        PASS, no shape above M7 in the database, the DEF and the GDS
+Abstract         PASS, size, pins, supply pieces and obstructions as the DEF
+Timing models    PASS, 4,555 pins and 9,066 arcs at each corner, clock to output falls
+                 from SS to FF
+Constraints      PASS, both modes stand alone and give the source's slack at SS, TT, FF
+Netlists         PASS, 92,223 physical cells and 180,873 supply connections in the
+                 physical netlist, none in the gate netlist
+Technology       PASS, the script alone rebuilds the layout's platform from the kit
+Pin order        PASS, 4,555 ports on the sides, layers and places of the pin plan, and
+                 the check fails on a layout with two crossbar pins swapped
+Grid share       PASS, 18.7% of the M6 tracks and 23.1% of the M7 tracks (limit 30%)
+================ =========================================================================
 
 2 Pins
 ======
 
-The pins are placed as the following table shows. Positions run from
-the south-west corner for the west edge, from the south-east corner for
-the east edge, and from west to east on the south and north edges.
+The 4,555 signal pins are listed one a line in the pin order file,
+at their centres in um from the die's lower left corner. The following
+table sums them by side.
 
-========== ============================================= ===========
-Edge       Pins, in order                                Layers
-========== ============================================= ===========
-West       Link ports 0, 1, 2, 3 from south to north     M4, M6
-East       Link ports 7, 6, 5, 4 from south to north     M4, M6
-South      Ports 0 to 7 from west to east, each port's   M5, M7
-           flit, request and grant pins together, and
-           ``clk`` at the centre
-North      Register port, ``reg_clk``, ``rst_n``,        M5, M7
-           ``reg_rst_n``, scan pins
-========== ============================================= ===========
+====== ====== ========
+Side   Pins   Layers
+====== ====== ========
+West   1,064  M4, M6
+East   1,064  M4, M6
+South  2,273  M5, M7
+North  154    M5, M7
+====== ====== ========
 
-With this order the link paths of neighbouring ports are nested and
-never cross. The exact pin coordinates are written by the floorplan
-script and can be read from the LEF.
+Each port's pins stay together, as the following table shows. Link
+pins run up the west edge for ports 0 to 3 and up the east edge for
+ports 7 to 4, both from the south corners. The crossbar and allocator
+pins of each port share one span of the south edge, ports 0 to 7 from
+west to east, with the allocator pins in the middle of the crossbar
+pins. Spans are in um along the edge, from its south end on the west
+and east edges and from its west end on the south edge.
 
-3 Clock and reset
-=================
+==== ====== ================== ================== ==================
+Port Link   Link span          Crossbar span      Allocator span
+     side                      (south)            (south)
+==== ====== ================== ================== ==================
+0    West   1.068 to 38.096    11.916 to 41.040   25.116 to 27.280
+1    West   38.220 to 75.280   42.348 to 71.504   55.548 to 57.680
+2    West   75.420 to 112.400  72.780 to 101.904  85.980 to 88.144
+3    West   112.572 to 149.584 103.212 to 132.368 116.412 to 118.544
+4    East   112.572 to 149.584 136.140 to 165.264 149.340 to 151.504
+5    East   75.420 to 112.400  166.572 to 195.728 179.772 to 181.904
+6    East   38.220 to 75.280   197.004 to 226.128 210.204 to 212.368
+7    East   1.068 to 38.096    227.436 to 256.592 240.636 to 242.768
+==== ====== ================== ================== ==================
 
-``clk`` is the root of the block's tree at the centre of the south
-edge. The block's insertion delay from that pin to every flop and
-SRAM clock pin is at most 380 ps at the slow corner, so the link layer
-and crossbar on the same root can be balanced to it. ``reg_clk`` is
-asynchronous to ``clk``. Both resets are asynchronous at the pins, are
-synchronized inside, and must be held low for at least 20 ns.
+Each link has 266 pins (263 inputs and three credit outputs), each
+crossbar port 262 outputs, and each allocator port 22 pins (four grant
+inputs and 18 request outputs). In a link span ``lnk{p}_data[0]`` lies
+at the south end, and the data bits are followed northward by
+``head``, ``idle``, ``tail``, ``valid``, ``vc`` and ``credit``. A south
+span holds, from west to east, ``xb{p}_data[127:0]``, the allocator
+pins, ``xb{p}_head``, ``tail``, ``valid`` and ``vc``, and
+``xb{p}_data[255:128]``. Within each interface the pins alternate
+between the two layers of their edge.
 
-4 Power
+The remaining pins are listed in the following table, in order from
+west to east.
+
+===================================================== ===== ====== ======== ===================
+Pins                                                  Count Side   Layers   Place (um)
+===================================================== ===== ====== ======== ===================
+``clk``                                               1     South  M7       134.224
+``scan_in[n]``, ``scan_out[n]``, n = 0 to 15          32    North  M5, M7   1.884 to 55.696
+Register port ``csr_*``                               85    North  M5, M7   57.420 to 203.148
+``reg_clk``                                           1     North  M7       204.880
+``reg_rst_n``                                         1     North  M5       206.652
+``rst_n``                                             1     North  M7       208.400
+``scan_en``                                           1     North  M5       210.108
+``scan_mode``                                         1     North  M7       211.856
+``scan_in[n]``, ``scan_out[n]``, n = 31, 16 to 30     32    North  M5, M7   213.564 to 267.408
+===================================================== ===== ====== ======== ===================
+
+The scan pins stand in pairs, ``scan_in[n]`` west of ``scan_out[n]``.
+
+3 Clocks
+========
+
+``clk`` is the root of the core tree, and its pin lies near the centre
+of the south edge (section 2). The trunk runs north up a spine between
+the macro columns of ports 3 and 4 and branches east and west on M5 to
+M7, and the SRAM clock pins join the register tree. ``reg_clk`` enters
+on the north edge and clocks the 71 registers of the register domain.
+It is asynchronous to ``clk``.
+
+The insertion delay and skew of ``clk`` are given in the following
+table, as ``make clock-check`` measured them on the hand-off layout
+from sign-off's extraction of it (``CHECK_SPEF_DIR`` set to sign-off's
+parasitics folder). Arrivals run from the ``clk`` pin, driven by
+``BUFx2_ASAP7_75t_R``, to every clock pin, without derate. The 80 SRAM
+clock pins belong to the 48 SRAMs.
+
+====== ================= ======= ========== ========= ======== ========
+Corner Sinks             Count   Earliest   Latest    Mean     Skew
+                                 (ps)       (ps)      (ps)     (ps)
+====== ================= ======= ========== ========= ======== ========
+SS     Registers         18,583  268.9      292.8     282.9    24.0
+SS     SRAM clock pins   80      278.3      304.7     289.4    26.3
+SS     All               18,663  268.9      304.7     282.9    35.8
+TT     Registers         18,583  202.7      230.3     218.9    27.6
+TT     SRAM clock pins   80      212.4      233.9     222.8    21.5
+TT     All               18,663  202.7      233.9     219.0    31.2
+FF     Registers         18,583  166.7      197.3     184.9    30.6
+FF     SRAM clock pins   80      175.7      196.9     186.9    21.2
+FF     All               18,663  166.7      197.3     184.9    30.6
+====== ================= ======= ========== ========= ======== ========
+
+The insertion delay, the latest arrival at any sink, is 304.7 ps at SS
+against the specification's limit of 380 ps.
+
+The link layer and the crossbar hang on the same ``clk`` root, and
+their registers must be balanced to the block's register mean, which
+is 282.9 ps after the ``clk`` pin at SS, 218.9 ps at TT and 184.9 ps
+at FF. The port budgets of section 4 count from that mean, so with
+this balance they hold as stated. Any difference between the top's
+clock arrival and the mean is taken from the budget on one side of
+the boundary.
+
+The project's checks do not measure the insertion delay of
+``reg_clk``. The timing models give it as clock-tree-path arcs, and
+the register port's budgets count from the mean of its registers in the
+same way.
+
+4 Port budgets
+==============
+
+The block was timed with the port budgets below. Every input and
+output delay counts from the clock's arrival at one register clock
+pin, the one nearest the mean arrival of that clock's registers over
+the three corners. The hand-off constraints name these pins as
+reference, ``u_port6.u_head.g_vc[2].head_q[219]$_DFF_P_/CLK`` for
+``clk`` and ``u_csr_port.csr_rdata[5]$_DFF_P_/CLK`` for ``reg_clk``.
+Every input is driven by ``BUFx2_ASAP7_75t_R``, every output carries
+4 fF, and every minimum delay is 0 ps. Uncertainty is 22 ps for setup
+and 8 ps for hold on every clock in both modes.
+
+The budgets of mode ``func`` are listed in the following table.
+
+==================== ============================================== ========= ========= ==========
+Interface            Ports                                          Clock     Input     Output
+                                                                              max (ps)  max (ps)
+==================== ============================================== ========= ========= ==========
+Link flits, state    ``lnk{p}_valid``, ``head``, ``tail``, ``vc``,  ``clk``   300
+                     ``data``, ``idle``
+Link credits         ``lnk{p}_credit``                              ``clk``             330
+Grants               ``sa{p}_gnt``, ``sa{p}_gnt_vc``                ``clk``   370
+Route requests       ``sa{p}_req``, ``req_more``, ``req_port``,     ``clk``             370
+                     ``req_class``
+Crossbar flits       ``xb{p}_*``                                    ``clk``             370
+Register port        ``csr_*``                                      reg_clk   2000      2000
+Scan chains 0 to 30  ``scan_in[30:0]``, ``scan_out[30:0]``          ``clk``   75        75
+Scan chain 31        ``scan_in[31]``, ``scan_out[31]``              reg_clk   500       500
+==================== ============================================== ========= ========= ==========
+
+In ``func``, ``scan_mode`` and ``scan_en`` are held at 0 and have no
+budget. The layout flow leaves ``scan_en`` free with the 75 ps budget
+of the core scan pins, so that its tree is buffered as a timed net,
+but sign-off and the hand-off constraints hold it at 0. Paths from
+``rst_n`` and ``reg_rst_n`` to their synchronizers are bounded at
+740 ps without clock latency and have no hold check.
+
+In mode ``shift`` both clocks run at 10 ns. ``scan_mode``, ``rst_n``
+and ``reg_rst_n`` are held at 1, and every port takes half the shift
+period outside the block, as the following table shows.
+
+================================================= ========= ========= ==========
+Ports                                             Clock     Input     Output
+                                                            max (ps)  max (ps)
+================================================= ========= ========= ==========
+``scan_in[30:0]``, ``scan_out[30:0]``             ``clk``   5000      5000
+``scan_in[31]``, ``scan_out[31]``                 reg_clk   5000      5000
+``scan_en``                                       ``clk``   5000
+``lnk{p}_*``, ``sa{p}_*``, ``xb{p}_*``            ``clk``   5000      5000
+``csr_*``                                         reg_clk   5000      5000
+================================================= ========= ========= ==========
+
+The tester moves ``scan_en`` on ``clk``, and it reaches the scan flops
+and clock gates of both clocks.
+
+Paths between ``clk`` and ``reg_clk`` are bounded at 740 ps, one core
+period, without clock latency and without a hold check, in both modes.
+They are the crossings of the register port's handshake, whose held
+data stay stable until the handshake closes.
+
+5 Power
 =======
 
-The M7 straps are the block's supply pins. The drop analysis assumes
-chip bumps of 16 um on a 40 um pitch for each rail, with VDD and VSS
-offset by 20 um in both directions, and feeds each rail only where its
-M7 straps pass under its bumps. The bump array is centred on the die,
-with the VDD centres 10 um below and left of a 40 um grid through the
-die's centre and the VSS centres 10 um above and right of it, so that
-each rail has 28 bumps and neither is far from an edge. Each strap
-under a bump is fed at points 2 um apart over the bump's height, since
-the bump joins it over that whole length. The points are written into
-the sign-off configuration by ``flow/bump_sources.py`` from the routed
-DEF, and ``make sources-check`` fails when the committed list no longer
-matches the layout. The block's share of the static drop is 3% of the
-supply on each rail. Where the chip adds its own drop above the block,
-the shares add.
+5.1 Supply pins and bumps
+-------------------------
 
-5 Link layer
-============
+The grid has M1 followpin rails doubled on M2, and straps on M5, M6
+and M7 every 5.4 um for each net. The M6 straps are horizontal and
+0.416 um wide, and the M7 straps vertical and 0.544 um wide, 49 for
+each net. The M7 straps are the block's supply pins, and the chip's
+bumps feed them from above. The drop analysis assumes the bump array
+of the following table.
 
-The link layer drives ``lnk{p}_idle`` high when it has stopped its
+================ ===========================================================
+Item             Value
+================ ===========================================================
+Pad              16 x 16 um
+Pitch            40 um in x and in y, for each rail
+VSS offset       20 um from VDD in x and in y
+Alignment        Centred, VDD 10 um below and left of a 40 um grid through
+                 the die's centre, VSS 10 um above and right of it
+Pads on the die  28 for each rail, 7 columns of 4
+================ ===========================================================
+
+The pad centres of the centred array are given in the following
+table, in um from the die's lower left corner, with i from 0 to 6 and
+j from 0 to 3. The outer pads overhang the die edge and feed only the
+straps under them.
+
+===== ================== ==================
+Rail  x                  y
+===== ================== ==================
+VDD   4.622 + 40 i       25.330 + 40 j
+VSS   24.622 + 40 i      5.330 + 40 j
+===== ================== ==================
+
+The analysis feeds each rail only where its M7 straps pass under its
+pads, on every such strap at points 2 um apart over the pad's height,
+since the pad joins the strap over that whole length. That gives 680
+feed points for each rail. ``make sources`` writes them from the
+routed DEF into the sign-off configuration, and ``make sources-check``
+fails when the committed list no longer matches the layout. The
+abstract's supply pins are the strap pieces that these points cover.
+
+5.2 Static drop
+---------------
+
+The block's share of the static drop is 3% of the supply on each rail,
+the specification's limit. Each buffer SRAM is taken as 2.0 mW and
+each table SRAM as 0.6 mW, 73.6 mW for the 48 SRAMs. These powers are
+estimates, so every drop figure below is an estimate.
+
+The drop figures are listed in the following table. Each comes from
+the sign-off command's ``power`` and ``ir`` checks, and the run named
+is the run record that gives it.
+
+================================ =========================== ==================== =============== ======== ========
+Run                              Layout                      SRAM power counted   Array           VDD      VSS
+================================ =========================== ==================== =============== ======== ========
+SRAM power and bump alignment    commit 1971377              estimates and the    centred         1.98%    1.65%
+                                                             views' leakage
+SRAM power and bump alignment    commit 1971377              estimates and the    corner-aligned  1.88%    1.68%
+                                                             views' leakage
+SRAM power and bump alignment    trial layout, flow at       estimates only       centred         1.96%    1.68%
+                                 d9453f8
+================================ =========================== ==================== =============== ======== ========
+
+On the trial layout the power check counted 127.7 mW in all, of which
+73.6 mW are the SRAM estimates. Its worst drop on both rails lay at
+the third buffer of an SRAM clock path, in the channel beside an SRAM
+column.
+
+5.3 Alignment
+-------------
+
+The drop was checked for two alignments of the array only, centred on
+the die and aligned to its lower left corner (a VDD pad on the corner
+and the first VSS pad 20 um inside it). Both meet 3% with margin. The
+top must keep 16 um pads on a 40 um pitch for each rail, with VSS
+offset from VDD by 20 um in both directions, in one of these two
+alignments. Any other pad size, pitch, offset or alignment is not
+covered, and the drop must then be run again with that array's feed
+points.
+
+The abstract's supply pins are drawn for the centred array. With the
+corner-aligned array the pads fall on other strap pieces, so the
+abstract must be rebuilt from that array's feed points, which
+``python3 flow/bump_sources.py DEF FILE corner`` writes.
+
+The chip's own drop above the block adds to the block's share, so the
+chip's budget must allow for the block's 3%.
+
+6 Resets
+========
+
+The block has two resets, both active low, as the following table
+lists.
+
+============= =================== ===========================
+Reset         Domain              Minimum low time
+============= =================== ===========================
+``rst_n``     Core (``clk``)      20 ns (4 reg_clk cycles)
+``reg_rst_n`` Register            20 ns (4 reg_clk cycles)
+              (``reg_clk``)
+============= =================== ===========================
+
+Each pin is asynchronous to both clocks and may be asserted and
+released at any time, in either order, and the two may overlap. Each
+enters its own domain through a two-flop synchronizer and the other
+domain through another. Every register takes the synchronized reset
+synchronously, because the kit's scan flops have no reset pin, so both
+assertion and release take effect on clock edges. The core registers
+take the reset within four ``clk`` edges of the pin and the register
+domain within three ``reg_clk`` edges. Both clocks must therefore run
+while a reset is held. The minimum low time is that of section 3.2 of
+the Palmas-RTR specification. It covers both synchronizers of either
+domain and is 27 ``clk`` cycles in the core domain.
+
+The effect of each reset is summarized in the following table. Section
+3 of the Palmas-RTR interface specification gives it in full.
+
+=================== ==================================================== ===============================================
+Event               Core domain                                          Register domain
+=================== ==================================================== ===============================================
+``rst_n`` alone     Every register cleared, buffers empty, epoch 0.      The open access ends with ``csr_err``, and new
+                    Route tables and buffer SRAMs keep their contents.   accesses wait until the core has left reset.
+                    No credit returned until after the reset.            ``csr_irq`` falls.
+``reg_rst_n`` alone The open access is forgotten. Traffic goes on.       Every register cleared. The open access is
+                                                                         dropped without ``csr_ack``.
+Both                As ``rst_n`` alone                                   As ``reg_rst_n`` alone
+=================== ==================================================== ===============================================
+
+No port accepts a transfer while the logic behind it is in reset.
+Sections 8.1 and 8.2 give what the link and allocator ports do during
+and after the core reset.
+
+The SRAMs are not reset, so software rebuilds both route tables after
+power-up. After a core reset alone software restores ``EPOCH`` to the
+pod's epoch before traffic resumes.
+
+In scan mode (``scan_mode`` = 1) the reset pins drive the registers
+directly, without the synchronizers, so that the tester controls them.
+
+7 Scan
+======
+
+The block is full scan. Its 18,654 flops are scan flops, stitched by
+placement into 32 chains, each from ``scan_in[n]`` to ``scan_out[n]``.
+Chains 0 to 30 shift on ``clk`` and chain 31 on ``reg_clk``. No chain
+crosses between the clocks, and none ends on the first stage of a
+synchronizer. ``scan_out[n]`` is driven by the last flop of its chain.
+
+The chains are listed in the following table, as ``make scan-check``
+traced them on the hand-off layout.
+
+=============================================================== ========= ======== ========
+Chains                                                          Clock     Flops    Parity
+=============================================================== ========= ======== ========
+0, 1, 3, 5, 7, 9, 10, 12, 14, 16, 18, 20, 21, 23, 25, 27, 29    ``clk``   599      1
+2, 4, 6, 8, 11, 13, 15, 17, 19, 22, 24, 26, 28, 30              ``clk``   600      0
+31                                                              reg_clk   71       1
+=============================================================== ========= ======== ========
+
+The kit's scan flop has only an inverted output, so each flop inverts
+the bit that it passes on, and some chains hold inverters as well.
+Parity is the number of inversions from ``scan_in[n]`` to
+``scan_out[n]``, modulo 2. A bit leaves ``scan_out[n]`` after as many
+shift cycles as the chain has flops, and inverted where the parity is
+1.
+
+In shift, ``scan_mode`` and ``scan_en`` are 1 and both clocks run at
+10 ns. The tester holds ``rst_n`` and ``reg_rst_n`` at 1, and drives
+and samples the scan pins with the budgets of section 4. ``scan_en``
+is also the test enable of the 42 clock gates, so every gated register
+shifts. A whole load takes 600 shift cycles, 6 us. In functional
+operation ``scan_mode`` and ``scan_en`` must be 0.
+
+8 Link layer and allocator
+==========================
+
+8.1 Link layer
+--------------
+
+The partner may send a flit on a VC only while it holds a credit for
+it. After the core reset ends, and after ``lnk{p}_idle`` falls, the
+partner holds no credit, and the port pulses ``lnk{p}_credit[v]`` once
+for each free slot of VC v, at most once a cycle for each VC. At
+``VCS`` = 3 the VCs own 43, 43 and 42 slots. While the port runs, a
+slot is freed when its flit is loaded into the crossbar output
+register, and its credit pulse follows within three cycles. A flit
+that arrives without a credit, on a VC of 3 or more, or while
+``lnk{p}_idle`` is 1, is dropped and counted in ``ERR_LINK``.
+
+The link layer drives ``lnk{p}_idle`` to 1 when it has stopped its
 partner at a packet boundary of every VC and no flit is on the link,
-and holds it until a new partner is connected. While it is high the
-port returns no credits and any credit held by the old partner is
-void. When it falls, the new partner starts with no credits and the
-port returns one credit for each free slot of each VC, one pulse per
-VC a cycle.
+and holds it until it has a new partner. While it is 1 the port
+returns no credits, and any credit that the old partner held is void.
 
-Two rules bind the link layer, both found by the protocol models.
+Three rules bind the link layer and the software, all found by the
+protocol models (Palmas-RTR protocol models, section 4).
 
-* It must drop every credit pulse in a cycle in which it drives
-  ``lnk{p}_idle`` at 1. The port sees idle one cycle late, so a pulse
-  for a flit that left just before can still appear.
-* On a link that ``REPATCH`` names, it must hold ``lnk{p}_idle`` at 1
-  from the stop until the swap (``STATUS`` bit 9). A link that gets its
-  new partner and lowers idle before the drain has seen it quiesced is
-  never quiesced again, and the drain does not end.
+* The link layer drops every ``lnk{p}_credit`` pulse in a cycle in
+  which it drives ``lnk{p}_idle`` at 1, and never passes one to the
+  next partner. The port sees idle late, so a pulse for a flit that
+  left just before can still appear.
+* On a link that ``REPATCH`` names, the link layer holds
+  ``lnk{p}_idle`` at 1 from the stop until the swap (``STATUS`` bit
+  9). A link that gets its new partner and lowers idle before the drain
+  has seen it quiesced is never quiesced again, and the drain does not
+  end.
+* Software starts a rebuild only when no packet of the shadow table's
+  epoch is left in the pod, in any unit or on any link.
+  ``OLD_PACKETS`` = 0 in every chip is necessary and not sufficient.
 
-6 Allocator
-===========
+8.2 Allocator
+-------------
 
-The request outputs are registered and the allocator samples them at
-the end of a cycle. It may grant a VC in the next cycle when its
-``sa{p}_req`` bit was set, and in two consecutive cycles only when the
-request sampled before the second grant had ``sa{p}_req_more`` set.
-The grant must arrive no later than 370 ps into its cycle, and the
-flit appears on ``xb{p}_*`` in the following cycle. A grant that breaks
-the rule is ignored and counted.
+The request outputs are registered, and the allocator samples them at
+the end of a cycle. It may grant VC v in the next cycle when
+``sa{p}_req[v]`` was 1, and in two consecutive cycles only when the
+request sampled before the second grant had ``sa{p}_req_more[v]`` set.
+``sa{p}_req_port`` and ``sa{p}_req_class`` give the route of VC v's
+packet and are 0 while its request is 0. The grant must arrive no
+later than 370 ps into its cycle (section 4), because it addresses the
+buffer in that cycle, and the flit appears on ``xb{p}_*`` in the
+following cycle. ``xb{p}_*`` hold their last value while
+``xb{p}_valid`` is 0.
+
+A grant that breaks the rule, or names a VC of 3 or more, is ignored
+and counted in ``ERR_GRANT``, and no flit leaves. It still counts as a
+grant for the rule. A grant during the core reset is ignored and not
+counted.
+
+9 Known limits
+==============
+
+The known limits of the hand-off are the following.
+
+* The timing models carry no on-chip variation derate, so the top
+  applies its own derates to them. The block itself was timed with 5%
+  on cells and wires.
+* Paths between ``clk`` and ``reg_clk`` carry no exception in the
+  models. The reset pins appear as plain setup arcs against both
+  clocks, so the top declares the two clocks asynchronous and bounds
+  the reset pins itself, as the block does (section 4).
+* The models cover mode ``func`` only. Shift is timed on the netlist
+  with the SPEF and the shift constraints.
+* The SRAMs are the kit's fake macros, whose timing views are typical
+  only, so their timing at SS and FF is not characterized. The block's
+  timing derates them by 10% at every corner in its place.
+* Every drop figure rests on the specification's SRAM powers and is an
+  estimate. The drop was checked for the centred and the corner-aligned
+  arrays only.
+* The three SPEF files are one extraction, because the kit ships one
+  set of extraction rules.
+* The abstract's supply pins are drawn for the centred bump array.
+* The insertion delay of ``reg_clk`` is not checked.
