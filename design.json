@@ -63,7 +63,8 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=reset_limits +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,6 +29,8 @@ module palmas_rtr_tb;
   localparam int IDLE_GRACE          = 0;
   localparam int BUFFERED_LAG        = 2;
   localparam int ACCESS_CYCLE_LIMIT  = 5;
+  localparam int RESET_MIN_PS        = 20000;
+  localparam int IRQ_RETURN_CYCLES   = 12;
 
   localparam logic [15:0] REG_ID          = 16'h0000;
   localparam logic [15:0] REG_EPOCH       = 16'h0004;
@@ -386,6 +388,7 @@ module palmas_rtr_tb;
   int           epoch_mode;
   bit           valid_only;
   bit           reset_grants;
+  bit           reset_carry_on;
 
   // link partners
   int           partner_credit [PORTS][MAX_VCS];
@@ -456,6 +459,8 @@ module palmas_rtr_tb;
   bit           core_down;
   int           core_fall_cycle;
   int           core_rise_cycle;
+  int           late_flits     [PORTS];
+  int           late_grants    [PORTS];
   bit           idle_now       [PORTS];
   int           idle_rise_cycle[PORTS];
 
@@ -467,6 +472,7 @@ module palmas_rtr_tb;
   logic [31:0]  job_wdata;
   int           job_timeout;
   bit           job_keep;
+  bit           job_prompt;
   int           job_check;
   bit           job_expect_err;
   logic [31:0]  job_expected;
@@ -484,6 +490,22 @@ module palmas_rtr_tb;
   realtime      last_reset_time;
   realtime      reg_fall_time;
   bit           reg_monitor_on;
+
+  // outputs at the end of a reset
+  logic [MAX_VCS-1:0]   release_credit [PORTS];
+  logic [MAX_VCS-1:0]   release_req    [PORTS];
+  logic [MAX_VCS-1:0]   release_more   [PORTS];
+  logic [3*MAX_VCS-1:0] release_port   [PORTS];
+  logic [MAX_VCS-1:0]   release_class  [PORTS];
+  logic                 release_valid  [PORTS];
+  logic [34:0]          release_csr;
+  bit           prompt_start;
+
+  // software state of the reset runs
+  bit           tables_ready;
+  int           loaded_case;
+  bit           rebuild_open;
+  bit           irq_armed;
 
   // ------------------------------------------------------------------
   // Reporting
@@ -838,6 +860,8 @@ module palmas_rtr_tb;
         expected_grant[p] = 0;
         expected_shadow[p] = 0;
         expected_route[p] = 0;
+        late_flits[p] = 0;
+        late_grants[p] = 0;
         for (int v = 0; v < vc_slots; v++) begin
           clear_rings(p, v);
           partner_credit[p][v] = 0;
@@ -891,10 +915,19 @@ module palmas_rtr_tb;
     previous = grant_prev_vc[p];
 
     if (core_down) begin
-      if (reset_grants) begin
+      if (reset_grants || reset_carry_on) begin
         sa_gnt[p] = 1;
         sa_gnt_vc[p] = 3'($urandom_range(7, 0));
       end
+      return;
+    end
+
+    // The allocator has not yet seen the reset in the first two cycles
+    // after it, so it grants on requests that the reset has cleared.
+    if (reset_carry_on && cycle <= core_rise_cycle + 1) begin
+      sa_gnt[p] = 1;
+      sa_gnt_vc[p] = 3'($urandom_range(7, 0));
+      late_grants[p]++;
       return;
     end
 
@@ -1076,12 +1109,38 @@ module palmas_rtr_tb;
     inject_link[p] = 0;
   endfunction
 
+  // A partner that has not seen the core reset goes on sending. Heads
+  // name a group that is valid in both tables, so that none counts a
+  // route error.
+  function automatic void send_flit_into_reset(int p);
+    int group;
+    bit valid;
+    if (idle_now[p]) return;
+    valid = 0;
+    for (int i = 0; i < 64 && !valid; i++) begin
+      group = $urandom_range(255, 0);
+      valid = group_valid(table_case[0], group) && group_valid(table_case[1], group);
+    end
+    lnk_valid[p] = 1;
+    lnk_head[p] = valid && $urandom_range(3, 0) == 0;
+    lnk_tail[p] = $urandom_range(3, 0) == 0;
+    lnk_vc[p] = 3'($urandom_range(vcs - 1, 0));
+    lnk_data[p] = random_data(p, int'(lnk_vc[p]));
+    lnk_data[p][7:0] = 8'(group);
+    lnk_data[p][8] = 1'($urandom_range(1, 0));
+    if (!core_down) late_flits[p]++;
+  endfunction
+
   function automatic void drive_link(int p, int c);
     int candidates [MAX_VCS];
     int count;
     lnk_valid[p] = 0;
     lnk_head[p] = 0;
     lnk_tail[p] = 0;
+    if (reset_carry_on && (core_down || c <= core_rise_cycle + 1)) begin
+      send_flit_into_reset(p);
+      return;
+    end
     if (core_down) return;
 
     case (inject_link[p])
@@ -1323,8 +1382,14 @@ module palmas_rtr_tb;
       job_rdata = '0;
       job_err = 0;
       job_acked = 0;
-      while (reg_rst_n !== 1'b1) @(negedge reg_clk);
-      @(negedge reg_clk);
+
+      // A prompt access is sampled by the first rising edge of reg_clk.
+      if (job_prompt) begin
+        if (reg_clk !== 1'b0) @(negedge reg_clk);
+      end else begin
+        while (reg_rst_n !== 1'b1) @(negedge reg_clk);
+        @(negedge reg_clk);
+      end
       csr_req = 1;
       csr_we = job_we;
       csr_addr = job_address;
@@ -1390,8 +1455,10 @@ module palmas_rtr_tb;
 
   task automatic csr_access(input bit we, input logic [15:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit err, output bit acked,
-                            input int timeout = 400, input bit keep = 0, input int check = CHECK_NONE);
+                            input int timeout = 400, input bit keep = 0, input int check = CHECK_NONE,
+                            input bit prompt = 0);
     job_check = check;
+    job_prompt = prompt;
     job_we = we;
     job_address = address;
     job_wdata = wdata;
@@ -1622,6 +1689,7 @@ module palmas_rtr_tb;
   // ------------------------------------------------------------------
 
   task automatic load_config(int case_index);
+    loaded_case = case_index;
     csr_write(REG_DIM, case_words[case_index][0]);
     csr_write(REG_COORD, case_words[case_index][1]);
     csr_write(REG_TWIST, case_words[case_index][2]);
@@ -2813,12 +2881,21 @@ module palmas_rtr_tb;
       fail("access lost across a core reset");
     end
 
-    // an access in the first cycle after the reset ends
+    // The port takes the access at the rising edge 2.5 ns after csr_req
+    // rises. A core reset falling after that ends the access within the
+    // reset, and its write never takes effect after the reset.
+    if (core && offset_ps > 2500 && acked && last_ack_time > fall + 20.0)
+      fail($sformatf("access taken before a core reset %0d ps into it acknowledged %0.1f ns after the reset ended",
+                     offset_ps, last_ack_time - fall - 20.0));
+
+    // the next access after the reset
     if (core) begin
       csr_expect(REG_DIM, 32'h0);
       csr_read(REG_REPATCH, data);
       if (data !== 32'h0 && !(write && data === value))
         fail($sformatf("REPATCH %h after a write against a core reset, written %h", data, value));
+      if (write && offset_ps > 2500 && data !== 32'h0)
+        fail($sformatf("write taken before a core reset %0d ps into it took effect after the reset", offset_ps));
     end else begin
       csr_expect(REG_ID, {16'h5254, 12'h0, 4'(vcs)});
       csr_read(REG_REPATCH, data);
@@ -2964,6 +3041,477 @@ module palmas_rtr_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Resets at the limits of the specification
+  // ------------------------------------------------------------------
+
+  function automatic void take_release();
+    for (int p = 0; p < port_count; p++) begin
+      release_credit[p] = lnk_credit[p];
+      release_req[p]    = sa_req[p];
+      release_more[p]   = sa_req_more[p];
+      release_port[p]   = sa_req_port[p];
+      release_class[p]  = sa_req_class[p];
+      release_valid[p]  = xb_valid[p];
+    end
+    release_csr = {csr_ack, csr_err, csr_irq, csr_rdata};
+  endfunction
+
+  // A reset of the minimum length spans both synchronizers and the cycle
+  // that takes it, so every output of its domain is at its reset value
+  // in the instant before the pin rises.
+  function automatic void judge_release(bit core, bit reg_side, string what);
+    logic [3*MAX_VCS-1:0] port_mask;
+    port_mask = (3*MAX_VCS)'((1 << (3 * vcs)) - 1);
+    if (core) begin
+      for (int p = 0; p < port_count; p++)
+        if ((release_credit[p] & vc_mask) !== '0 || (release_req[p] & vc_mask) !== '0
+            || (release_more[p] & vc_mask) !== '0 || (release_port[p] & port_mask) !== '0
+            || (release_class[p] & vc_mask) !== '0 || release_valid[p] !== 1'b0)
+          fail($sformatf("port %0d as %s ends: credit %b req %b more %b port %h class %b xb_valid %b", p, what,
+                         release_credit[p] & vc_mask, release_req[p] & vc_mask, release_more[p] & vc_mask,
+                         release_port[p] & port_mask, release_class[p] & vc_mask, release_valid[p]));
+      if (release_csr[32] !== 1'b0) fail($sformatf("csr_irq 1 as %s ends", what));
+    end
+    if (reg_side && release_csr !== '0)
+      fail($sformatf("csr_ack %b csr_err %b csr_irq %b csr_rdata %h as %s ends", release_csr[34], release_csr[33],
+                     release_csr[32], release_csr[31:0], what));
+  endfunction
+
+  // Resets of the minimum length, falling core_ps and reg_ps after the
+  // call. Returns as the later one ends.
+  task automatic reset_pair(bit core, bit reg_side, int core_ps, int reg_ps);
+    string what;
+    what = (core && reg_side) ? "both resets" : core ? "a core reset" : "a register reset";
+    fork
+      begin
+        if (core) begin
+          #(core_ps * 1ps);
+          rst_n = 0;
+          #(RESET_MIN_PS * 1ps);
+          take_release();
+          judge_release(1, 0, what);
+          rst_n = 1;
+        end
+      end
+      begin
+        if (reg_side) begin
+          #(reg_ps * 1ps);
+          reg_rst_n = 0;
+          reg_fall_time = $realtime;
+          #(RESET_MIN_PS * 1ps);
+          take_release();
+          judge_release(0, 1, what);
+          reg_rst_n = 1;
+        end
+      end
+    join
+  endtask
+
+  task automatic to_reg_phase(int phase_ps);
+    @(negedge reg_clk);
+    #(phase_ps * 1ps);
+  endtask
+
+  task automatic ensure_tables();
+    if (tables_ready) return;
+    program_tables(CASE_D0, CASE_D1);
+    tables_ready = 1;
+  endtask
+
+  // Registers after a core reset. Flits and grants of the two cycles
+  // after the pin rises meet logic that may still be in reset, so each
+  // may or may not have been counted.
+  task automatic check_core_cleared();
+    logic [31:0] data;
+    csr_expect(REG_EPOCH, 32'h0);
+    csr_expect(REG_DIM, 32'h0);
+    csr_expect(REG_COORD, 32'h0);
+    csr_expect(REG_TWIST, 32'h0);
+    csr_expect(REG_PATCH, 32'h0);
+    csr_expect(REG_DATELINE, 32'h0);
+    csr_expect(REG_REPATCH, 32'h0);
+    csr_expect(REG_IRQ_ENABLE, 32'h0);
+    csr_expect(REG_STATUS, STATUS_EMPTY);
+    csr_expect(REG_OLD_PACKETS, 32'h0);
+    csr_expect(REG_QUIESCED, 32'h0);
+    for (int p = 0; p < port_count; p++) begin
+      csr_read(REG_ERRORS + 16'(4 * p), data);
+      if (data[31:16] !== 16'h0 || int'(data[7:0]) > late_flits[p] || int'(data[15:8]) > late_grants[p])
+        fail($sformatf("port %0d ERRORS %h after a core reset, with %0d flits and %0d grants after the pin rose", p,
+                       data, late_flits[p], late_grants[p]));
+      if (data !== 32'h0) csr_write(REG_ERRORS + 16'(4 * p), 32'h0);
+    end
+    if (csr_irq !== 1'b0) fail("csr_irq not 0 after a core reset");
+    irq_armed = 0;
+    rebuild_open = 0;
+  endtask
+
+  // Registers after a register reset alone, which changes nothing in the core
+  task automatic check_core_kept(logic [31:0] repatch);
+    csr_expect(REG_EPOCH, {31'h0, current_epoch});
+    csr_expect(REG_DIM, case_words[loaded_case][0]);
+    csr_expect(REG_COORD, case_words[loaded_case][1]);
+    csr_expect(REG_TWIST, case_words[loaded_case][2]);
+    csr_expect(REG_PATCH, case_words[loaded_case][3]);
+    csr_expect(REG_DATELINE, case_words[loaded_case][4]);
+    csr_expect(REG_REPATCH, repatch);
+    csr_expect(REG_IRQ_ENABLE, {31'h0, irq_armed});
+    if (irq_armed) csr_expect(REG_STATUS, STATUS_REBUILD_DONE, STATUS_REBUILD_DONE);
+    check_errors();
+  endtask
+
+  // A rebuild of the shadow tables from their own configuration, so that
+  // one cut short by a reset leaves every entry as it was.
+  task automatic start_rebuild();
+    epoch_mode = EPOCH_CURRENT;
+    wait_old_gone();
+    load_config(table_case[!current_epoch]);
+    csr_write(REG_COMMAND, 32'h1);
+    rebuild_open = 1;
+  endtask
+
+  task automatic arm_interrupt();
+    if (irq_armed) return;
+    start_rebuild();
+    wait_status(STATUS_REBUILD_BUSY | STATUS_REBUILD_DONE, STATUS_REBUILD_DONE, "rebuild done");
+    rebuild_open = 0;
+    csr_write(REG_IRQ_ENABLE, 32'h1);
+    irq_armed = 1;
+    repeat (8) @(negedge reg_clk);
+    if (csr_irq !== 1'b1) fail("csr_irq not set by rebuild done");
+    epoch_mode = EPOCH_BOTH;
+  endtask
+
+  task automatic disarm_interrupt();
+    if (rebuild_open)
+      wait_status(STATUS_REBUILD_BUSY | STATUS_REBUILD_DONE, STATUS_REBUILD_DONE, "rebuild done");
+    csr_write(REG_STATUS, STATUS_REBUILD_DONE);
+    csr_write(REG_IRQ_ENABLE, 32'h0);
+    rebuild_open = 0;
+    irq_armed = 0;
+  endtask
+
+  // a random operating state for the next reset; a drain only before a core reset, which ends it
+  task automatic random_state(bit core);
+    int choice;
+    set_traffic(MODE_SATURATE, 1, 16, EPOCH_BOTH, POLICY_RANDOM);
+    choice = $urandom_range(core ? 3 : 2, 0);
+    case (choice)
+      1: begin
+        note("from a rebuild under traffic");
+        start_rebuild();
+      end
+      2: begin
+        note("from counted errors and a raised interrupt");
+        arm_interrupt();
+        for (int p = 0; p < port_count; p++) begin
+          if ($urandom_range(1, 0) == 1) inject_link[p] = LINK_BAD_VC;
+          if ($urandom_range(1, 0) == 1) inject_grant[p] = GRANT_BAD_VC;
+        end
+      end
+      3: begin
+        note("from a drain waiting for a re-patched link");
+        arm_interrupt();
+        csr_write(REG_REPATCH, 32'h1 << $urandom_range(7, 0));
+        csr_write(REG_COMMAND, 32'h2);
+      end
+      default: note("from traffic of both epochs");
+    endcase
+    wait_cycles($urandom_range(200, 20));
+  endtask
+
+  // a read sampled by the first rising edge of reg_clk after the reset ends
+  task automatic first_access(bit core_cleared);
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit err;
+    bit acked;
+    expected = core_cleared ? 32'h0 : case_words[loaded_case][0];
+    fork
+      csr_access(0, REG_DIM, '0, data, err, acked, 400, 0, CHECK_NONE, 1);
+      begin
+        repeat (IRQ_RETURN_CYCLES) @(negedge reg_clk);
+        if (irq_armed && !core_cleared && csr_irq !== 1'b1) fail("csr_irq not raised again after a register reset");
+      end
+    join
+    if (!acked || err || data !== expected)
+      fail($sformatf("read of DIM in the first cycle after the reset: acknowledged %b csr_err %b data %h, expected %h",
+                     acked, err, data, expected));
+  endtask
+
+  task automatic recover_core();
+    check_core_cleared();
+    check_credits_settled();
+    restore_state(1'($urandom_range(1, 0)));
+  endtask
+
+  task automatic recover_register();
+    check_core_kept(32'h0);
+    if (rebuild_open) begin
+      wait_status(STATUS_REBUILD_BUSY | STATUS_REBUILD_DONE, STATUS_REBUILD_DONE, "rebuild done");
+      if (!irq_armed) csr_write(REG_STATUS, STATUS_REBUILD_DONE);
+      rebuild_open = 0;
+    end
+  endtask
+
+  // Both resets of the minimum length from the power-up state, which the
+  // simulator makes random when the run is given +verilator+rand+reset+2.
+  task automatic run_reset_start();
+    judge_release(1, 1, "the power-up resets");
+    check_core_cleared();
+    check_credits_settled();
+    ensure_tables();
+    smoke_traffic(300);
+  endtask
+
+  // A reset ends at five phases of reg_clk, each followed by an access
+  // that the first rising edge of reg_clk samples.
+  task automatic run_reset_first_access();
+    logic [31:0] data;
+    logic [31:0] prior;
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit err;
+    bit acked;
+    bit core;
+    bit reg_side;
+    ensure_tables();
+    prior = 32'h0;
+    csr_write(REG_REPATCH, prior);
+    for (int k = 0; k < 15; k++) begin
+      core = k % 3 != 1;
+      reg_side = k % 3 != 0;
+      value = 32'((k * 53 + 7) % 255 + 1);
+      to_reg_phase(311 + 1000 * (k / 3));
+      reset_pair(core, reg_side, 0, 0);
+      if (core) prior = 32'h0;
+      if (k % 2 == 0) begin
+        csr_access(1, REG_REPATCH, value, data, err, acked, 400, 0, CHECK_NONE, 1);
+        if (!acked || err || data !== 32'h0)
+          fail($sformatf("write in the first cycle after the reset: acknowledged %b csr_err %b data %h", acked, err, data));
+        csr_expect(REG_REPATCH, value);
+        prior = value;
+      end else begin
+        expected = prior;
+        csr_access(0, REG_REPATCH, '0, data, err, acked, 400, 0, CHECK_NONE, 1);
+        if (!acked || err || data !== expected)
+          fail($sformatf("read in the first cycle after the reset: acknowledged %b csr_err %b data %h, expected %h",
+                         acked, err, data, expected));
+      end
+    end
+    csr_write(REG_REPATCH, 32'h0);
+    restore_state(0);
+    smoke_traffic(300);
+  endtask
+
+  // each reset alone, from random states, falling across the reg_clk period
+  task automatic run_reset_min_alone();
+    bit core;
+    ensure_tables();
+    reset_carry_on = 1;
+    for (int k = 0; k < 6; k++) begin
+      core = k % 2 == 0;
+      note(core ? "core reset alone" : "register reset alone");
+      random_state(core);
+      to_reg_phase((k * 833 + $urandom_range(400, 0)) % 5000);
+      reset_pair(core, !core, 0, 0);
+      first_access(core);
+      if (core) recover_core();
+      else recover_register();
+    end
+    if (irq_armed) disarm_interrupt();
+    reset_carry_on = 0;
+    drain_traffic();
+  endtask
+
+  // both resets, the core reset falling from 25 ns before to 25 ns after the register reset
+  task automatic run_reset_min_both();
+    int lead [7];
+    lead = '{-25000, -11300, -700, 0, 3300, 12900, 25000};
+    ensure_tables();
+    reset_carry_on = 1;
+    for (int k = 0; k < 7; k++) begin
+      note($sformatf("both resets, the core reset %0d ps after the register reset", lead[k]));
+      random_state(1);
+      to_reg_phase($urandom_range(4999, 0));
+      reset_pair(1, 1, lead[k] > 0 ? lead[k] : 0, lead[k] < 0 ? -lead[k] : 0);
+      first_access(1);
+      recover_core();
+    end
+    reset_carry_on = 0;
+    drain_traffic();
+  endtask
+
+  // core reset in mid-traffic of long packets, with partners and the allocator going on through it
+  task automatic run_reset_core_traffic();
+    ensure_tables();
+    reset_carry_on = 1;
+    for (int k = 0; k < 3; k++) begin
+      note(k == 2 ? "both resets in mid-traffic" : "core reset in mid-traffic");
+      set_traffic(MODE_SATURATE, 4, 16, EPOCH_BOTH, POLICY_RANDOM);
+      wait_cycles($urandom_range(300, 100));
+      to_reg_phase($urandom_range(4999, 0));
+      reset_pair(1, k == 2, 0, 0);
+      first_access(1);
+      recover_core();
+      set_traffic(MODE_SATURATE, 4, 16, EPOCH_BOTH, POLICY_RANDOM);
+      wait_cycles(200);
+    end
+    reset_carry_on = 0;
+    drain_traffic();
+  endtask
+
+  // One transfer, or two with csr_req held over the first acknowledge,
+  // against resets that fall offset_ps after csr_req rises.
+  task automatic transfer_against_reset(bit core, bit reg_side, int offset_ps, bit held, bit write,
+                                        logic [31:0] prior, logic [31:0] value);
+    logic [31:0] data [2];
+    bit err [2];
+    bit acked [2];
+    bit started [2];
+    realtime ack_time [2];
+    realtime sampled;
+    realtime fall;
+    logic [31:0] repatch;
+    started = '{0, 0};
+    acked = '{0, 0};
+    err = '{0, 0};
+    ack_time = '{0.0, 0.0};
+    sampled = 0.0;
+    fall = 0.0;
+    fork
+      begin
+        repeat (4) @(negedge reg_clk);
+        #1ns;
+        if (write) csr_access(1, REG_REPATCH, value, data[0], err[0], acked[0], 200, held);
+        else csr_access(0, REG_ID, '0, data[0], err[0], acked[0], 200, held);
+        started[0] = 1;
+        ack_time[0] = last_ack_time;
+        if (held && acked[0]) begin
+          csr_access(0, REG_REPATCH, '0, data[1], err[1], acked[1], 200);
+          started[1] = 1;
+          ack_time[1] = last_ack_time;
+        end
+      end
+      begin
+        @(negedge reg_clk);
+        sampled = $realtime + 22.5;
+        #((20000 + offset_ps) * 1ps);
+        fall = $realtime;
+        reset_pair(core, reg_side, 0, 0);
+      end
+    join
+
+    // outcomes that the specification allows
+    for (int i = 0; i < 2; i++) begin
+      if (!started[i]) continue;
+      if (!acked[i] && !reg_side)
+        fail($sformatf("access %0d lost across a core reset %0d ps into the transfer", i, offset_ps));
+      if (acked[i] && err[i] && !core)
+        fail($sformatf("access %0d ended with csr_err after a register reset alone, %0d ps into the transfer", i, offset_ps));
+      if (acked[i] && err[i] && data[i] !== 32'h0) fail($sformatf("failed access %0d returned read data %h", i, data[i]));
+    end
+    if (acked[0] && !err[0]) begin
+      if (write && data[0] !== 32'h0) fail($sformatf("write returned read data %h", data[0]));
+      if (!write && data[0] !== {16'h5254, 12'h0, 4'(vcs)})
+        fail($sformatf("read of ID %0d ps into the transfer gave %h", offset_ps, data[0]));
+    end
+    if (acked[1] && !err[1] && !(data[1] === value && write) && !(data[1] === 32'h0 && core)
+        && !(data[1] === prior && !write && !core))
+      fail($sformatf("held read of REPATCH %0d ps into the transfer gave %h, before %h, written %h", offset_ps, data[1],
+                     prior, value));
+
+    // An access that the port had taken before a core reset ends by the
+    // end of that reset and never takes effect after it. The second one is
+    // taken three cycles after the first acknowledge, one more allowed.
+    if (core) begin
+      if (fall > sampled && acked[0] && ack_time[0] > fall + 20.0)
+        fail($sformatf("access taken before a core reset %0d ps into the transfer acknowledged %0.1f ns after the reset ended",
+                       offset_ps, ack_time[0] - fall - 20.0));
+      if (started[1] && fall > ack_time[0] + 17.5 && acked[1] && ack_time[1] > fall + 20.0)
+        fail($sformatf("held access taken before a core reset %0d ps into the transfer acknowledged after the reset ended",
+                       offset_ps));
+    end
+
+    // An access sampled once the register side has seen the core reset
+    // waits for the core and then completes.
+    if (core && !reg_side && fall + 15.0 <= sampled && (!acked[0] || err[0]))
+      fail($sformatf("access started during a core reset, %0d ps before csr_req, acknowledged %b csr_err %b", -offset_ps,
+                     acked[0], err[0]));
+
+    // the next access sees the core's registers
+    csr_read(REG_REPATCH, repatch);
+    if (!(repatch === prior && !core) && !(repatch === 32'h0 && core) && !(repatch === value && write))
+      fail($sformatf("REPATCH %h after a reset %0d ps into the transfer, before %h, written %h", repatch, offset_ps,
+                     prior, value));
+    if (!core && write && acked[0] && repatch !== value)
+      fail($sformatf("acknowledged write lost across a register reset %0d ps into the transfer", offset_ps));
+    if (core && write && fall > sampled && repatch !== 32'h0)
+      fail($sformatf("write taken before a core reset %0d ps into the transfer took effect after it", offset_ps));
+    if (core && !reg_side && write && fall + 15.0 <= sampled && repatch !== value)
+      fail($sformatf("write waiting out a core reset %0d ps before csr_req did not take effect", -offset_ps));
+  endtask
+
+  // Resets across every cycle of a register transfer: core resets from
+  // before csr_req rises, and each reset across the close of a handshake
+  // and the start of an access held over its acknowledge.
+  task automatic run_reset_during_transfer();
+    logic [31:0] prior;
+    logic [31:0] value;
+    bit core;
+    bit reg_side;
+    ensure_tables();
+    prior = 32'h0;
+    csr_write(REG_REPATCH, prior);
+    note("core reset ending in each cycle of the first four of a transfer");
+    for (int step = 0; step < 27; step++) begin
+      value = 32'((step * 29 + 3) % 255 + 1);
+      transfer_against_reset(1, 0, -19630 + 741 * step, 0, step % 2 == 0, prior, value);
+      csr_write(REG_REPATCH, value);
+      prior = value;
+    end
+    note("each reset across the close of a handshake and the access held over it");
+    for (int step = 0; step < 42; step++) begin
+      core = step % 3 != 1;
+      reg_side = step % 3 != 0;
+      value = 32'((step * 41 + 5) % 255 + 1);
+      transfer_against_reset(core, reg_side, 15007 + 2222 * (step / 3), 1, 1, prior, value);
+      csr_write(REG_REPATCH, value);
+      prior = value;
+    end
+    csr_write(REG_REPATCH, 32'h0);
+    restore_state(0);
+    smoke_traffic(300);
+  endtask
+
+  // one part of the reset runs, with its own verdict
+  task automatic reset_part(string name);
+    int errors_before;
+    errors_before = error_count;
+    note(name);
+    case (name)
+      "reset_start":           run_reset_start();
+      "reset_first_access":    run_reset_first_access();
+      "reset_min_alone":       run_reset_min_alone();
+      "reset_min_both":        run_reset_min_both();
+      "reset_core_traffic":    run_reset_core_traffic();
+      "reset_during_transfer": run_reset_during_transfer();
+      default:                 fail($sformatf("unknown run %s", name));
+    endcase
+    if (error_count == errors_before) $display("%s PASS", name);
+    else $display("%s FAIL, %0d errors", name, error_count - errors_before);
+  endtask
+
+  task automatic run_reset_limits();
+    reset_part("reset_start");
+    reset_part("reset_first_access");
+    reset_part("reset_min_alone");
+    reset_part("reset_min_both");
+    reset_part("reset_core_traffic");
+    reset_part("reset_during_transfer");
+  endtask
+
+  // ------------------------------------------------------------------
   // Start-up, run selection and the verdict
   // ------------------------------------------------------------------
 
@@ -3013,6 +3561,13 @@ module palmas_rtr_tb;
     epoch_mode = EPOCH_CURRENT;
     valid_only = 1;
     reset_grants = 0;
+    reset_carry_on = 0;
+    job_prompt = 0;
+    prompt_start = 0;
+    tables_ready = 0;
+    loaded_case = CASE_A;
+    rebuild_open = 0;
+    irq_armed = 0;
     worst_latency = 0;
     latency_samples = 0;
     seen_bypass = 0;
@@ -3043,6 +3598,8 @@ module palmas_rtr_tb;
       link_hold[p] = 0;
       grant_mask[p] = '1;
       flit_serial[p] = 0;
+      late_flits[p] = 0;
+      late_grants[p] = 0;
       delivered[p] = 0;
       expected_link[p] = 0;
       expected_grant[p] = 0;
@@ -3111,6 +3668,8 @@ module palmas_rtr_tb;
 
   initial begin
     logic [31:0] id;
+    bit err;
+    bit acked;
     // the design's assertions mean nothing until its resets have acted
     $assertoff;
     clear_state();
@@ -3120,6 +3679,7 @@ module palmas_rtr_tb;
     reg_clk = 0;
     core_down = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    prompt_start = test_name == "reset_limits" || test_name == "reset_start";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("trace=%d", trace_port)) trace_port = -1;
     trace_registers = $test$plusargs("trace_registers");
@@ -3133,13 +3693,14 @@ module palmas_rtr_tb;
 
     // both resets at the minimum length, from whatever state the design starts in
     #20ns;
+    take_release();
     $asserton;
     rst_n = 1;
     reg_rst_n = 1;
     reg_monitor_on = 1;
 
     // an access in the first cycle after the resets end
-    csr_read(REG_ID, id);
+    csr_access(0, REG_ID, '0, id, err, acked, 400, 0, CHECK_READ, prompt_start);
     if (id[31:16] !== 16'h5254 || id[3:0] < 2 || id[3:0] > 6 || id[15:4] !== '0) begin
       $display("ERROR ID reads %h", id);
       $display("BENCH FAIL");
@@ -3169,6 +3730,10 @@ module palmas_rtr_tb;
       "reset_core":   run_reset_core();
       "reset_reg":    run_reset_reg();
       "reset_both":   run_reset_both();
+      "reset_limits": run_reset_limits();
+      "reset_start", "reset_first_access", "reset_min_alone", "reset_min_both", "reset_core_traffic",
+      "reset_during_transfer":
+                      reset_part(test_name);
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
