@@ -383,10 +383,13 @@ SRAM power and bump alignment    commit 1971377              estimates and the  
                                                              views' leakage
 SRAM power and bump alignment    trial layout, flow at       estimates only       centred         1.96%    1.68%
                                  d9453f8
+Closing sign-off run             commit c38caa0, the         estimates only       centred         2.18%    1.64%
+                                 hand-off layout
 ================================ =========================== ==================== =============== ======== ========
 
-On the trial layout the power check counted 127.7 mW in all, of which
-73.6 mW are the SRAM estimates. Its worst drop on both rails lay at
+On the hand-off layout the closing sign-off run counted 128.0 mW in
+all, of which 73.6 mW are the SRAM estimates (127.7 mW on the trial
+layout). Its worst drop on VDD lay at
 the third buffer of an SRAM clock path, in the channel beside an SRAM
 column.
 

@@ -30,27 +30,27 @@ The block is one flat level, ``palmas_rtr``, in SystemVerilog, closed
 on ASAP7 with a metal stack that ends at M7. Its units are listed in
 the following table.
 
-=================== ===================== ========= =====================================================
-Unit                Module                Instances Function
-=================== ===================== ========= =====================================================
-Input port          ``rtr_port``          8         Link receiver, VC buffer, head registers, route
-                                                    compute, switch interface, credit return
-Link receiver       ``rtr_link_rx``       8         Input register, flit checks, buffer write, bypass
-VC buffer           ``rtr_vc_buffer``     8         Four SRAM slices, per-VC pointers, occupancy, credits
-Head registers      ``rtr_head_regs``     8         Head flit of each VC in flops, refill
-Route compute       ``rtr_route``         8         Tables 0 and 1, lookup on arrival, two route stages,
-                                                    route store, request registers
-Switch interface    ``rtr_switch_if``     8         Grant decode, same-cycle read address, output
-                                                    register
-Coordinate engine   ``rtr_coord_engine``  1         Shadow table entries, one a cycle
-Drain controller    ``rtr_drain``         1         Quiesce, epoch register, swap
-Register file       ``rtr_csr``           1         Registers and error counters in the core domain
-Register port       ``rtr_csr_port``      1         Register domain side of the handshake
+=================== ======================= ========= =====================================================
+Unit                Module                  Instances Function
+=================== ======================= ========= =====================================================
+Input port          ``rtr_port``            8         Link receiver, VC buffer, head registers, route
+                                                      compute, switch interface, credit return
+Link receiver       ``rtr_link_rx``         8         Input register, flit checks, buffer write, bypass
+VC buffer           ``rtr_vc_buffer``       8         Four SRAM slices, per-VC pointers, occupancy, credits
+Head registers      ``rtr_head_regs``       8         Head flit of each VC in flops, refill
+Route compute       ``rtr_route``           8         Tables 0 and 1, lookup on arrival, two route stages,
+                                                      route store, request registers
+Switch interface    ``rtr_switch_if``       8         Grant decode, same-cycle read address, output
+                                                      register
+Coordinate engine   ``rtr_coord_engine``    1         Shadow table entries, one a cycle
+Drain controller    ``rtr_drain``           1         Quiesce, epoch register, swap
+Register file       ``rtr_csr``             1         Registers and error counters in the core domain
+Register port       ``rtr_csr_port``        1         Register domain side of the handshake
 Wrappers            ``rtr_sram_2p_128x64``            SRAM macros, clock-gating cell and synchronizer
                     ``rtr_sram_1p_256x32``
                     ``rtr_clock_gate``
                     ``rtr_sync``
-=================== ===================== ========= =====================================================
+=================== ======================= ========= =====================================================
 
 2 Sizing
 ========
@@ -96,12 +96,12 @@ Each VC then owns 43, 43 or 42 slots.
 
 The clocks are listed in the following table.
 
-=========== =========== ================ ============= =======================================
+=========== =========== ================ ============== =======================================
 Clock       Port        Period (func)    Period (shift) Domain
-=========== =========== ================ ============= =======================================
-``clk``     ``clk``     0.7407 ns        10 ns         Everything but the register port's side
-``reg_clk`` ``reg_clk`` 5.0 ns           10 ns         Register port request and acknowledge
-=========== =========== ================ ============= =======================================
+=========== =========== ================ ============== =======================================
+``clk``     ``clk``     0.7407 ns        10 ns          Everything but the register port's side
+``reg_clk`` ``reg_clk`` 5.0 ns           10 ns          Register port request and acknowledge
+=========== =========== ================ ============== =======================================
 
 The two clocks are asynchronous. Uncertainty is 22 ps for setup and
 8 ps for hold on every clock in every mode. Wide registers that load

@@ -95,6 +95,8 @@ Open
 ====
 
 Pins whose shortest path has no pin with the setup slack for one more
-buffer keep their hold miss. Moving those SRAMs' clocks earlier, by
-taps a level up the tree, would cost setup at only about 1.35 times
-the hold gained, against 2.3 times for a buffer, and is the next step.
+buffer keep their hold miss. Moving those SRAMs' clocks earlier was
+named here as the next step, with a setup cost of about 1.35 ps per ps
+of hold estimated from the ratio of cell delays at SS and FF. No trial
+measured that cost. The next round changed the SRAM clock paths
+instead, as the run record "SRAM clock paths and hold at FF" gives.

@@ -121,12 +121,19 @@ Hold cells of the route ECO            1,883 (49 SRAM inputs left)    route ECO 
 Global route overflow                  1 gcell edge, 1 track          adjusted capacity, free tracks left
 Detailed route                         0 violations                   router
 Insertion delay SS, TT, FF             331.2, 257.4, 217.4 ps         clock check on sign-off's extraction
+                                                                      (see the note below)
 Skew over flops and SRAM clock pins    139.4 ps at SS                 clock check
 Grid share of M6 and M7 tracks         18.7% and 23.1%                track report
 Equivalence of the routed netlist      EQUIVALENT, exit 0             equivalence job
 ====================================== ============================== ======================================
 
-The skew is that of the SRAM clock pins, which now take the nearest tree
+The insertion figures were first read by hand from a timing session
+that is not recorded. They were read again later by the project's clock
+insertion check, as rewritten in the next round, on this layout and
+sign-off's extraction (``make clock-check CHECK_SPEF_DIR=build/signoff/palmas_rtr/parasitics``),
+which gave the same three figures and the skew below.
+
+The skew is that of the SRAM clock pins, which then took the nearest tree
 nets (earliest 191.9 ps at an SRAM write clock, latest 331.2 ps at an
 SRAM read clock). The registers alone spread less; sign-off's clock
 check judges the port registers against their mean.

@@ -25,6 +25,7 @@ Run   Commit   VCS   Stage reached     WNS ps   TNS ns    Hold ps  Overflow  DRC
 6     6ef8fc7  3     placement         +12.7    0         \-       \-        \-    77,821    11,972.8    3
 7     e33d760  3     routed, sign-off  +3.9     0         -24.4    40        0     87,457    12,816      5, 6, 7
 8     1971377  3     routed, sign-off  +6.2     0         -14.0    1         0     89,952    12,955.7    5, 6, 7
+9     c38caa0  3     routed, sign-off  +7.9     0         +3.0     0         0     88,602    12,885.8    8 to 11
 ===== ======== ===== ================= ======== ========= ======== ========= ===== ========= =========== ========
 
 Runs 2 to 4 used the clock-tree hooks in development at that commit's
@@ -36,7 +37,8 @@ over both modes and all three corners, hold at FF), overflow is the
 number of gcell edges over the global router's adjusted capacity, DRC
 is the router's count, and cells are all instances but fill, taps and
 decap. The trial layouts between runs 7 and 8 are compared in the
-records of runs 5 and 6 and are not in this table.
+records of runs 5 and 6, and those between runs 8 and 9 in records 8
+to 10; they are not in this table.
 
 Records:
 
@@ -47,3 +49,7 @@ Records:
 5. Hold at the SRAM read ports
 6. Static drop and power grid
 7. Whole sign-off run
+8. SRAM clock paths and hold at FF
+9. SRAM power and bump alignment
+10. Global route overflow
+11. Closing sign-off run

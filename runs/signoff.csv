@@ -2,12 +2,16 @@ name,figure,value
 palmas_rtr,bench_port_gbps,345.6
 palmas_rtr,bench_pressure_port_gbps,343.8
 palmas_rtr,bench_route_latency_cycles,4
-palmas_rtr,cell_area_um2,12955.7
+palmas_rtr,cell_area_um2,12885.8
 palmas_rtr,core_area_um2,39662
 palmas_rtr,die_area_um2,40564.3
-palmas_rtr,hold_slack_ns,-0.014001
+palmas_rtr,excepted_endpoints,264
+palmas_rtr,exceptions,17
+palmas_rtr,hold_slack_ns,0.002969
+palmas_rtr,max_delays_ns,0.74
 palmas_rtr,period_ns,0.7407
-palmas_rtr,power_mw,424.621
-palmas_rtr,setup_slack_ns,0.006184
+palmas_rtr,power_mw,128.02
+palmas_rtr,setup_slack_ns,0.007938
 palmas_rtr,synth_cells,66585
-palmas_rtr,wire_length_um,758903
+palmas_rtr,timed_endpoints,104504
+palmas_rtr,wire_length_um,756778
