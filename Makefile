@@ -32,23 +32,8 @@ model-test:
 	python3 model/test_palmas_model.py
 
 # ------------------------------------------------------------------
-# Sign-off command, in parts
+# SRAM views for sign-off
 # ------------------------------------------------------------------
-
-signoff-function: $(SRAM_VIEW_FILES)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
-
-signoff-early: $(PLACED_DEF) $(SRAM_VIEW_FILES)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
-
-# The routed layout: a failure that signoff/pending does not list
-# fails the run. Unconstrained endpoints and exceptions that match
-# nothing are judged by the early run on the placed design, with the
-# same constraints; on the routed design that audit takes over an hour.
-LAYOUT_GROUPS = structure,placement,macros,grid,routing,parasitics,slack
-
-signoff-layout: flow-final $(SRAM_VIEW_FILES)
-	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_GROUPS) --out $(CI_OUT)/layout
 
 # The SRAMs count the specification's power (power.macro_mw) in every
 # run. Sign-off adds that figure to the energy tables of the kit's fake
@@ -71,6 +56,25 @@ sram-views-bad: $(SRAM_VIEW_FILES)
 	if python3 flow/sram_views.py build/sram_views_bad $(SRAM_VIEW_FILES); then \
 	    echo "sram_views.py took views without energy tables"; exit 1; fi
 	@echo "sram_views.py refused views without energy tables, as it must"
+
+# ------------------------------------------------------------------
+# Sign-off command, in parts
+# ------------------------------------------------------------------
+
+signoff-function: $(SRAM_VIEW_FILES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+signoff-early: $(PLACED_DEF) $(SRAM_VIEW_FILES)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
+
+# The routed layout: a failure that signoff/pending does not list
+# fails the run. Unconstrained endpoints and exceptions that match
+# nothing are judged by the early run on the placed design, with the
+# same constraints; on the routed design that audit takes over an hour.
+LAYOUT_GROUPS = structure,placement,macros,grid,routing,parasitics,slack
+
+signoff-layout: flow-final $(SRAM_VIEW_FILES)
+	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_GROUPS) --out $(CI_OUT)/layout
 
 # ------------------------------------------------------------------
 # Whole run
