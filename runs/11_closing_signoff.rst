@@ -107,3 +107,14 @@ the new bench passed bench (16 of 16 items), coverage (100% of lines
 and branches) and gatesim (24 of 24 items). Its goals check had no die
 figure in that partial run and is not counted. The mutant check with
 the new bench passed with the same single control survivor.
+
+Continuous integration
+======================
+
+A rehearsal of the CI run (``.ci/run`` in a clean checkout of commit
+f53fb17, with an empty ``HOME``) passed in about 40 minutes. Its flow
+rebuilt the final DEF identical to the byte, and its early and layout
+sign-off runs, equivalence job and project checks passed. The first
+rehearsal, at 5f88050, failed its early sign-off run, because the
+Makefile named the derived SRAM views in the sign-off rules before it
+defined them; commit f53fb17 moved those rules ahead.
