@@ -430,8 +430,8 @@ Reset         Domain              Minimum low time
 Each pin is asynchronous to both clocks and may be asserted and
 released at any time, in either order, and the two may overlap. Each
 enters its own domain through a two-flop synchronizer and the other
-domain through another. Every register takes the synchronized reset
-synchronously, because the kit's scan flops have no reset pin, so both
+domain through another. Every register with a reset takes the
+synchronized reset synchronously, because the kit's scan flops have no reset pin, so both
 assertion and release take effect on clock edges. The core registers
 take the reset within four ``clk`` edges of the pin and the register
 domain within three ``reg_clk`` edges. Both clocks must therefore run
@@ -445,14 +445,17 @@ The effect of each reset is summarized in the following table. Section
 =================== ==================================================== ===============================================
 Event               Core domain                                          Register domain
 =================== ==================================================== ===============================================
-``rst_n`` alone     Every register cleared, buffers empty, epoch 0.      The open access ends with ``csr_err``, and new
-                    Route tables and buffer SRAMs keep their contents.   accesses wait until the core has left reset.
-                    No credit returned until after the reset.            ``csr_irq`` falls.
+``rst_n`` alone     Every control register cleared, buffers empty,       The open access ends with ``csr_err``, and new
+                    epoch 0. Route tables, buffer SRAMs and data         accesses wait until the core has left reset.
+                    registers keep their contents. No credit returned    ``csr_irq`` falls.
+                    until after the reset.
 ``reg_rst_n`` alone The open access is forgotten. Traffic goes on.       Every register cleared. The open access is
                                                                          dropped without ``csr_ack``.
 Both                As ``rst_n`` alone                                   As ``reg_rst_n`` alone
 =================== ==================================================== ===============================================
 
+Data registers, such as ``xb{p}_data``, are not reset and are read
+only under their valid flag (interface specification, section 3).
 No port accepts a transfer while the logic behind it is in reset.
 Sections 8.1 and 8.2 give what the link and allocator ports do during
 and after the core reset.

@@ -191,7 +191,9 @@ Port                   Dir   Width   Function
 A grant in cycle t puts the granted flit on these outputs in cycle
 t+1 for one cycle. Flits of one VC leave in the order in which they
 arrived. ``xb{p}_data``, ``xb{p}_head``, ``xb{p}_tail`` and
-``xb{p}_vc`` hold their last value while ``xb{p}_valid`` is 0.
+``xb{p}_vc`` hold their last value while ``xb{p}_valid`` is 0, except
+that a core reset clears ``xb{p}_head``, ``xb{p}_tail`` and
+``xb{p}_vc``; ``xb{p}_data`` is not reset (section 3).
 ``xb{p}_head`` is set on the first flit after a tail of the same VC,
 and on the first flit of the VC after the core reset.
 
@@ -250,15 +252,30 @@ in the following table.
 ======================= ============================================= ==========================================
 Event                   Core domain                                   Register domain
 ======================= ============================================= ==========================================
-``rst_n`` alone         Every register cleared. Buffers emptied,      The open access ends with ``csr_err``.
-                        epoch 0, configuration registers 0, errors    New accesses wait until the core domain
-                        0. Route tables and buffer SRAM keep their    has left reset. ``csr_irq`` falls.
-                        contents. Credits returned again after reset.
+``rst_n`` alone         Every control register cleared. Buffers       The open access ends with ``csr_err``.
+                        emptied, epoch 0, configuration registers 0,  New accesses wait until the core domain
+                        errors 0. Route tables, buffer SRAM and data  has left reset. ``csr_irq`` falls.
+                        registers keep their contents. Credits
+                        returned again after reset.
 ``reg_rst_n`` alone     The request flag and held access are cleared  Every register cleared. The open access
                         and the core forgets the open access. Nothing is dropped without ``csr_ack``.
                         else changes, and traffic goes on.
 both                    As ``rst_n`` alone                            As ``reg_rst_n`` alone
 ======================= ============================================= ==========================================
+
+A control register is one that holds a valid flag, a state, a
+count, a configuration, a status or an error. Data registers are not
+reset: they are read only under a valid flag, or are written again
+before they are read. They are the crossbar data ``xb{p}_data``, the
+link receiver's flit data and flags, the head registers, the per-VC
+route and tail stores, the pipeline registers of the route unit and
+the coordinate engine, and the core's copy of a register access with
+its held response. Their contents after power-up are undefined, a core
+reset leaves them as they were, and ``xb{p}_data`` keeps the last flit
+that it showed until the next flit with ``xb{p}_valid`` = 1. A
+receiver reads ``xb{p}_data`` only with ``xb{p}_valid`` = 1. The
+four-state reset simulation of the final netlist checks that no
+control output is unknown after the resets.
 
 After a register reset alone, ``csr_irq`` rises again within a few
 cycles if a selected ``STATUS`` bit is still set. A write that had

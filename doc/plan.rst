@@ -114,8 +114,8 @@ enable is ``scan_en``.
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register
 domain. Each passes a two-flop synchronizer into its own domain and
-another into the other domain, and every register takes the
-synchronized reset synchronously, because the kit's scan flops have no
+another into the other domain, and every register with a reset
+takes the synchronized reset synchronously, because the kit's scan flops have no
 reset pin. In scan mode the pin replaces each synchronized reset.
 
 A reset must be held for at least 4 reg_clk cycles (20 ns). The
