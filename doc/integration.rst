@@ -581,3 +581,10 @@ The known limits of the hand-off are the following.
   set of extraction rules.
 * The abstract's supply pins are drawn for the centred bump array.
 * The insertion delay of ``reg_clk`` is not checked.
+* Hold at FF is met by 3.0 ps inside the block, on the grant inputs
+  into the buffer SRAMs' read enables (section 4 gives their budgets).
+  The block was not timed flat inside a top, so that margin is the
+  only allowance for a top whose flat timing reads the block's hold
+  paths worse than the block's own sign-off.
+* Data registers, ``xb{p}_data`` among them, are not reset (section
+  6).

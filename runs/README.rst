@@ -26,6 +26,7 @@ Run   Commit   VCS   Stage reached     WNS ps   TNS ns    Hold ps  Overflow  DRC
 7     e33d760  3     routed, sign-off  +3.9     0         -24.4    40        0     87,457    12,816      5, 6, 7
 8     1971377  3     routed, sign-off  +6.2     0         -14.0    1         0     89,952    12,955.7    5, 6, 7
 9     c38caa0  3     routed, sign-off  +7.9     0         +3.0     0         0     88,602    12,885.8    8 to 11
+10    c4c5012  3     routed, release   +7.9     0         +3.0     0         0     88,602    12,885.8    12
 ===== ======== ===== ================= ======== ========= ======== ========= ===== ========= =========== ========
 
 Runs 2 to 4 used the clock-tree hooks in development at that commit's
@@ -53,3 +54,4 @@ Records:
 9. SRAM power and bump alignment
 10. Global route overflow
 11. Closing sign-off run
+12. Release 1.0 run

@@ -12,61 +12,24 @@ on ASAP7 with a metal stack that ends at M7, clocked at 1.35 GHz.
 
 ![Routed layout](runs/final.png)
 
-## Status
+## Release 1.0
 
-Signed off. The whole sign-off run (`make signoff SIGNOFF_ARGS=--record`)
-in a clean checkout of commit c38caa0 ended `SIGNOFF PASS` with
-`signoff/pending` empty, and the project's own checks passed in the
-same call (run record "Closing sign-off run"). `runs/signoff.csv` was
-written by that run. The commits after it add the `reset_limits`
-testbench run and documents; the bench, coverage, gate-level
-simulation and mutant checks passed again with the new bench on the
-same layout. Release 1.0 (`signoff run --release` and its record) has
-not been made.
-
-Closed: the specification, the interface specification, the protocol
-models, the reference model, the RTL at `VCS` = 3 with all 48 SRAM macros
-(frozen at commit 6ef8fc7, see the specification's section 11), the
-testbench with coverage and mutants, the constraints for `func` and
-`shift` (with `scan_en` timed in both), and the flow at full size
-through scan, clock tree, routing, a hold ECO on the routed database,
-fill and the GDS on the seven-layer stack. Each SRAM clock pin copies
-the clock path of the register that takes its read data, so the SRAMs
-follow the registers at every corner (run record "SRAM clock paths and
-hold at FF"). Sign-off counts the specification's SRAM power through
-SRAM views derived at build time (`make sram-views`). Make rebuilds a
-stage when the content of its inputs changes, and `make flow-route-eco`
-reruns the route ECO alone. `make handoff` builds the hand-off views,
-and the committed LEF and Liberty in `views/` are compared with them by
-sign-off. The project's own checks (floorplan, clock insertion, SLVT
-share, grid track share, scan chains, scan shift simulation, four-state
-reset simulation, bump feed points, SRAM view generator, hand-off view
-checks) run on the final layout, and each is seen to fail on a laid-in
-fault.
-
-Open:
-
-- Release 1.0: the `--release` run and the release note are not done.
-- Global routing ends with no overflow, but its iterations still pass
-  one to four gcell edges at the pin-edge corners of the port 0 and
-  port 7 SRAM columns (run record "Global route overflow"). No flow
-  change was made for it, so the edge can come back with another
-  placement.
-- The route ECO still pads about 190 SRAM inputs of the grant paths,
-  since most buffer SRAMs land 5 to 20 ps late at SS after routing, and
-  hold at FF is met by 3.0 ps.
-- The interface specification says that a core reset clears every
-  register, while `xb{p}_data` keeps the last flit (its `xb{p}_valid`,
-  head, tail and VC bits are cleared). The testbench does not check the
-  data bits; the specification is to say which is meant.
-- The hand-off Liberty models carry no on-chip-variation derate and
-  drop the exceptions between `clk` and `reg_clk` (integration notes,
-  known limits).
+Release 1.0 is commit c4c5012, and it is signed off. The release
+run, `make signoff SIGNOFF_ARGS=--release` in a clean checkout of that
+commit, whose build folder was empty before its flow ran, ended
+`SIGNOFF PASS` under the release bars with `signoff/pending` empty,
+and the project's own checks passed in the same call (run record
+"Release 1.0 run"). Its record check found the 18 figures of
+`runs/signoff.csv`, written by the closing sign-off run at c38caa0,
+unchanged; the release flow rebuilt that run's final DEF identical to
+the byte. The commits after c4c5012 change only documents and run
+records. The release note ([doc/release-1.0.rst](doc/release-1.0.rst))
+lists what 1.0 contains.
 
 ## Targets and results
 
-The figures below come from the closing sign-off run at commit c38caa0
-and from the project's checks in the same call, unless the source says
+The figures below come from the release run at commit c4c5012 and
+from the project's checks in the same call, unless the source says
 otherwise.
 
 | Target | Specification | Measured | Source |
@@ -84,19 +47,67 @@ otherwise.
 | Static IR drop, each rail | <= 3% | VDD 2.18%, VSS 1.64% (estimates, SRAMs at the specification's powers) | sign-off `ir` |
 | Layers | nothing above M7 | seven-layer technology, router 0 violations, no overflow at the end of global routing | sign-off `routing`, `drc` |
 | DRC, LVS | no error beyond a stock block's | pass (0 violations), pass | sign-off `drc`, `lvs` |
-| Equivalence | routed netlist equal to the RTL | EQUIVALENT (exit 0) at fb5ea2b, same DEF; sign-off `equiv` and `rtl` pass | equivalence job, sign-off `equiv`, `rtl` |
+| Equivalence | routed netlist equal to the RTL | EQUIVALENT (exit 0) on the release layout; sign-off `equiv` and `rtl` pass | equivalence job, sign-off `equiv`, `rtl` |
 | Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100%, 100%; 100% and 95% | sign-off `coverage`, `mutants` |
 | Clock-domain crossings | every crossing listed with its structure | pass, 67 crossings | sign-off `crossings` |
 | Scan | 32 chains, shift simulation through each | pass, 71 to 600 flops a chain | scan chain check, scan shift simulation |
 | Reset | no control output unknown after reset | pass | four-state reset simulation |
 | Power (TT, workload) | reported | 128.0 mW, of which 73.6 mW is the SRAMs' specified power | sign-off `power` |
 
+## Closed
+
+The specification, the interface specification, the protocol models,
+the reference model, the RTL at `VCS` = 3 with all 48 SRAM macros
+(frozen at commit 6ef8fc7, see the specification's section 11), the
+testbench with coverage and mutants and the reset runs that the
+requirements ask for, the constraints for `func` and `shift` (with
+`scan_en` timed in both), and the flow at full size through scan,
+clock tree, routing, a hold ECO on the routed database, fill and the
+GDS on the seven-layer stack. Each SRAM clock pin copies the clock
+path of the register that takes its read data, so the SRAMs follow the
+registers at every corner (run record "SRAM clock paths and hold at
+FF"). Sign-off counts the specification's SRAM power through SRAM
+views derived at build time (`make sram-views`). Make rebuilds a stage
+when the content of its inputs changes, and `make flow-route-eco`
+reruns the route ECO alone. `make handoff` builds the hand-off views,
+and the committed LEF and Liberty in `views/` are compared with them
+by sign-off. The integration notes give the block as a datasheet. The
+project's own checks (floorplan, clock insertion, SLVT share, grid
+track share, scan chains, scan shift simulation, four-state reset
+simulation, bump feed points, SRAM view generator, hand-off view
+checks) run on the final layout, and each is seen to fail on a
+laid-in fault.
+
+## Open
+
+Nothing that the sign-off command judges is open. These limits stand:
+
+- Global routing ends with no overflow, but its iterations still pass
+  one to four gcell edges at the pin-edge corners of the port 0 and
+  port 7 SRAM columns (run record "Global route overflow"). No flow
+  change was made for it, so the edge can come back with another
+  placement.
+- The route ECO still pads about 190 SRAM inputs of the grant paths,
+  since most buffer SRAMs land 5 to 20 ps late at SS after routing, and
+  hold at FF is met by 3.0 ps. The block was not timed flat inside a
+  top.
+- The hand-off Liberty models carry no on-chip-variation derate and
+  drop the exceptions between `clk` and `reg_clk` (integration notes,
+  known limits).
+- Synthesis warns that reads of a VC's 43-entry tail and route stores
+  can pass the end; the pointers stay inside the VC's share by
+  reasoning from the RTL, and no assertion checks it (design review,
+  R15).
+- Data registers such as `xb{p}_data` are not reset; the interface
+  specification (section 3) now says so, and the receiver reads them
+  only under their valid flag (design review, R14).
+
 ## Using it
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: reference model test, the function checks of the sign-off command (design, bench, coverage, mutants), synthesis and placement at full size, placed timing and the early sign-off run, the flow to the routed GDS, equivalence of the routed netlist with the RTL, the track report, the layout checks of the sign-off command, and the project's own checks |
-| `make signoff` | The flow to GDS, the hand-off views, the whole sign-off run and the project's own checks; about 2 hours (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | The flow to GDS, the hand-off views, the whole sign-off run and the project's own checks; about 2 hours from an empty build folder (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` applies the release bars, and the sign-off command takes the two only in separate runs) |
 | `make handoff` | The flow to GDS and the hand-off views in `build/handoff`; `make views` also copies the LEF and Liberty into `views/` |
 | `make own-checks` | The project's own checks on the final layout, each with its laid-in faults; a failure not in `signoff/pending` fails |
 | `make flow-final` | Synthesis, floorplan, placement, clock tree, routing, route ECO and GDS into `build/flow`; a stage reruns when the content of its inputs changes |
@@ -123,6 +134,7 @@ each step.
 | doc/plan.rst | The specification: structure, pipeline, clocking, budgets, physical plan and RTL freeze |
 | doc/interface.rst | Ports, protocols, registers and collision outcomes |
 | doc/integration.rst | Integration notes: views, pins, clock, port budgets, bumps, resets, scan, known limits |
+| doc/release-1.0.rst | Release note of 1.0: contents, views, figures, known limits |
 | doc/design_review.rst | Review findings and the runs that cover them |
 | doc/protocol_models.rst | The protocol models and what they found |
 | runs/ | Run table and run records |
