@@ -114,3 +114,11 @@ was not timed flat inside a top; global routing's iterations pass one
 to four gcell edges at two SRAM column corners before they end with no
 overflow; the timing models carry no derate and no exception between
 the clocks.
+
+Continuous integration
+======================
+
+A rehearsal of the CI run (``.ci/run`` in a clean checkout of commit
+6d0b0f3, which adds only documents and this record to c4c5012, with an
+empty ``HOME``) passed in 39 minutes, with its flow, early and layout
+sign-off runs, equivalence job and project checks.
