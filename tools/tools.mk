@@ -167,3 +167,29 @@ define tools_equivalence
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -5 run.log; echo "eqcheck exit $$status"; exit $$status
 endef
+
+# ------------------------------------------------------------------
+# Release 1.1 layout ECO
+# ------------------------------------------------------------------
+
+# The ECO script runs in the flow's settings, as the route ECO does,
+# on a copy of the release 1.0 database; fill, the final views and the
+# GDS follow as in the flow.
+define tools_eco_layout
+	PALMAS_ECO_EDITS=$(CURDIR)/$(ECO_EDITS) \
+	PALMAS_ECO_SPEF_SLOW=$(CURDIR)/$(ECO_START_SPEF)/SS.spef \
+	PALMAS_ECO_SPEF_FAST=$(CURDIR)/$(ECO_START_SPEF)/FF.spef \
+	PALMAS_ECO_NEIGHBOURS="$(ECO_NEIGHBOURS)" \
+	PALMAS_ECO_DENSITY=$(ECO_DENSITY) \
+	PALMAS_ECO1_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	PALMAS_ECO_HOOK=$(CURDIR)/tools/eco_settings.tcl \
+	    $(call tools_flow_make,$(ECO_WORK),$(ECO_NETLIST)) $(call tools_flow_keep,$(ECO_WORK)) \
+	    run RUN_SCRIPT=$(CURDIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=5_2_eco
+endef
+
+define tools_eco_finish
+	$(call tools_flow_make,$(ECO_WORK),$(ECO_NETLIST)) $(call tools_flow_keep,$(ECO_WORK)) \
+	    do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call tools_flow_make,$(ECO_WORK),$(ECO_NETLIST)) $(call tools_flow_keep,$(ECO_WORK)) do-finish
+	$(call tools_flow_make,$(ECO_WORK),$(ECO_NETLIST)) $(call tools_flow_keep,$(ECO_WORK)) do-gds
+endef
