@@ -12,6 +12,7 @@ CI_OUT         = build/ci
 include tools/tools.mk flow/flow.mk flow/checks.mk flow/tests.mk tools/sim.mk
 -include flow/handoff.mk tools/handoff.mk
 -include formal/model.mk
+-include eco/eco.mk
 
 .PHONY: help ci model-test signoff-function signoff-early signoff-layout own-checks signoff sram-views sram-views-bad
 
@@ -20,7 +21,8 @@ help:
 	@echo "make model            protocol models (not in CI)"
 	@echo "make flow-place       synthesis, floorplan and placement"
 	@echo "make own-checks       project checks on the final layout"
-	@echo "make signoff          layout to GDS, hand-off views, whole sign-off run and project checks"
+	@echo "make signoff          both levels: layouts, hand-off views, whole sign-off runs and project checks"
+	@echo "make eco-layout       release 1.1: patched sources, synthesis and the ECO on the 1.0 layout"
 	@echo "make handoff          layout to GDS and the hand-off views in build/handoff"
 	@echo "make views            hand-off views, with the LEF and Liberty copied into views/"
 
@@ -86,16 +88,24 @@ own-checks: flow-final
 # SIGNOFF_ARGS may add --record, to renew runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
+# Both levels are built first: release 1.0, then its ECO, release
+# 1.1. Each level's sign-off run and project checks follow, 1.0 first.
 signoff: flow-final $(SRAM_VIEW_FILES)
 	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory eco-handoff-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	checks/run_own_checks.sh || status=1; \
+	$(MAKE) --no-print-directory eco-frozen-check || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	checks/run_own_checks.sh $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
+# The function checks of release 1.1 need only its sources, so CI runs
+# them beside these (.ci/run).
 ci: model-test signoff-function flow-place flow-timing signoff-early flow-final equivalence track-report \
-    signoff-layout own-checks
+    signoff-layout own-checks eco-layout eco-equivalence eco-signoff-early eco-signoff-layout

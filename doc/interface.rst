@@ -484,3 +484,107 @@ Two resets                                  Any order and overlap. The effects a
 Register access and a core reset            The access ends with ``csr_err``, or waits if not started.
 Register access and a register reset        The access is dropped without ``csr_ack``.
 =========================================== ==========================================================
+
+8 Revision 1.1
+==============
+
+Revision 1.1 changes the register file alone. Software can take the
+error counts without losing an error that arrives meanwhile, and the
+counts can raise the interrupt. Ports, clocks, resets, memories, the
+pipeline and the other registers are as sections 1 to 7 describe.
+Where this section differs from them, it applies to revision 1.1.
+``ID[7:4]`` tells the two revisions apart.
+
+8.1 Register changes
+--------------------
+
+The registers that revision 1.1 changes are listed in the following
+table. Reset values are 0 unless given, and WS marks fields from which
+a write subtracts.
+
+========= ================ ====== ===========================================================
+Address   Name             Access Fields
+========= ================ ====== ===========================================================
+0x0000    ``ID``           RO     [31:16] 0x5254, [7:4] revision (1), [3:0] ``VCS``
+0x0024    ``STATUS``       RO/W1C [0] rebuild busy, [1] drain busy, [2] unit empty,
+                                  [8] rebuild done, [9] swap done (W1C),
+                                  [10] error pending (RO)
+0x0028    ``IRQ_ENABLE``   RW     [0] rebuild done, [1] swap done, [2] error pending
+0x0040+4p ``ERRORS{p}``    RO/WS  [7:0] ``ERR_LINK``, [15:8] ``ERR_GRANT``, [23:16]
+                                  ``ERR_SHADOW``, [31:24] ``ERR_ROUTE``, saturating
+                                  counts that a write decreases (section 8.2)
+========= ================ ====== ===========================================================
+
+Revision 1.0 reads 0 in ``ID[7:4]``, ``STATUS[10]`` and
+``IRQ_ENABLE[2]``. All 32 bits of ``csr_wdata`` now reach the core
+domain, and ``ERRORS{p}`` is the only register that uses bits 31 to 12.
+
+8.2 Error counts
+----------------
+
+Each count is incremented on its error and saturates at 255, as in
+revision 1.0. A write to ``ERRORS{p}`` subtracts each byte of the
+written value from the matching count of port p and stops at 0, so a
+count c written with byte b becomes c - b when c is greater than b,
+and 0 otherwise. Software reads ``ERRORS{p}`` and writes the value
+that it read back to the same address. Errors that arrived between the
+read and the write stay in the counts. A write of 0xFFFFFFFF clears
+all four counts, and a write of 0 changes none. Writes to
+``ERRORS{p}`` are never refused. Note that a driver written for
+revision 1.0 that clears the counts by writing 0 no longer clears
+them.
+
+``STATUS[10]`` is 1 while any count of any ``ERRORS{p}`` is not 0. It
+is a register loaded in every core cycle from the counts, so it
+follows them one core cycle later. It falls once every count that was
+read has been written back, and stays at 1 if another error arrived
+in the meantime. A write to ``STATUS`` bit 10 has no effect. A read
+of ``STATUS`` that starts after the ``csr_ack`` of a write to
+``ERRORS{p}`` shows the counts after that write, because an access
+takes several core cycles.
+
+``IRQ_ENABLE[2]`` adds ``STATUS[10]`` to the interrupt. ``csr_irq``
+is 1 while (``STATUS[8]`` and ``IRQ_ENABLE[0]``) or (``STATUS[9]``
+and ``IRQ_ENABLE[1]``) or (``STATUS[10]`` and ``IRQ_ENABLE[2]``), and
+it passes the core register and the synchronizer of the other two
+sources. The interrupt is a level, so software ends it by writing back
+the counts. Note that a driver written for revision 1.0 that writes
+ones to unused bits of ``IRQ_ENABLE`` enables this interrupt.
+
+The delays from a change of the counts or of ``IRQ_ENABLE`` to the
+register port are listed in the following table, with cycle t the
+first core cycle in which the new value is held.
+
+================================= ============================================================
+Change in core cycle t            Seen at the register port
+================================= ============================================================
+A count becomes non-zero, or the  ``STATUS[10]`` changes in core cycle t+1. With
+last non-zero count becomes 0     ``IRQ_ENABLE[2]`` at 1, ``csr_irq`` changes by the third
+                                  rising edge of ``reg_clk`` after core cycle t+2 begins.
+Write to ``IRQ_ENABLE``           ``csr_irq`` shows the new enable no later than the ``reg_clk``
+                                  cycle after ``csr_ack`` of the write.
+================================= ============================================================
+
+8.3 Collisions
+--------------
+
+The cases that revision 1.1 adds to section 7 are listed in the
+following table. The first row replaces the row of section 7 for a
+write to ``ERRORS{p}`` and an error in the same cycle.
+
+=========================================== ==========================================================
+Case                                        Outcome
+=========================================== ==========================================================
+Register write to ``ERRORS{p}`` and an      The write subtracts first, and the error is then counted,
+error of port p in the same cycle           saturating at 255. A count of 5 written with 5 becomes 1,
+                                            and a count of 255 written with 0 stays 255.
+Write-back that brings every count to 0     ``STATUS[10]`` stays at 1, because the new error leaves its
+and a new error in the same cycle           count at 1.
+Register write to ``IRQ_ENABLE`` while      Setting bit 2 raises ``csr_irq``, and clearing it lowers
+``STATUS[10]`` is 1                         ``csr_irq`` unless another enabled source holds it
+                                            (section 8.2 gives the delay). No error is lost, and
+                                            none is latched.
+Register write to ``STATUS`` with bit 10    Bit 10 is unchanged. Bits 8 and 9 are cleared where the
+set                                         written value has a 1, as in revision 1.0.
+Core reset                                  The counts, ``STATUS[10]`` and ``IRQ_ENABLE`` are cleared.
+=========================================== ==========================================================
