@@ -98,7 +98,7 @@ signoff: flow-final $(SRAM_VIEW_FILES)
 	checks/run_own_checks.sh || status=1; \
 	$(MAKE) --no-print-directory eco-frozen-check || status=1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	checks/run_own_checks.sh $(ECO_CHECKS) || status=1; \
+	checks/run_own_checks.sh --level eco1 $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------

@@ -10,10 +10,20 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# --level eco1 runs the checks on the release 1.1 ECO layout, whose
+# floorplan check reads the final layout; the make words that follow
+# name that layout.
+floorplan=floorplan-check
+if [ "${1:-}" = "--level" ]; then
+    [ "${2:-}" = "eco1" ] || { echo "unknown level ${2:-}"; exit 1; }
+    floorplan=eco-floorplan-check
+    shift 2
+fi
+
 pending=signoff/pending
 checks=(
-    "floorplan         floorplan-check"
-    "floorplan_bad     floorplan-check-bad"
+    "floorplan         $floorplan"
+    "floorplan_bad     $floorplan-bad"
     "clock_insertion   clock-check"
     "slvt_share        slvt-check"
     "grid_track        grid-check"

@@ -144,14 +144,23 @@ eco-views: eco-handoff-views
 	mkdir -p views/eco1
 	cp $(ECO_HANDOFF_DIR)/palmas_rtr.lef $(ECO_HANDOFF_DIR)/palmas_rtr_*.lib views/eco1/
 
-# The project checks of release 1.0 on the ECO layout. The floorplan
-# check reads the final layout, since the ECO has no placed stage.
-ECO_CHECKS = CHECK_DEF=$(ECO_FINAL_DEF) CHECK_DIR=$(ECO_BUILD)/checks PLACED_DEF=$(ECO_FINAL_DEF)
+# The project checks of release 1.0 on the ECO layout as it stands.
+# The floorplan check reads the final layout, since the ECO has no
+# placed stage.
+ECO_CHECKS = CHECK_DEF=$(ECO_FINAL_DEF) CHECK_DIR=$(ECO_BUILD)/checks
 
-eco-own-checks: eco-layout
-	checks/run_own_checks.sh $(ECO_CHECKS)
+eco-floorplan-check:
+	PALMAS_DEF=$(ECO_FINAL_DEF) PALMAS_OUTLINE=$(FLOW_RESULTS)/outline.txt $(FLOORPLAN_CHECK)
 
-.PHONY: eco-frozen eco-frozen-check eco-handoff-views eco-views eco-own-checks
+eco-floorplan-check-bad:
+	tests/cases/floorplan_bad/run.sh $(ECO_FINAL_DEF) $(PLATFORM_7M) \
+	    $(FLOW_RESULTS)/outline.txt $(CURDIR)/$(ECO_BUILD)/tests
+
+eco-own-checks:
+	checks/run_own_checks.sh --level eco1 $(ECO_CHECKS)
+
+.PHONY: eco-frozen eco-frozen-check eco-handoff-views eco-views eco-floorplan-check eco-floorplan-check-bad \
+        eco-own-checks
 
 # ------------------------------------------------------------------
 # Equivalence and sign-off parts of the ECO level

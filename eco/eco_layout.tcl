@@ -572,6 +572,11 @@ if {[info exists ::env(PALMAS_ECO_HOOK)] && $::env(PALMAS_ECO_HOOK) ne ""} {
 repair_timing -setup -setup_margin $::env(PALMAS_ECO_SETUP_MARGIN) -verbose
 report_worst_slack -max -digits 1
 eco_report_path
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
 
 # Hold is repaired at the endpoints the change reaches, and nowhere
 # else: a general repair would also pad the 1.0 endpoints that meet
@@ -651,11 +656,6 @@ for {set round 1} {$round <= 4} {incr round} {
     utl::report "ECO: hold round $round, $short endpoints short"
     if {!$short} {
         break
-    }
-}
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-        $inst setDoNotTouch 0
     }
 }
 report_worst_slack -max -digits 1
