@@ -14,9 +14,11 @@ cd "$(dirname "$0")/.."
 # floorplan check reads the final layout; the make words that follow
 # name that layout.
 floorplan=floorplan-check
+level_checks=()
 if [ "${1:-}" = "--level" ]; then
     [ "${2:-}" = "eco1" ] || { echo "unknown level ${2:-}"; exit 1; }
     floorplan=eco-floorplan-check
+    level_checks=("store_index_bad   store-index-bad")
     shift 2
 fi
 
@@ -37,6 +39,7 @@ checks=(
     "feed_points       sources-check"
     "feed_points_bad   sources-check-bad"
     "sram_views_bad    sram-views-bad"
+    "${level_checks[@]}"
 )
 
 status=0

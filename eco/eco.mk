@@ -146,14 +146,16 @@ eco-views: eco-handoff-views
 
 # The project checks of release 1.0 on the ECO layout as it stands.
 # The floorplan check reads the final layout, since the ECO has no
-# placed stage.
+# placed stage. Its laid-in faults expect a placed design without port
+# buffers, so they stay on release 1.0's placed design, whose
+# floorplan the ECO keeps.
 ECO_CHECKS = CHECK_DEF=$(ECO_FINAL_DEF) CHECK_DIR=$(ECO_BUILD)/checks
 
 eco-floorplan-check:
 	PALMAS_DEF=$(ECO_FINAL_DEF) PALMAS_OUTLINE=$(FLOW_RESULTS)/outline.txt $(FLOORPLAN_CHECK)
 
 eco-floorplan-check-bad:
-	tests/cases/floorplan_bad/run.sh $(ECO_FINAL_DEF) $(PLATFORM_7M) \
+	tests/cases/floorplan_bad/run.sh $(PLACED_DEF) $(PLATFORM_7M) \
 	    $(FLOW_RESULTS)/outline.txt $(CURDIR)/$(ECO_BUILD)/tests
 
 eco-own-checks:

@@ -54,15 +54,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=pressure",
-      "+test=back_to_back",
+      "+test=pressure+back_to_back",
       "+test=collide",
       "+test=drain",
       "+test=epoch",
       "+test=errors",
+      "+test=error_writeback",
+      "+test=error_pending+interrupt",
       "+test=registers",
-      "+test=reset_core",
-      "+test=reset_reg",
+      "+test=reset_core+reset_reg",
       "+test=reset_both",
       "+test=reset_limits +verilator+rand+reset+2"
     ]
