@@ -12,7 +12,7 @@ CI_OUT         = build/ci
 include tools/tools.mk flow/flow.mk flow/checks.mk flow/tests.mk tools/sim.mk
 -include flow/handoff.mk tools/handoff.mk
 -include formal/model.mk
--include eco/eco.mk
+-include eco/eco.mk eco/store_index.mk checks/timing_models.mk
 
 .PHONY: help ci model-test signoff-function signoff-early signoff-layout own-checks signoff sram-views sram-views-bad
 
@@ -89,16 +89,24 @@ own-checks: flow-final
 SIGNOFF_ARGS ?=
 
 # Both levels are built first: release 1.0, then its ECO, release
-# 1.1. Each level's sign-off run and project checks follow, 1.0 first.
+# 1.1. The project checks of both levels read only the built layouts,
+# so they run beside the first sign-off run; the sign-off runs follow
+# one another, 1.0 first, since each needs most of the memory.
+OWN_CHECKS_LOG = build/own_checks.log
+
 signoff: flow-final $(SRAM_VIEW_FILES)
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory eco-handoff-views
+	$(MAKE) --no-print-directory eco-frozen-check
 	status=0; \
+	( checks/run_own_checks.sh; first=$$?; checks/run_own_checks.sh --level eco1 $(ECO_CHECKS); second=$$?; \
+	  $(MAKE) --no-print-directory timing-model-compare timing-model-compare-bad; models=$$?; \
+	  $(MAKE) --no-print-directory timing-model-compare HANDOFF_DIR=$(ECO_HANDOFF_DIR) CHECK_DIR=$(ECO_BUILD)/checks; \
+	  exit $$(( first | second | models | $$? )) ) > $(OWN_CHECKS_LOG) 2>&1 & own_checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	checks/run_own_checks.sh || status=1; \
-	$(MAKE) --no-print-directory eco-frozen-check || status=1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	checks/run_own_checks.sh --level eco1 $(ECO_CHECKS) || status=1; \
+	wait $$own_checks || status=1; \
+	grep -E "^(=== project checks|PASS     |PENDING  |FAIL     |PASS timing models|FAIL timing models|PASS timing model comparison)" $(OWN_CHECKS_LOG); \
 	exit $$status
 
 # ------------------------------------------------------------------

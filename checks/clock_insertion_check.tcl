@@ -1,12 +1,13 @@
 # ------------------------------------------------------------------
 # clock_insertion_check.tcl
-# Core clock insertion delay and skew at one corner
+# Clock insertion delay and skew at one corner
 # ------------------------------------------------------------------
 
 # Insertion is the clk arrival, without derates, from the pin to every
 # register clock pin and every SRAM clock pin, with the SDC's driver
 # on the port. The limit binds at the slow corner; the typical and fast
-# corners are reported.
+# corners are reported. reg_clk, to its registers, is reported at every
+# corner against no limit, since none is locked for it.
 set limit_ps 380.0
 
 proc give_up {text} {
@@ -103,7 +104,12 @@ unset_timing_derate
 # annotated net leaves out. A net without wires in the layout rightly
 # has no parasitics.
 set block [ord::get_db_block]
-set clock_sources [lmap source [get_property [get_clocks clk] sources] {get_full_name $source}]
+set clock_sources {}
+foreach clock {clk reg_clk} {
+    foreach source [get_property [get_clocks $clock] sources] {
+        lappend clock_sources [get_full_name $source]
+    }
+}
 with_output_to_variable report {report_parasitic_annotation -report_unannotated}
 set unannotated {}
 foreach line [split $report "\n"] {
@@ -131,10 +137,11 @@ if {[llength $unannotated]} {
 }
 
 # ------------------------------------------------------------------
-# Arrival at every clk sink
+# Arrival at every clk and reg_clk sink
 # ------------------------------------------------------------------
 
 set registers {}
+set reg_clk_registers {}
 set srams {}
 set sram_instances {}
 set unclocked {}
@@ -151,14 +158,19 @@ foreach inst [$block getInsts] {
             lappend unclocked [get_full_name $pin]
             continue
         }
-        if {$clocks ne "clk"} {
+        if {$clocks ni {clk reg_clk}} {
             continue
         }
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || $arrival eq "INF"} {
             give_up "no arrival at [get_full_name $pin]"
         }
-        if {$macro} {
+        if {$clocks eq "reg_clk"} {
+            if {$macro} {
+                give_up "reg_clk reaches the macro $name"
+            }
+            lappend reg_clk_registers [list $arrival [get_full_name $pin]]
+        } elseif {$macro} {
             lappend srams [list $arrival $name [get_property $pin lib_pin_name]]
             dict set sram_instances $name 1
         } else {
@@ -171,6 +183,9 @@ if {[llength $unclocked]} {
 }
 if {[llength $registers] < 1000 || [llength $srams] == 0} {
     give_up "found [llength $registers] clk registers and [llength $srams] SRAM clock pins"
+}
+if {[llength $reg_clk_registers] == 0} {
+    give_up "found no reg_clk registers"
 }
 
 # ------------------------------------------------------------------
@@ -215,6 +230,15 @@ foreach entry [lsort -dictionary -index 1 $srams] {
 }
 puts ""
 
+lassign [spread $reg_clk_registers] count earliest latest mean skew
+puts "reg_clk at $corner, wires $wires"
+puts [format "%-16s %6s %9s %9s %9s %9s" Sinks Count Earliest Latest Mean Skew]
+puts [format "%-16s %6d %9.1f %9.1f %9.1f %9.1f" registers $count [lindex $earliest 0] [lindex $latest 0] $mean $skew]
+puts [format "  %-16s earliest at %s, latest at %s" registers [lindex $earliest 1] [lindex $latest 1]]
+puts ""
+set reg_clk_figures [format "insertion %.1f ps (no limit), skew %.1f ps, %d registers %.1f to %.1f ps, mean %.1f" \
+                         [lindex $latest 0] $skew $count [lindex $earliest 0] [lindex $latest 0] $mean]
+
 # ------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------
@@ -227,6 +251,7 @@ foreach {group label} {registers registers "SRAM clock pins" SRAMs} {
     append figures [format ", %s %.1f to %.1f ps (skew %.1f)" \
                         $label [lindex $earliest 0] [lindex $latest 0] $skew]
 }
+puts "PASS clock insertion reg_clk $corner: $reg_clk_figures"
 if {$corner eq "SS" && $insertion > $limit_ps} {
     puts "FAIL clock insertion $corner: $figures"
     exit 1

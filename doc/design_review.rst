@@ -73,12 +73,60 @@ R14  The interface specification said that a     Minor    The specification now 
      ``xb{p}_data`` and other data registers                registers are read only under a valid flag,    resets) and the bench's reset runs, which
      have no reset.                                         and ``xb{p}_data`` is not reset.               compare crossbar flits only with
                                                                                                            ``xb{p}_valid`` = 1.
-R15  Synthesis warns that reads of the 43-entry    Minor    None. The slot pointers reset inside the VC's  Reasoning only, from the RTL of the buffer and
-     tail and route stores of a VC can pass the             share and wrap at its last slot, so no index   route units. No assertion checks the pointer
-     end, where simulation gives an unknown and             passes 42.                                     range.
-     the netlist any value.
+R15  Synthesis warns that reads of the 43-entry    Minor    None to the logic. The slot pointers reset     From release 1.1, the assertions
+     tail and route stores of a VC can pass the             inside the VC's share and wrap at its last     ``a_tail_store_index`` and
+     end, where simulation gives an unknown and             slot, so no index passes 42. Release 1.1 adds  ``a_route_store_index`` hold in every bench run
+     the netlist any value.                                 assertions on both reads.                      of ``palmas_rtr_eco1``; ``make store-index-bad``
+                                                                                                           shows a run stopping on one when the read
+                                                                                                           pointer wraps a slot late.
 ==== ============================================= ======== ============================================= ==============================================
 
 The ``VCS`` = 2 run of R7 is not in the bench list, because the bench
 does not override parameters. It was run by hand once, from a copy of
 the top with ``VCS`` = 2, and gave 345.6 Gb/s.
+
+2 Release 1.1 ECO
+=================
+
+The plan of the release 1.1 ECO (specification, section 11) was reviewed
+in the same way before its RTL and scripts were written. Rows E1 to E4
+and the minor findings come from that reading; E5 was found when the
+RTL change was written. Each finding and its cover are listed in the
+following table.
+
+==== ============================================= ======== ============================================= ==============================================
+Row  Failing case                                  Severity Fix                                           Cover
+==== ============================================= ======== ============================================= ==============================================
+E1   Software reads ``ERRORS2``, a link error      Serious  A write subtracts each byte from its count,   Bench run ``error_writeback``: errors of
+     arrives, and the clearing write some 46                stopping at 0, and an event in the write's     every kind on every port while software
+     core cycles later clears it, so the                    cycle is counted after it. ``STATUS[10]`` is   writes back what it read, the write in each
+     handler reads zeros and the error is lost.             a read-only pending level, so no               cycle around an event; the sum of counts read
+                                                            write-one-to-clear race remains.               and written back equals the events injected.
+E2   Sweeping the old cones removes 1.0's hold     Serious  Repair runs between the start and the end of  Sign-off ``routing``, ``lvs`` and ``slack`` of
+     buffers on them, and a repair after the                incremental global routing, ahead of the       ``palmas_rtr_eco1``, and CI's routing check on
+     only detailed route leaves its buffers                 detailed route. A later hold round gets its    the ECO layout.
+     without wires.                                         own global and detailed route.
+E3   Committed 1.1 views also match the 1.0        Serious  The 1.1 views are built in their own folder   Sign-off ``rebuilt`` at both levels in one
+     configuration's view pattern, so 1.0's                 and committed under ``views/eco1/``.           ``make signoff``.
+     ``rebuilt`` check meets six files.
+E4   The frozen check cannot read the router's     Serious  The ECO level's ``[frozen]`` table starts     Sign-off ``frozen`` of ``palmas_rtr_eco1``, with
+     own database as its start.                             from 1.0's final DEF, which the 1.0 flow       its figures in the run record.
+                                                            rebuilds to the byte.
+E5   Write-back needs the whole written value,     Serious  The register side holds and the core          Bench run ``error_writeback`` (every field
+     but release 1.0 holds and carries only                 captures all 32 bits. The ECO adds 40 flops    written back); sign-off ``equiv`` and ``rtl``
+     ``csr_wdata[11:0]``, so the three upper                beyond the two of the plan, each listed as an  of the ECO level; ``frozen`` lists the added
+     fields could not be written back.                      added flop of the ECO.                         flops.
+==== ============================================= ======== ============================================= ==============================================
+
+The minor findings are covered as follows. The locked limits of the ECO
+level are copied as they are, and release 1.0 is signed off again at
+the commit that holds them. Resized or moved start cells would fail the
+frozen placement, so repair only inserts buffers and sizes new cells,
+and the ECO puts back any unchanged cell that legalization shifted. A
+1.0 driver that writes ones to unused ``IRQ_ENABLE`` bits, or that
+clears the counts by writing 0, behaves differently under 1.1; the
+integration notes say so. The interface specification has a revision
+section for 1.1. Both view sets name the cell ``palmas_rtr``, and the
+integration notes say which folder holds which revision. CI grows by a
+second synthesis, the ECO and an equivalence run, and its time is in
+the run table.
