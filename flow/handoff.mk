@@ -107,10 +107,13 @@ $(HANDOFF_LOGS)/abstract.txt: $(HANDOFF_LEF) $(HANDOFF_DEF) $(SOURCES_FILE) flow
 # ------------------------------------------------------------------
 
 # The kit ships one set of extraction rules, so the three corners are
-# extracted alike.
-HANDOFF_RULES_SS ?= $(PLATFORM_7M)/rcx_patterns.rules
-HANDOFF_RULES_TT ?= $(PLATFORM_7M)/rcx_patterns.rules
-HANDOFF_RULES_FF ?= $(PLATFORM_7M)/rcx_patterns.rules
+# extracted alike, with the kit's rules as sign-off extracts. The
+# seven-layer copy of the rules gave about 5% more wire capacitance,
+# and timing models written from it read hold up to 16 ps optimistic
+# against the routed block with sign-off's parasitics.
+HANDOFF_RULES_SS ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+HANDOFF_RULES_TT ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+HANDOFF_RULES_FF ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 $(HANDOFF_DIR)/palmas_rtr_%.spef: $(HANDOFF_DEF) flow/handoff/parasitics.tcl $(HANDOFF_KIT)
 	PALMAS_DEF=$(HANDOFF_DEF) PALMAS_RULES=$(HANDOFF_RULES_$*) PALMAS_SPEF=$(HANDOFF_STAGE)/$(notdir $@) \

@@ -56,8 +56,9 @@ puts $channel "   --------------------------------------------------------------
 puts $channel ""
 puts $channel "   Written by make handoff (flow/handoff/timing_model.tcl) from the"
 puts $channel "   routed database, its SPEF at $corner and the functional SDC of the"
-puts $channel "   hand-off without its driving cells. The arcs carry no on-chip"
-puts $channel "   variation derate, so the top's own derates apply to them. */"
+puts $channel "   hand-off without its driving cells. Setup and hold arcs include"
+puts $channel "   the block's own on-chip variation derate; clock-to-output arcs"
+puts $channel "   carry none, so the top's own derates apply to them. */"
 puts -nonewline $channel $body
 close $channel
 utl::report "Timing model: [file normalize $::env(PALMAS_LIBERTY)]"
