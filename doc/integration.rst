@@ -62,8 +62,10 @@ cover that rail's 680 feed points.
 The timing models describe mode ``func`` at the corners of the
 following table. Each was written from the routed database, the
 hand-off SPEF of its corner and the functional constraints without
-their driving cells, so the top adds its own drivers. The models carry
-no on-chip variation derate and no timing exception (section 9).
+their driving cells, so the top adds its own drivers. Their
+clock-to-output arcs carry no on-chip variation derate, their setup
+and hold arcs carry the block's own, and they carry no timing
+exception (sections 1.3 and 9).
 
 ====== ======== =============
 Corner Supply   Temperature
@@ -97,7 +99,10 @@ supply connections of all 180,873 instances.
 
 The kit ships one set of extraction rules, so the three SPEF files are
 one extraction and differ only in their date line. The corners differ
-in the cell libraries alone.
+in the cell libraries alone. The hand-off extracts with the seven-layer
+platform's copy of the rules, which gives the wires about 5% more
+capacitance than the kit's own rules, with which sign-off extracts
+(section 1.3).
 
 The constraints are those of the block, written on the routed layout
 after the clock tree in ps and fF. Each sources no file and names no
@@ -141,6 +146,121 @@ Pin order        PASS, 4,555 ports on the sides, layers and places of the pin pl
                  the check fails on a layout with two crossbar pins swapped
 Grid share       PASS, 18.7% of the M6 tracks and 23.1% of the M7 tracks (limit 30%)
 ================ =========================================================================
+
+1.3 Timing model accuracy
+-------------------------
+
+Each timing model is compared with flat timing of the routed netlist at
+its corner, arc by arc and in both modes. An arc is the setup or hold
+requirement of an input against the clock edge at the block's clock
+pin, or the late or early clock-to-output of an output, for data rising
+and falling. Both sides drive every input pin with an ideal edge of the
+slew that ``BUFx2_ASAP7_75t_R`` gives into the model's pin, load every
+output with 4 fF, and leave out port delays, uncertainty and the
+``set_max_delay`` bounds. The flat side reads the parasitics of the
+kit's extraction rules, as sign-off does, and keeps the block's
+derates of 5% on cells and wires and 10% on the SRAMs.
+
+The clock-to-output arcs of the models carry no derate, and their setup
+and hold arcs carry the block's own. A top therefore derates the
+models' cell delays by 5% early and late, which reaches the
+clock-to-output arcs only, and leaves their setup and hold checks as
+they are. No further derate or margin is needed: with that derate every
+arc of both revisions lies within 1.23 ps of flat timing, inside the
+comparison's bound of 2 ps.
+
+The following table gives, for each interface, the most optimistic
+difference in ps between model and flat timing with the 5% derate, in
+mode ``func``, for the views of release 1.0 (``views/``) and release
+1.1 (``views/eco1/``). A negative setup, hold or late figure and a
+positive early figure are optimistic for the top. A figure of the
+other sign means that no arc of the row is.
+
+=================== ======== ====== ====== ====== ====== ====== ====== ======
+Interface           Clock    Arc    1.0 SS 1.0 TT 1.0 FF 1.1 SS 1.1 TT 1.1 FF
+=================== ======== ====== ====== ====== ====== ====== ====== ======
+Link flits, state   clk      setup  -1.10  -0.89  -0.44  -1.10  -0.89  -0.44
+Link flits, state   clk      hold   -0.14  -0.16  -0.09  -0.14  -0.16  -0.09
+Link credits        clk      late   -0.27  -0.14  -0.05  -0.27  -0.14  -0.05
+Link credits        clk      early  +0.03  +0.06  -0.09  +0.03  +0.06  -0.09
+Grants              clk      setup  -0.13  -0.17  -0.04  -0.12  -0.17  -0.04
+Grants              clk      hold   -1.16  -1.23  -1.19  -1.16  -1.23  -1.18
+Route requests      clk      late   -0.53  -0.38  -0.25  -0.53  -0.38  -0.25
+Route requests      clk      early  +0.16  +0.09  -0.02  +0.16  +0.09  -0.03
+Crossbar flits      clk      late   -0.57  -0.33  -0.24  -0.57  -0.33  -0.24
+Crossbar flits      clk      early  +0.11  +0.09  +0.00  +0.11  +0.09  +0.00
+Register port       reg_clk  setup  -0.69  -0.50  -0.26  -0.73  -0.38  -0.25
+Register port       reg_clk  hold   -0.04  -0.03  -0.06  -0.10  -0.07  -0.06
+Register port       reg_clk  late   +0.03  -0.08  -0.10  +0.04  -0.08  -0.09
+Register port       reg_clk  early  +0.00  +0.02  -0.03  -0.01  +0.01  -0.02
+Scan chains 0 to 30 clk      setup  -0.85  -1.13  -0.50  -0.86  -1.10  -0.49
+Scan chains 0 to 30 clk      hold   -0.16  -0.16  -0.09  -0.16  -0.16  -0.09
+Scan chains 0 to 30 clk      late   +0.03  +0.00  +0.02  +0.02  +0.00  +0.02
+Scan chains 0 to 30 clk      early  +0.03  +0.10  -0.03  +0.03  +0.13  -0.03
+Scan chain 31       reg_clk  setup  +0.00  +0.01  +0.03  -0.01  +0.04  +0.03
+Scan chain 31       reg_clk  hold   -0.04  -0.03  -0.06  -0.05  -0.03  -0.05
+Scan chain 31       reg_clk  late   +0.08  +0.10  +0.00  +0.07  +0.11  +0.00
+Scan chain 31       reg_clk  early  -0.08  -0.17  -0.07  -0.07  -0.17  -0.07
+Resets              clk      setup  -0.09  -0.06  -0.04  -0.12  -0.23  -0.13
+Resets              reg_clk  setup  -0.05  -0.02  -0.02  -0.09  -0.15  -0.11
+=================== ======== ====== ====== ====== ====== ====== ====== ======
+
+Mode ``shift`` gives the same figures within 0.01 ps, except that it
+holds the reset pins, which then have no arcs, and times ``scan_en``,
+which has no arc in the models because the functional constraints hold
+it at 0. The top times ``scan_en`` on the netlist.
+
+The comparison fails when an arc of one side has no partner on the
+other, or when an arc is more than 2 ps optimistic with the top's 5%
+derate. The bound is a quarter of the specification's hold uncertainty
+of 8 ps, since any error of a model comes out of the top's margins.
+The figures above come from ``make timing-model-compare`` on the views
+of both levels built at commit 4c2c771 (``HANDOFF_DIR=build/eco1/handoff``
+for release 1.1), and every run passed.
+
+The models were first written from a SPEF extracted with the
+seven-layer copy of the kit's rules, whose wires carry about 5% more
+capacitance than the kit's rules give them (the median over all nets,
+up to 18%). Against the routed block with sign-off's parasitics those
+models read up to 16.0 ps optimistic (route request outputs, early
+clock-to-output at SS) and the comparison failed at every corner. The
+hand-off now extracts with the kit's rules, as sign-off does, and the
+committed views of both revisions were written so.
+
+With the constraints' driving cell on every input in place of the ideal
+edge, as sign-off times the block, and the hand-off SPEF on both sides
+so that the extraction plays no part, the hold of inputs with long pin
+wires reads up to 5.3 ps optimistic at SS and 5.7 ps at FF
+(``lnk4_data[50]``, whose wire to its first cell has 16 fF). The timer
+gives a port with a driving cell no wire delay to its loads, while the
+models keep the delay of that wire, about 8 ps at SS. The comparison
+therefore drives the pins with the ideal edge.
+
+1.4 Revisions
+-------------
+
+Two revisions of the block are kept. Release 1.0 is the level
+``palmas_rtr`` and release 1.1 the level ``palmas_rtr_eco1``, an ECO on
+1.0's routed layout that changes the register file only. Both view sets
+name the cell ``palmas_rtr`` and have the same pins, outline, power
+pins and port budgets, so a top takes one or the other, never both.
+Their folders are given in the following table.
+
+========== ========================== ===================================== ===================
+Revision   Committed views            Built views                           ``ID[7:4]``
+========== ========================== ===================================== ===================
+1.0        ``views/``                 ``build/handoff`` (``make views``)    0
+1.1        ``views/eco1/``            ``build/eco1/handoff``                1
+                                      (``make eco-views``)
+========== ========================== ===================================== ===================
+
+A driver written for 1.0 behaves differently on 1.1 in two ways. A
+write of ones to the unused bits of ``IRQ_ENABLE`` now sets bit 2, which
+raises ``csr_irq`` while any error count is not zero. A write of 0 to
+``ERRORS{p}`` no longer clears the counts, since a write now subtracts
+each written byte; the driver writes back the value it read instead.
+The interface specification's 1.1 revision section gives the register
+map and the collision rules.
 
 2 Pins
 ======
@@ -252,10 +372,29 @@ this balance they hold as stated. Any difference between the top's
 clock arrival and the mean is taken from the budget on one side of
 the boundary.
 
-The project's checks do not measure the insertion delay of
-``reg_clk``. The timing models give it as clock-tree-path arcs, and
-the register port's budgets count from the mean of its registers in the
-same way.
+The insertion delay and skew of ``reg_clk`` to its registers are
+given in the following table, from the same command and extraction on
+the hand-off layout of release 1.0 (commit c4c5012, 71 registers) and
+on the ECO layout of release 1.1 (commit bece485, 91 registers, run
+with ``make eco-own-checks``). The specification sets no limit on
+them, so they are reported only. The 20 write-data flops that release
+1.1 adds hang on the leaf of their neighbours, whose heavier load
+delays it by about 12 ps at SS.
+
+======== ====== ========== ========= ======== ========
+Revision Corner Earliest   Latest    Mean     Skew
+                (ps)       (ps)      (ps)     (ps)
+======== ====== ========== ========= ======== ========
+1.0      SS     78.4       79.5      78.8     1.0
+1.0      TT     58.8       60.1      59.5     1.3
+1.0      FF     48.3       49.7      49.2     1.4
+1.1      SS     79.1       91.9      82.7     12.7
+1.1      TT     59.5       69.5      62.4     10.0
+1.1      FF     48.9       57.5      51.5     8.7
+======== ====== ========== ========= ======== ========
+
+The register port's budgets count from the mean of these registers in
+the same way.
 
 4 Port budgets
 ==============
@@ -562,13 +701,18 @@ counted.
 
 The known limits of the hand-off are the following.
 
-* The timing models carry no on-chip variation derate, so the top
-  applies its own derates to them. The block itself was timed with 5%
-  on cells and wires.
+* The clock-to-output arcs of the timing models carry no on-chip
+  variation derate, and their setup and hold arcs carry the block's
+  own, so a top derates the models' cells by 5% as section 1.3 gives.
+  The models lie within 1.23 ps of flat timing with that derate; they
+  were not compared with flat timing inside a top.
 * Paths between ``clk`` and ``reg_clk`` carry no exception in the
   models. The reset pins appear as plain setup arcs against both
   clocks, so the top declares the two clocks asynchronous and bounds
-  the reset pins itself, as the block does (section 4).
+  the reset pins itself. These arcs count from the block's clock pin,
+  so they hold the block's clock insertion delay. A bound set through
+  them without clock latency, as the block's own is (section 4), lets
+  the top's reset wire take that delay more than the block allows.
 * The models cover mode ``func`` only. Shift is timed on the netlist
   with the SPEF and the shift constraints.
 * The SRAMs are the kit's fake macros, whose timing views are typical
@@ -578,9 +722,12 @@ The known limits of the hand-off are the following.
   estimate. The drop was checked for the centred and the corner-aligned
   arrays only.
 * The three SPEF files are one extraction, because the kit ships one
-  set of extraction rules.
+  set of extraction rules. They are extracted with the seven-layer
+  platform's copy of the rules, not with the kit's rules that sign-off
+  uses (section 1.3).
 * The abstract's supply pins are drawn for the centred bump array.
-* The insertion delay of ``reg_clk`` is not checked.
+* The insertion delay of ``reg_clk`` is reported (section 3) and held
+  to no limit, since the specification sets none.
 * Hold at FF is met by 3.0 ps inside the block, on the grant inputs
   into the buffer SRAMs' read enables (section 4 gives their budgets).
   The block was not timed flat inside a top, so that margin is the

@@ -1,0 +1,117 @@
+..
+   ------------------------------------------------------------------
+   13_eco_layout.rst
+   Release 1.1 layout ECO on the 1.0 layout
+   ------------------------------------------------------------------
+
+==========================
+Release 1.1 layout ECO
+==========================
+
+The ECO of release 1.1 starts from release 1.0's final database, which
+the 1.0 flow rebuilds from the same commit with its final DEF identical
+to the byte (MD5 f3ada7c53e0a732dec975cd46f1cd742, the release run's).
+``make eco-layout`` applies the patches in ``eco/`` to a copy of the
+sources, synthesizes the copy with the frozen synthesis script on 1.0's
+floorplan, and lists the fan-in cones of the changed registers
+(``eco/cone_copy.py``). The ECO script (``eco/eco_layout.tcl``) then
+reads the 1.0 database, removes fill, starts incremental global
+routing, copies the cones, sweeps the dead gates, adds the 42 new flops
+to the clock leaves and scan chains of their neighbours, places the new
+cells, repairs the touched paths, routes the changed nets and hands over
+to the flow's fill, final views and GDS steps.
+
+Trial and first layouts
+=======================
+
+A trial with the 1.0 netlist in place of the patched one copied the
+1.0 cones of the 265 error-count and interrupt registers (1,158 cells)
+and removed the old ones. Sign-off's frozen check failed only on the
+1,189 removed cells, which the generated ``[frozen]`` list now names,
+and its slack check gave +6.7 ps of setup at SS and +2.3 ps of hold at
+FF, so the copying, sweep and routing steps were sound.
+
+The patched netlist has 2,446 cells in the cones of 262 changed and 42
+added registers. Synthesis rebuilt the whole design, so 15,778 other
+registers differ in structure from the 1.0 netlist although their
+function is the same; only the registers that the RTL change touches
+are copied, and equivalence decides the rest.
+
+The first placement put each new cell at the mean of the pins it
+connects to and legalized it among the locked 1.0 cells. The error
+counts then missed the clock by 680 ps at SS (capture_wdata to
+error_counts through two chains of full adders, the cells spread over
+25 x 22 um), and repair reached -394 ps, or -258 ps with the router's
+high-effort repair. The new cells were then spread by the global
+placer among the locked cells at a bin density of 0.9. Before repair
+the worst slack was -114 ps and after it +5.0 ps, so the cause was the
+placement and not the logic depth. A rewrite of the count update with
+log-depth subtractors (9 cell levels instead of 21) was prepared and
+not used, because it would add 32 flops.
+
+=============================== ========= ========= ========= ==========
+Placement of the new cells      Copy      Repair    Repair,   Kept
+                                (ps)      (ps)      high (ps)
+=============================== ========= ========= ========= ==========
+Mean of pins, legalized         -680      -394      -258      no
+Global placer among locked      -114      \-        +5.0      yes
+=============================== ========= ========= ========= ==========
+
+Hold
+====
+
+The router's hold repair pads every endpoint that meets hold by little,
+and on the ECO it padded 1,087 unchanged 1.0 endpoints, so the ECO
+repairs hold only at the endpoints of the nets it touched, one buffer
+at a pin, each kept only if setup keeps its margin there. With a margin
+of 10 ps, sign-off still read -1.5 ps at FF on two new write-data
+inputs (``csr_wdata[18]`` to ``request_wdata[18]``). The flow's
+constraints count an input delay from the mean clock arrival of the
+port's registers and sign-off from one register's clock pin, 11 to 13
+ps apart on ``reg_clk``. With a margin of 20 ps the ECO put 25 hold
+buffers in and sign-off passed. No later hold round was needed.
+
+Repair also shifts neighbours of its buffers by a site or two during
+legalization; the ECO puts the 432 unchanged cells it found shifted
+back in place before the last legalization of the new cells, and
+stops if any unchanged cell is resized or moved.
+
+Result
+======
+
+The layout below is the one of the release 1.1 runs. A second ECO from
+a fresh synthesis of the same patches gave the same final DEF to the
+byte (MD5 d9013f4e219470c560a5a8dae94a9ca4). Sign-off's frozen, routing
+and slack checks (``--only frozen,routing,slack``) read as follows.
+
+::
+
+    PASS  frozen       7 of 7 items passed, 195 s
+    PASS  slack        36 of 36 items passed, 247 s
+    PASS  routing      6 of 6 items passed, 363 s
+    cells_added=3230 cells_removed=1165 cells_resized=0 cells_moved=0 nets_rerouted=5038
+
+The cells added are the 2,446 cone cells, the 42 flops, 20 port buffers
+for the write-data inputs that 1.0 left unread, 697 repair buffers and
+25 hold buffers. The removed cells are 1.0's old cones of the changed
+registers with their hold buffers. Timing before and after is given in
+the following table, from sign-off's slack check on each layout.
+
+=========================== ============= ============= ==============
+Figure                      Release 1.0   ECO layout    Change
+=========================== ============= ============= ==============
+Setup, ``func`` SS          +7.9 ps       +10.1 ps      +2.2 ps
+Setup, ``shift`` SS         +0.53 ns      +0.53 ns      0
+Hold, FF (both modes)       +3.0 ps       +2.6 ps       -0.4 ps
+Hold, TT                    +16.3 ps      +16.3 ps      0
+Hold, SS                    +26.2 ps      +26.2 ps      0
+=========================== ============= ============= ==============
+
+The worst setup and hold paths of both layouts are grant inputs into
+buffer SRAM read ports, which the ECO did not touch; their few
+picoseconds of change come from rerouted neighbours. The ECO cost
+2,065 instances net and the router's time for 5,038 nets.
+
+The ECO netlist is equivalent to the patched RTL (``make
+eco-equivalence``: EQUIVALENT), and the project's checks on the ECO
+layout are in the release 1.1 run record.
