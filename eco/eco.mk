@@ -161,8 +161,16 @@ eco-floorplan-check-bad:
 eco-own-checks:
 	checks/run_own_checks.sh --level eco1 $(ECO_CHECKS)
 
+# Picture of the ECO layout with the ECO's cells marked; the run
+# records keep a copy as runs/eco1_final.png.
+ECO_PICTURE = $(ECO_BUILD)/reports/eco1_final.png
+
+eco-picture: eco-layout
+	mkdir -p $(dir $(ECO_PICTURE))
+	python3 eco/eco_picture.py $(ECO_FINAL_DEF) $(PLATFORM_7M)/lef $(ECO_CHANGES) $(ECO_PICTURE)
+
 .PHONY: eco-frozen eco-frozen-check eco-handoff-views eco-views eco-floorplan-check eco-floorplan-check-bad \
-        eco-own-checks
+        eco-own-checks eco-picture
 
 # ------------------------------------------------------------------
 # Equivalence and sign-off parts of the ECO level
