@@ -113,11 +113,15 @@ proc resolve {key} {
                 $bterm connect $net
             }
 
-            # A port that has its own buffer is read behind it.
+            # A port that has its own buffer, the flow's input buffer
+            # (BUF or HB cells) or one the ECO added, is read behind it,
+            # so that no new cell meets the port unbuffered.
             set loads [$net getITerms]
             if {[llength $loads] == 1} {
-                set buffer [[lindex $loads 0] getInst]
-                if {[string match port_buffer_* [$buffer getName]]} {
+                set load [lindex $loads 0]
+                set buffer [$load getInst]
+                set master [[$buffer getMaster] getName]
+                if {([string match BUF* $master] || [string match HB* $master]) && [[$load getMTerm] getName] eq "A"} {
                     return [[$buffer findITerm Y] getNet]
                 }
             }
