@@ -76,6 +76,24 @@ legalization; the ECO puts the 432 unchanged cells it found shifted
 back in place before the last legalization of the new cells, and
 stops if any unchanged cell is resized or moved.
 
+Inputs read without their buffer
+================================
+
+A sign-off run of the ECO level's other layout and netlist checks
+(``--only drc,lvs,gatesim,electrical,power,ir,equiv,rtl,size,crossings,corners``)
+on the layout above, in a clean checkout of b7e838a, passed all but the
+electrical check: ``port_buffers: 3 ports meet logic with no
+buffer or pad between: csr_req, reg_rst_n, rst_n``. The copied cones
+read these inputs, and the ECO tied the copied cells to the port nets
+beside 1.0's input buffers instead of behind them, since it looked for
+the buffers that it adds itself and not for the flow's (``input*``
+cells of ``BUF`` and ``HB`` masters). Sign-off's frozen, routing and
+slack checks had passed on that layout, and the release 1.0 run did not
+meet the fault, which only the ECO made. The ECO now reads every port
+whose only load is a buffer behind that buffer. A first fix matched
+``BUF`` masters only and left ``csr_req`` (behind an ``HB1xp67``) in the
+same fault; the second matches both.
+
 Result
 ======
 
