@@ -73,7 +73,9 @@ signoff-early: $(PLACED_DEF) $(SRAM_VIEW_FILES)
 # fails the run. Unconstrained endpoints and exceptions that match
 # nothing are judged by the early run on the placed design, with the
 # same constraints; on the routed design that audit takes over an hour.
-LAYOUT_GROUPS = structure,placement,macros,grid,routing,parasitics,slack
+# The electrical check is here since an ECO that tied new cells to an
+# input port beside its buffer passed every other group.
+LAYOUT_GROUPS = structure,placement,macros,grid,routing,parasitics,slack,electrical
 
 signoff-layout: flow-final $(SRAM_VIEW_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_GROUPS) --out $(CI_OUT)/layout
