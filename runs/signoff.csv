@@ -15,3 +15,19 @@ palmas_rtr,setup_slack_ns,0.007938
 palmas_rtr,synth_cells,66585
 palmas_rtr,timed_endpoints,104504
 palmas_rtr,wire_length_um,756778
+palmas_rtr_eco1,bench_port_gbps,345.6
+palmas_rtr_eco1,bench_pressure_port_gbps,343.8
+palmas_rtr_eco1,bench_route_latency_cycles,4
+palmas_rtr_eco1,cell_area_um2,13100.7
+palmas_rtr_eco1,core_area_um2,39662
+palmas_rtr_eco1,die_area_um2,40564.3
+palmas_rtr_eco1,excepted_endpoints,348
+palmas_rtr_eco1,exceptions,17
+palmas_rtr_eco1,hold_slack_ns,0.00254
+palmas_rtr_eco1,max_delays_ns,0.74
+palmas_rtr_eco1,period_ns,0.7407
+palmas_rtr_eco1,power_mw,128.071
+palmas_rtr_eco1,setup_slack_ns,0.010728
+palmas_rtr_eco1,synth_cells,66878
+palmas_rtr_eco1,timed_endpoints,104716
+palmas_rtr_eco1,wire_length_um,771562
