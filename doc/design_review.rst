@@ -68,7 +68,7 @@ R13  The SRAM powers of the specification were     Minor    Sign-off reads SRAM 
      added to the fake views' own energy and                time without energy tables and leakage, with   73.6 mW of SRAM power, slack equal on both
      leakage, so every whole run counted about              the timing arcs unchanged.                     views.
      three times the specified SRAM power.
-R14  The interface specification said that a     Minor    The specification now tells control registers  The four-state reset simulation of the final
+R14  The interface specification said that a       Minor    The specification now tells control registers  The four-state reset simulation of the final
      core reset clears every register, while                from data registers (section 3): data          netlist (no control output unknown after the
      ``xb{p}_data`` and other data registers                registers are read only under a valid flag,    resets) and the bench's reset runs, which
      have no reset.                                         and ``xb{p}_data`` is not reset.               compare crossbar flits only with

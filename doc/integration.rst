@@ -181,28 +181,28 @@ Interface           Clock    Arc    1.0 SS 1.0 TT 1.0 FF 1.1 SS 1.1 TT 1.1 FF
 =================== ======== ====== ====== ====== ====== ====== ====== ======
 Link flits, state   clk      setup  -1.10  -0.89  -0.44  -1.10  -0.89  -0.44
 Link flits, state   clk      hold   -0.14  -0.16  -0.09  -0.14  -0.16  -0.09
-Link credits        clk      late   -0.27  -0.14  -0.05  -0.27  -0.14  -0.05
+Link credits        clk      late   -0.27  -0.14  -0.05  -0.26  -0.14  -0.05
 Link credits        clk      early  +0.03  +0.06  -0.09  +0.03  +0.06  -0.09
 Grants              clk      setup  -0.13  -0.17  -0.04  -0.12  -0.17  -0.04
 Grants              clk      hold   -1.16  -1.23  -1.19  -1.16  -1.23  -1.18
-Route requests      clk      late   -0.53  -0.38  -0.25  -0.53  -0.38  -0.25
-Route requests      clk      early  +0.16  +0.09  -0.02  +0.16  +0.09  -0.03
+Route requests      clk      late   -0.53  -0.38  -0.25  -0.53  -0.39  -0.25
+Route requests      clk      early  +0.16  +0.09  -0.02  +0.16  +0.09  -0.02
 Crossbar flits      clk      late   -0.57  -0.33  -0.24  -0.57  -0.33  -0.24
 Crossbar flits      clk      early  +0.11  +0.09  +0.00  +0.11  +0.09  +0.00
-Register port       reg_clk  setup  -0.69  -0.50  -0.26  -0.73  -0.38  -0.25
-Register port       reg_clk  hold   -0.04  -0.03  -0.06  -0.10  -0.07  -0.06
-Register port       reg_clk  late   +0.03  -0.08  -0.10  +0.04  -0.08  -0.09
-Register port       reg_clk  early  +0.00  +0.02  -0.03  -0.01  +0.01  -0.02
-Scan chains 0 to 30 clk      setup  -0.85  -1.13  -0.50  -0.86  -1.10  -0.49
+Register port       reg_clk  setup  -0.69  -0.50  -0.26  -0.69  -0.39  -0.26
+Register port       reg_clk  hold   -0.04  -0.03  -0.06  -0.08  -0.05  -0.09
+Register port       reg_clk  late   +0.03  -0.08  -0.10  +0.05  -0.08  -0.10
+Register port       reg_clk  early  +0.00  +0.02  -0.03  +0.00  +0.00  -0.02
+Scan chains 0 to 30 clk      setup  -0.85  -1.13  -0.50  -0.99  -1.15  -0.50
 Scan chains 0 to 30 clk      hold   -0.16  -0.16  -0.09  -0.16  -0.16  -0.09
 Scan chains 0 to 30 clk      late   +0.03  +0.00  +0.02  +0.02  +0.00  +0.02
-Scan chains 0 to 30 clk      early  +0.03  +0.10  -0.03  +0.03  +0.13  -0.03
-Scan chain 31       reg_clk  setup  +0.00  +0.01  +0.03  -0.01  +0.04  +0.03
-Scan chain 31       reg_clk  hold   -0.04  -0.03  -0.06  -0.05  -0.03  -0.05
-Scan chain 31       reg_clk  late   +0.08  +0.10  +0.00  +0.07  +0.11  +0.00
-Scan chain 31       reg_clk  early  -0.08  -0.17  -0.07  -0.07  -0.17  -0.07
-Resets              clk      setup  -0.09  -0.06  -0.04  -0.12  -0.23  -0.13
-Resets              reg_clk  setup  -0.05  -0.02  -0.02  -0.09  -0.15  -0.11
+Scan chains 0 to 30 clk      early  +0.03  +0.10  -0.03  +0.03  +0.12  -0.03
+Scan chain 31       reg_clk  setup  +0.00  +0.01  +0.03  +0.00  +0.04  +0.03
+Scan chain 31       reg_clk  hold   -0.04  -0.03  -0.06  -0.05  -0.04  -0.06
+Scan chain 31       reg_clk  late   +0.08  +0.10  +0.00  +0.08  +0.10  +0.03
+Scan chain 31       reg_clk  early  -0.08  -0.17  -0.07  -0.08  -0.18  -0.08
+Resets              clk      setup  -0.09  -0.06  -0.04  -0.12  -0.08  -0.03
+Resets              reg_clk  setup  -0.05  -0.02  -0.02  -0.08  +0.00  +0.00
 =================== ======== ====== ====== ====== ====== ====== ====== ======
 
 Mode ``shift`` gives the same figures within 0.01 ps, except that it
@@ -215,8 +215,9 @@ other, or when an arc is more than 2 ps optimistic with the top's 5%
 derate. The bound is a quarter of the specification's hold uncertainty
 of 8 ps, since any error of a model comes out of the top's margins.
 The figures above come from ``make timing-model-compare`` on the views
-of both levels built at commit 4c2c771 (``HANDOFF_DIR=build/eco1/handoff``
-for release 1.1), and every run passed.
+of both levels (``HANDOFF_DIR=build/eco1/handoff`` for release 1.1), as
+``make signoff`` ran it in a clean checkout of commit 54b8f8a, and every
+run passed.
 
 The models were first written from a SPEF extracted with the
 seven-layer copy of the kit's rules, whose wires carry about 5% more
@@ -375,8 +376,8 @@ the boundary.
 The insertion delay and skew of ``reg_clk`` to its registers are
 given in the following table, from the same command and extraction on
 the hand-off layout of release 1.0 (commit c4c5012, 71 registers) and
-on the ECO layout of release 1.1 (commit bece485, 91 registers, run
-with ``make eco-own-checks``). The specification sets no limit on
+on the ECO layout of release 1.1 (commit 54b8f8a, 91 registers, from
+the project's checks that ``make signoff`` ran in a clean checkout). The specification sets no limit on
 them, so they are reported only. The 20 write-data flops that release
 1.1 adds hang on the leaf of their neighbours, whose heavier load
 delays it by about 12 ps at SS.
@@ -388,9 +389,9 @@ Revision Corner Earliest   Latest    Mean     Skew
 1.0      SS     78.4       79.5      78.8     1.0
 1.0      TT     58.8       60.1      59.5     1.3
 1.0      FF     48.3       49.7      49.2     1.4
-1.1      SS     79.1       91.9      82.7     12.7
-1.1      TT     59.5       69.5      62.4     10.0
-1.1      FF     48.9       57.5      51.5     8.7
+1.1      SS     79.3       91.8      82.8     12.5
+1.1      TT     59.5       69.5      62.5     10.0
+1.1      FF     48.9       57.6      51.6     8.7
 ======== ====== ========== ========= ======== ========
 
 The register port's budgets count from the mean of these registers in
@@ -626,6 +627,12 @@ Chains                                                          Clock     Flops 
 31                                                              reg_clk   71       1
 =============================================================== ========= ======== ========
 
+Release 1.1 adds 42 scan flops, which join the chains of their
+neighbours: 22 on ``clk`` make chain 15 622 flops long, and 20 on
+``reg_clk`` make chain 31 91 flops long. Both keep their parity, so
+1.1 has 18,696 scan flops and a whole load takes 622 shift cycles.
+``make eco-own-checks`` traces and shifts the 1.1 chains.
+
 The kit's scan flop has only an inverted output, so each flop inverts
 the bit that it passes on, and some chains hold inverters as well.
 Parity is the number of inversions from ``scan_in[n]`` to
@@ -637,8 +644,9 @@ In shift, ``scan_mode`` and ``scan_en`` are 1 and both clocks run at
 10 ns. The tester holds ``rst_n`` and ``reg_rst_n`` at 1, and drives
 and samples the scan pins with the budgets of section 4. ``scan_en``
 is also the test enable of the 42 clock gates, so every gated register
-shifts. A whole load takes 600 shift cycles, 6 us. In functional
-operation ``scan_mode`` and ``scan_en`` must be 0.
+shifts. A whole load takes 600 shift cycles, 6 us, in 1.0, and 622
+cycles, 6.22 us, in 1.1. In functional operation ``scan_mode`` and
+``scan_en`` must be 0.
 
 8 Link layer and allocator
 ==========================
@@ -722,14 +730,14 @@ The known limits of the hand-off are the following.
   estimate. The drop was checked for the centred and the corner-aligned
   arrays only.
 * The three SPEF files are one extraction, because the kit ships one
-  set of extraction rules. They are extracted with the seven-layer
-  platform's copy of the rules, not with the kit's rules that sign-off
-  uses (section 1.3).
+  set of extraction rules. They are extracted with the kit's rules, as
+  sign-off extracts (section 1.3).
 * The abstract's supply pins are drawn for the centred bump array.
 * The insertion delay of ``reg_clk`` is reported (section 3) and held
   to no limit, since the specification sets none.
-* Hold at FF is met by 3.0 ps inside the block, on the grant inputs
-  into the buffer SRAMs' read enables (section 4 gives their budgets).
+* Hold at FF is met by 3.0 ps inside the block in 1.0 and by 2.5 ps in
+  1.1, on the grant inputs into the buffer SRAMs' read enables (section
+  4 gives their budgets).
   The block was not timed flat inside a top, so that margin is the
   only allowance for a top whose flat timing reads the block's hold
   paths worse than the block's own sign-off.

@@ -97,30 +97,35 @@ same fault; the second matches both.
 Result
 ======
 
-The layout below is the one of the release 1.1 runs. A second ECO from
-a fresh synthesis of the same patches gave the same final DEF to the
-byte (MD5 d9013f4e219470c560a5a8dae94a9ca4). Sign-off's frozen, routing
-and slack checks (``--only frozen,routing,slack``) read as follows.
+The layout below is the one of the release 1.1 runs, made by the ECO
+at commit f1c0af0 (final DEF MD5 0c357319183e7a48db95f5f341b994ab).
+The layout before the input buffer fix had come out identical to the
+byte from two ECO runs, one of them in a clean checkout. Sign-off's
+frozen, electrical and slack checks on it (``--only
+frozen,electrical,slack,placement``, in the working build) read as
+follows.
 
 ::
 
-    PASS  frozen       7 of 7 items passed, 195 s
-    PASS  slack        36 of 36 items passed, 247 s
-    PASS  routing      6 of 6 items passed, 363 s
-    cells_added=3230 cells_removed=1165 cells_resized=0 cells_moved=0 nets_rerouted=5038
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  frozen       7 of 7 items passed, 157 s
+    PASS  electrical   13 of 13 items passed, 241 s
+    PASS  slack        36 of 36 items passed, 242 s
+    cells_added=3228 cells_removed=1165 cells_resized=0 cells_moved=0 nets_rerouted=5020
 
 The cells added are the 2,446 cone cells, the 42 flops, 20 port buffers
-for the write-data inputs that 1.0 left unread, 697 repair buffers and
-25 hold buffers. The removed cells are 1.0's old cones of the changed
-registers with their hold buffers. Timing before and after is given in
-the following table, from sign-off's slack check on each layout.
+for the write-data inputs that 1.0 left unread, 695 repair buffers (693
+for setup, one for slew and one for hold) and 25 hold buffers. The
+removed cells are 1.0's old cones of the changed registers with their
+hold buffers. Timing before and after is given in the following table,
+from sign-off's slack check on each layout.
 
 =========================== ============= ============= ==============
 Figure                      Release 1.0   ECO layout    Change
 =========================== ============= ============= ==============
-Setup, ``func`` SS          +7.9 ps       +10.1 ps      +2.2 ps
+Setup, ``func`` SS          +7.9 ps       +10.7 ps      +2.8 ps
 Setup, ``shift`` SS         +0.53 ns      +0.53 ns      0
-Hold, FF (both modes)       +3.0 ps       +2.6 ps       -0.4 ps
+Hold, FF (both modes)       +3.0 ps       +2.5 ps       -0.4 ps
 Hold, TT                    +16.3 ps      +16.3 ps      0
 Hold, SS                    +26.2 ps      +26.2 ps      0
 =========================== ============= ============= ==============
@@ -128,8 +133,19 @@ Hold, SS                    +26.2 ps      +26.2 ps      0
 The worst setup and hold paths of both layouts are grant inputs into
 buffer SRAM read ports, which the ECO did not touch; their few
 picoseconds of change come from rerouted neighbours. The ECO cost
-2,065 instances net and the router's time for 5,038 nets.
+2,063 instances net (90,665 against 88,602) and the router's time for
+5,020 nets. Its incremental global route reported an overflow of 15
+gcell edges before its reroute passes and gave no figure after them;
+the detailed route ended with 0 violations.
+
+The picture ``runs/eco1_final.png`` is drawn by ``make eco-picture``
+(``eco/eco_picture.py``) from this layout: macros green, kept 1.0
+cells grey, copied cone cells red, new flops blue, repair, port and
+hold buffers orange.
+
+.. image:: eco1_final.png
 
 The ECO netlist is equivalent to the patched RTL (``make
-eco-equivalence``: EQUIVALENT), and the project's checks on the ECO
-layout are in the release 1.1 run record.
+eco-equivalence``: EQUIVALENT), and the project's checks and the whole
+sign-off run of the ECO layout are in the run record "Release 1.1
+sign-off run".

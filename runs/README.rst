@@ -27,6 +27,8 @@ Run   Commit   VCS   Stage reached     WNS ps   TNS ns    Hold ps  Overflow  DRC
 8     1971377  3     routed, sign-off  +6.2     0         -14.0    1         0     89,952    12,955.7    5, 6, 7
 9     c38caa0  3     routed, sign-off  +7.9     0         +3.0     0         0     88,602    12,885.8    8 to 11
 10    c4c5012  3     routed, release   +7.9     0         +3.0     0         0     88,602    12,885.8    12
+11    b7e838a  3     ECO, sign-off     +10.1    0         +2.6     \-        0     90,667    \-          13, 14
+12    54b8f8a  3     ECO, sign-off     +10.7    0         +2.5     \-        0     90,665    13,100.7    13, 14
 ===== ======== ===== ================= ======== ========= ======== ========= ===== ========= =========== ========
 
 Runs 2 to 4 used the clock-tree hooks in development at that commit's
@@ -40,6 +42,18 @@ is the router's count, and cells are all instances but fill, taps and
 decap. The trial layouts between runs 7 and 8 are compared in the
 records of runs 5 and 6, and those between runs 8 and 9 in records 8
 to 10; they are not in this table.
+
+Runs 11 and 12 are ECO layouts of release 1.1 on run 10's layout (level
+``palmas_rtr_eco1``). Run 11's figures come from sign-off's frozen,
+routing and slack checks; its electrical check failed on three inputs
+read without their buffer, and run 12 is the fixed ECO with the whole
+sign-off run. The ECO's incremental global route gives no overflow
+figure after its reroute passes, hence the dash.
+
+A CI rehearsal (``.ci/run`` in a clean checkout of b7e838a, with an
+empty ``HOME``), which adds the ECO level's synthesis, layout,
+equivalence, early, layout and function checks, passed in 58 minutes
+while a whole sign-off run shared the machine (record 14).
 
 Records:
 
@@ -55,3 +69,5 @@ Records:
 10. Global route overflow
 11. Closing sign-off run
 12. Release 1.0 run
+13. Release 1.1 layout ECO
+14. Release 1.1 sign-off run

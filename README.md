@@ -10,7 +10,76 @@ switches re-patch the torus, and a drain controller swaps every port to
 the new tables in one cycle. The block is one flat level, `palmas_rtr`,
 on ASAP7 with a metal stack that ends at M7, clocked at 1.35 GHz.
 
-![Routed layout](runs/final.png)
+Two revisions are kept. Release 1.0 is the level `palmas_rtr`; release
+1.1 is the level `palmas_rtr_eco1`, an ECO on 1.0's routed layout that
+changes the register file only: an interrupt while any error count is
+not zero (`STATUS[10]`, `IRQ_ENABLE[2]`), error counts that software
+clears by writing back what it read, and `ID[7:4]` = 1.
+
+![Release 1.1 layout: ECO cells in red, blue and orange](runs/eco1_final.png)
+
+## Release 1.1
+
+Release 1.1 is signed off by the recorded run, not yet by a release
+run. One `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
+commit 54b8f8a, whose build folder was empty, rebuilt 1.0's final DEF
+identical to the byte, made the ECO, and ended `SIGNOFF PASS` at
+`palmas_rtr` (29 checks, figures unchanged) and at `palmas_rtr_eco1`
+(30 checks, with `frozen` and the ECO's bounds), with `signoff/pending`
+empty and the project's own checks of both levels passing in the same
+call (run record "Release 1.1 sign-off run"). The commits after
+54b8f8a change no script, source or configuration that the flow, the
+ECO or sign-off reads: they add the record, documents, the layout
+picture with its make target, and the electrical group to CI's layout
+checks. The release run, `signoff run
+signoff/palmas_rtr_eco1.toml --release` in a run of its own, has not
+been made.
+
+### Targets and results of release 1.1
+
+The figures below come from the recorded run at commit 54b8f8a (sign-off
+of level `palmas_rtr_eco1` and the project's checks in the same call),
+unless the source says otherwise.
+
+| Target | Specification | Release 1.1 | Source |
+|---|---|---|---|
+| Setup, both modes, SS, TT and FF | slack >= 0 at 1.35 GHz | +10.7 ps (func, SS; 1.0: +7.9); +0.53 ns in shift | sign-off `slack` |
+| Hold, both modes, SS, TT and FF | slack >= 0 | +2.5 ps (FF; 1.0: +3.0), +16.3 ps (TT), +26.2 ps (SS) | sign-off `slack` |
+| Port throughput (`bench_port_gbps`) | >= 345.6 Gb/s | 345.6 Gb/s (343.8 under pressure) | sign-off `bench`, `goals` |
+| Route latency (`bench_route_latency_cycles`) | <= 5 cycles | 4 cycles | sign-off `bench`, `goals` |
+| Cells | about 80,000 | 90,665 instances after routing (fill, taps, decap aside; 1.0: 88,602) | sign-off `placement` |
+| Synthesized cells | under 160,000 | 66,878 (patched RTL) | sign-off `size` |
+| Outline | 1.8 : 1, 62% starting utilization, die at most 40,600 um2 | 1.0's die, 269.24 x 150.66 um (40,564 um2), 70.7% after the ECO | sign-off `frozen`, `placement`, `goals` |
+| Insertion delay at SS | <= 380 ps | 304.7 ps on `clk`, as 1.0; `reg_clk` 91.8 ps, skew 12.5 ps (1.0: 79.5, 1.0) | clock insertion check on sign-off's extraction |
+| SLVT share | <= 28% of instances | 19.5% | SLVT check |
+| Grid share of M6 and M7 tracks | <= 30% | 18.7%, 23.1% | track report |
+| Static IR drop, each rail | <= 3% | VDD 2.18%, VSS 1.64% (estimates, SRAMs at the specification's powers) | sign-off `ir` |
+| Layers | nothing above M7 | seven-layer technology, router 0 violations | sign-off `routing`, `drc` |
+| DRC, LVS | no error beyond a stock block's | pass, pass | sign-off `drc`, `lvs` |
+| Equivalence | routed netlist equal to the RTL | EQUIVALENT with the patched RTL (`make eco-equivalence`, working build of the same layout); sign-off `equiv` and `rtl` pass | equivalence job, sign-off `equiv`, `rtl` |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100%, 100%; 100% and 95% | sign-off `coverage`, `mutants` |
+| Clock-domain crossings | every crossing listed with its structure | pass | sign-off `crossings` |
+| Scan | 32 chains, shift simulation through each | pass, 91 to 622 flops a chain, 18,696 flops | scan chain check, scan shift simulation |
+| Reset | no control output unknown after reset | pass | four-state reset simulation |
+| Power (TT, workload) | reported | 128.1 mW | sign-off `power` |
+| Frozen layout | ports, pins, pin order, outline, placement and clock tree of 1.0 kept, but for the listed exceptions | pass, 0 changes outside the exceptions | sign-off `frozen` |
+
+### The ECO
+
+| Figure | Bound (ECO configuration) | Measured |
+|---|---|---|
+| Cells added | at most 3,600 | 3,228: 2,446 cone cells, 42 flops, 20 port buffers, 695 repair and 25 hold buffers |
+| Cells removed | at most 1,300 | 1,165 (1.0's cones of the 262 changed registers, with their hold buffers) |
+| Cells resized, moved | 0, 0 | 0, 0 |
+| Nets rerouted | at most 5,600 | 5,020 |
+| 1.0 cells kept in place | all but those removed | sign-off `frozen` passes against 1.0's final DEF |
+
+The 1.0 flow rebuilds its final DEF identical to the byte (MD5
+f3ada7c53e0a732dec975cd46f1cd742) and the ECO rebuilds its own
+(MD5 0c357319183e7a48db95f5f341b994ab). The release note
+([doc/release-1.1.rst](doc/release-1.1.rst)) lists what 1.1 contains,
+and the run records "Release 1.1 layout ECO" and "Release 1.1 sign-off
+run" give the steps, the trials and what failed.
 
 ## Release 1.0
 
@@ -22,11 +91,14 @@ and the project's own checks passed in the same call (run record
 "Release 1.0 run"). Its record check found the 18 figures of
 `runs/signoff.csv`, written by the closing sign-off run at c38caa0,
 unchanged; the release flow rebuilt that run's final DEF identical to
-the byte. The commits after c4c5012 change only documents and run
-records. The release note ([doc/release-1.0.rst](doc/release-1.0.rst))
+the byte. The commits after c4c5012 leave 1.0's RTL, constraints and
+flow as they are: they add release 1.1, and they rewrote 1.0's hand-off
+timing models from a SPEF of the kit's extraction rules, as sign-off
+extracts (integration notes, section 1.3); `make signoff` at commit
+54b8f8a signed 1.0 off again with the same figures. The release note ([doc/release-1.0.rst](doc/release-1.0.rst))
 lists what 1.0 contains.
 
-## Targets and results
+### Targets and results of release 1.0
 
 The figures below come from the release run at commit c4c5012 and
 from the project's checks in the same call, unless the source says
@@ -78,9 +150,47 @@ simulation, bump feed points, SRAM view generator, hand-off view
 checks) run on the final layout, and each is seen to fail on a
 laid-in fault.
 
+Release 1.1 adds the following. The register file changes are
+patches in `eco/` that make applies to a copy of the frozen sources;
+nothing under `rtl/`, `flow/` or `constraints/` changed, and 1.0's flow
+rebuilds its final DEF to the byte. The patched copy is synthesized
+with the frozen script, and the ECO (`make eco-layout`) copies the
+changed registers' fan-in cones into 1.0's routed database, sweeps the
+old ones, repairs the touched paths, places the new cells among the
+locked 1.0 cells, routes the changed nets, and writes fill and the
+GDS. The ECO level has its own sign-off configuration with the frozen
+layout, its generated exceptions and its bounds, its own hand-off views
+in `views/eco1/`, and the bench runs of the interface specification's
+1.1 revision section. The review findings E1 to E5 of the ECO plan each
+have a cover in the design review. From 1.1 on, every bench run also
+asserts that no read of a VC's tail or route store passes its last
+entry (seen to fail on a laid-in fault, `make store-index-bad`), each
+hand-off timing model of both revisions is compared with flat timing of
+the routed block (`make timing-model-compare`, within 1.23 ps with the
+top's 5% derate), and the clock insertion check reports `reg_clk`.
+
 ## Open
 
-Nothing that the sign-off command judges is open. These limits stand:
+- The release run of 1.1 (`signoff run signoff/palmas_rtr_eco1.toml
+  --release`, in a run of its own after the record) has not been made,
+  so release 1.1 is not yet recorded with its release run.
+- Hold at FF is met by 2.5 ps in 1.1 (3.0 ps in 1.0), on grant inputs
+  into buffer SRAM read ports that the ECO did not change.
+- The clock slew at TT reaches 52.1 ps of the 60 ps limit in 1.1 (35.1
+  ps in 1.0), at the new write-data flops, which hang on the leaf
+  buffers of their neighbours; the `reg_clk` skew to its registers is
+  12.5 ps at SS (1.0 ps in 1.0), reported against no limit.
+- The ECO's incremental global route reported an overflow of 15 gcell
+  edges before its reroute passes and gives no figure after them; the
+  detailed route ended with 0 violations.
+- The mutant runs of both revisions leave one control survivor in the
+  register port (run record "Sign-off checks before routing"); no test
+  kills it.
+- A driver written for 1.0 behaves differently on 1.1 when it sets
+  unused `IRQ_ENABLE` bits or clears the error counts by writing 0
+  (integration notes, section 1.4).
+
+These limits of release 1.0 stand:
 
 - Global routing ends with no overflow, but its iterations still pass
   one to four gcell edges at the pin-edge corners of the port 0 and
@@ -95,9 +205,9 @@ Nothing that the sign-off command judges is open. These limits stand:
   drop the exceptions between `clk` and `reg_clk` (integration notes,
   known limits).
 - Synthesis warns that reads of a VC's 43-entry tail and route stores
-  can pass the end; the pointers stay inside the VC's share by
-  reasoning from the RTL, and no assertion checks it (design review,
-  R15).
+  can pass the end. From release 1.1 the bench asserts in every run
+  that no read passes the last entry (design review, R15); release
+  1.0's own bench has no such assertion.
 - Data registers such as `xb{p}_data` are not reset; the interface
   specification (section 3) now says so, and the receiver reads them
   only under their valid flag (design review, R14).
@@ -106,12 +216,20 @@ Nothing that the sign-off command judges is open. These limits stand:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: reference model test, the function checks of the sign-off command (design, bench, coverage, mutants), synthesis and placement at full size, placed timing and the early sign-off run, the flow to the routed GDS, equivalence of the routed netlist with the RTL, the track report, the layout checks of the sign-off command, and the project's own checks |
-| `make signoff` | The flow to GDS, the hand-off views, the whole sign-off run and the project's own checks; about 2 hours from an empty build folder (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` applies the release bars, and the sign-off command takes the two only in separate runs) |
+| `make ci` | The test command: reference model test, the function checks of the sign-off command (design, bench, coverage, mutants), synthesis and placement at full size, placed timing and the early sign-off run, the flow to the routed GDS, equivalence of the routed netlist with the RTL, the track report, the layout checks of the sign-off command, and the project's own checks; then for release 1.1 the ECO through detailed routing, equivalence of the ECO netlist with the patched RTL, and the early and layout checks of level `palmas_rtr_eco1`. `.ci/run` calls it and runs the function checks of `palmas_rtr_eco1` (design, bench, coverage, mutants) beside it |
+| `make signoff` | The flow to GDS, the ECO, the hand-off views of both revisions, the frozen list check, the whole sign-off runs of `palmas_rtr` and then `palmas_rtr_eco1`, and beside them the project's own checks and the timing model comparisons of both levels; about 3.5 hours from an empty build folder (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` applies the release bars, and the sign-off command takes the two only in separate runs) |
 | `make handoff` | The flow to GDS and the hand-off views in `build/handoff`; `make views` also copies the LEF and Liberty into `views/` |
 | `make own-checks` | The project's own checks on the final layout, each with its laid-in faults; a failure not in `signoff/pending` fails |
 | `make flow-final` | Synthesis, floorplan, placement, clock tree, routing, route ECO and GDS into `build/flow`; a stage reruns when the content of its inputs changes |
 | `make flow-route-eco` | The route ECO alone, from the database saved before it, and the stages after it |
+| `make eco-layout` | The patched sources, their synthesis and the ECO on 1.0's final layout into `build/eco1` |
+| `make eco-views` | The 1.1 hand-off views in `build/eco1/handoff`, with the LEF and Liberty copied into `views/eco1/` |
+| `make eco-frozen-check` | Compares `signoff/palmas_rtr_eco1.frozen.toml` with the changes the ECO wrote (`make eco-frozen` renews it) |
+| `make eco-own-checks` | The project's own checks on the ECO layout, with the store index fault |
+| `make eco-equivalence` | Equivalence of the ECO netlist with the patched RTL |
+| `make eco-picture` | The ECO layout picture with the ECO's cells marked |
+| `make store-index-bad` | The bench with a laid-in store index fault, which the assertions must catch |
+| `make timing-model-compare` | Each hand-off timing model against flat timing of the routed block at its corner (`HANDOFF_DIR=build/eco1/handoff` for 1.1); `timing-model-compare-bad` shows it failing on a laid-in fault |
 | `make model` | The protocol models, about 3.5 minutes (needs the Debian package `rumur`; not in CI) |
 
 The build folder `build/` may be a link to a cache folder. Every result
@@ -135,6 +253,7 @@ each step.
 | doc/interface.rst | Ports, protocols, registers and collision outcomes |
 | doc/integration.rst | Integration notes: views, pins, clock, port budgets, bumps, resets, scan, known limits |
 | doc/release-1.0.rst | Release note of 1.0: contents, views, figures, known limits |
+| doc/release-1.1.rst | Release note of 1.1: contents, views, figures, cost of the ECO, known limits |
 | doc/design_review.rst | Review findings and the runs that cover them |
 | doc/protocol_models.rst | The protocol models and what they found |
 | runs/ | Run table and run records |
