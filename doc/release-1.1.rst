@@ -77,7 +77,10 @@ its flow ran (run record "Release 1.1 sign-off run"). The sign-off
 command ended ``SIGNOFF PASS`` at both levels with nothing pending, and
 the project's own checks of both levels passed in the same call. The
 release run of 1.1, ``signoff run signoff/palmas_rtr_eco1.toml
---release`` in a run of its own, has not been made.
+--release`` in a run of its own on the same build at commit d283948,
+ended ``SIGNOFF PASS`` under the release bars with 31 checks passed,
+and its record check found all 18 figures of ``runs/signoff.csv``
+unchanged, so the figures of 1.1 below are those of the release run.
 
 ================================== ============================== ==============================
 Figure                             Release 1.0 (``palmas_rtr``)   Release 1.1 (``palmas_rtr_eco1``)

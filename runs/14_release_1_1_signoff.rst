@@ -148,12 +148,28 @@ which holds the fixed ECO and adds the electrical group to the layout
 checks of both levels, 51 minutes. Each shared the machine with a
 whole sign-off run.
 
+Release run
+===========
+
+``signoff run signoff/palmas_rtr_eco1.toml --release --out
+build/release_eco1`` then ran in a run of its own in the same checkout,
+moved on to commit d283948 (which adds only the record and documents to
+54b8f8a), on the same build. It started at 16:32 and exited 0 after 63
+minutes.
+
+::
+
+    PASS  frozen       7 of 7 items passed, 301 s
+    PASS  clocks       16 of 16 items passed, 3762 s
+    PASS  sdc          23 of 23 items passed, 3765 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS palmas_rtr_eco1: 31 passed; not applicable: antenna, levels, faults
+
+Its figures equal those of the recorded run above.
+
 Open after the run
 ==================
 
-The release run of 1.1, ``signoff run signoff/palmas_rtr_eco1.toml
---release`` in a run of its own, has not been made: after the ECO fix
-the recorded run ended at 16:21, and a whole run of the level takes
-about 70 minutes. Release 1.1 is therefore signed off by
-this recorded run only. The other open items are those of the README
-and the release note.
+Nothing that the sign-off command judges is open at either level. The
+open items are those of the README and the release note.

@@ -29,6 +29,7 @@ Run   Commit   VCS   Stage reached     WNS ps   TNS ns    Hold ps  Overflow  DRC
 10    c4c5012  3     routed, release   +7.9     0         +3.0     0         0     88,602    12,885.8    12
 11    b7e838a  3     ECO, sign-off     +10.1    0         +2.6     \-        0     90,667    \-          13, 14
 12    54b8f8a  3     ECO, sign-off     +10.7    0         +2.5     \-        0     90,665    13,100.7    13, 14
+13    d283948  3     ECO, release      +10.7    0         +2.5     \-        0     90,665    13,100.7    14
 ===== ======== ===== ================= ======== ========= ======== ========= ===== ========= =========== ========
 
 Runs 2 to 4 used the clock-tree hooks in development at that commit's
@@ -43,12 +44,13 @@ decap. The trial layouts between runs 7 and 8 are compared in the
 records of runs 5 and 6, and those between runs 8 and 9 in records 8
 to 10; they are not in this table.
 
-Runs 11 and 12 are ECO layouts of release 1.1 on run 10's layout (level
+Runs 11 to 13 are ECO layouts of release 1.1 on run 10's layout (level
 ``palmas_rtr_eco1``). Run 11's figures come from sign-off's frozen,
 routing and slack checks; its electrical check failed on three inputs
-read without their buffer, and run 12 is the fixed ECO with the whole
-sign-off run. The ECO's incremental global route gives no overflow
-figure after its reroute passes, hence the dash.
+read without their buffer. Run 12 is the fixed ECO with the whole
+sign-off run, and run 13 its release run. The ECO's incremental global
+route gives no overflow figure after its reroute passes, hence the
+dash.
 
 A CI rehearsal (``.ci/run`` in a clean checkout of b7e838a, with an
 empty ``HOME``), which adds the ECO level's synthesis, layout,

@@ -20,26 +20,28 @@ clears by writing back what it read, and `ID[7:4]` = 1.
 
 ## Release 1.1
 
-Release 1.1 is signed off by the recorded run, not yet by a release
-run. One `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
-commit 54b8f8a, whose build folder was empty, rebuilt 1.0's final DEF
-identical to the byte, made the ECO, and ended `SIGNOFF PASS` at
-`palmas_rtr` (29 checks, figures unchanged) and at `palmas_rtr_eco1`
-(30 checks, with `frozen` and the ECO's bounds), with `signoff/pending`
-empty and the project's own checks of both levels passing in the same
-call (run record "Release 1.1 sign-off run"). The commits after
-54b8f8a change no script, source or configuration that the flow, the
-ECO or sign-off reads: they add the record, documents, the layout
-picture with its make target, and the electrical group to CI's layout
-checks. The release run, `signoff run
-signoff/palmas_rtr_eco1.toml --release` in a run of its own, has not
-been made.
+Release 1.1 is signed off. One `make signoff SIGNOFF_ARGS=--record` in
+a clean checkout of commit 54b8f8a, whose build folder was empty,
+rebuilt 1.0's final DEF identical to the byte, made the ECO, and ended
+`SIGNOFF PASS` at `palmas_rtr` (29 checks, figures unchanged) and at
+`palmas_rtr_eco1` (30 checks, with `frozen` and the ECO's bounds), with
+`signoff/pending` empty and the project's own checks of both levels
+passing in the same call. The release run, `signoff run
+signoff/palmas_rtr_eco1.toml --release` in a run of its own on the same
+build at commit d283948, then ended `SIGNOFF PASS` under the release
+bars (31 checks), its record check finding the 18 figures of
+`runs/signoff.csv` unchanged (run record "Release 1.1 sign-off run").
+The commits after 54b8f8a change no script, source or configuration
+that the flow, the ECO or sign-off reads: they add the record,
+documents, the layout picture with its make target, and the electrical
+group to CI's layout checks.
 
 ### Targets and results of release 1.1
 
-The figures below come from the recorded run at commit 54b8f8a (sign-off
-of level `palmas_rtr_eco1` and the project's checks in the same call),
-unless the source says otherwise.
+The figures below come from the release run at commit d283948, whose
+figures equal those of the recorded run at 54b8f8a, and from the
+project's checks in the recorded run's call, unless the source says
+otherwise.
 
 | Target | Specification | Release 1.1 | Source |
 |---|---|---|---|
@@ -171,9 +173,6 @@ top's 5% derate), and the clock insertion check reports `reg_clk`.
 
 ## Open
 
-- The release run of 1.1 (`signoff run signoff/palmas_rtr_eco1.toml
-  --release`, in a run of its own after the record) has not been made,
-  so release 1.1 is not yet recorded with its release run.
 - Hold at FF is met by 2.5 ps in 1.1 (3.0 ps in 1.0), on grant inputs
   into buffer SRAM read ports that the ECO did not change.
 - The clock slew at TT reaches 52.1 ps of the 60 ps limit in 1.1 (35.1
