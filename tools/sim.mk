@@ -13,8 +13,8 @@ SIM_LIBRARIES = $(foreach model,$(CELL_MODELS) sim/ICGx1_ASAP7_75t_R.sv sim/fake
                     sim/fakeregfile_128x64.sv,-v $(model))
 SIM_OPTIONS   = -nospecify --threads $(SIM_THREADS) $(foreach parameter,$(SYNTH_PARAMETERS),-G $(parameter))
 
-SHIFT_BENCH    = tests/scan/scan_shift_tb.sv
-RESET_BENCH    = tests/reset/reset_tb.sv
+SHIFT_BENCH    ?= tests/scan/scan_shift_tb.sv
+RESET_BENCH    ?= tests/reset/reset_tb.sv
 SCAN_SHIFT_DIR = $(CHECK_DIR)/scan_shift
 RESET_SIM_DIR  = $(CHECK_DIR)/reset_sim
 

@@ -53,11 +53,17 @@ read_lef $platform_dir/lef/fakeregfile_128x64.lef $platform_dir/lef/fakeram7_256
 # ------------------------------------------------------------------
 
 # NAME=VALUE words set top parameters, but FLOORPLAN names a DEF of
-# the floorplan, whose pins and macros give the wire estimate, and
-# THREADS the thread count.
-set read_options {-top palmas_rtr -ignore_assertions}
+# the floorplan, whose pins and macros give the wire estimate, THREADS
+# the thread count and TOP the top module.
+set top palmas_rtr
 foreach parameter $parameters {
-    if {[regexp {^FLOORPLAN=(.+)$} $parameter -> floorplan_def]} {
+    regexp {^TOP=(\w+)$} $parameter -> top
+}
+set read_options [list -top $top -ignore_assertions]
+foreach parameter $parameters {
+    if {[regexp {^TOP=} $parameter]} {
+        continue
+    } elseif {[regexp {^FLOORPLAN=(.+)$} $parameter -> floorplan_def]} {
         read_def $floorplan_def
     } elseif {[regexp {^THREADS=(\d+)$} $parameter -> threads]} {
         set_thread_count $threads
@@ -86,4 +92,4 @@ report_estimate          > $out_dir/estimate.txt
 report_cell_usage -flat  > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 write_register_record -flat $out_dir/registers.tsv
-write_netlist -flat $out_dir/palmas_rtr.v
+write_netlist -flat $out_dir/$top.v

@@ -11,7 +11,7 @@ ROUTER_HOOK = tools/trunk_layers.tcl
 
 # $(1) is the flow's work folder, $(2) the netlist it takes.
 tools_flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
                   WORK_HOME=$(1) \
                   PALMAS_BUILD=$(CURDIR)/$(FLOW_BUILD) \
                   NUM_CORES=$(FLOW_THREADS) \
@@ -21,8 +21,8 @@ tools_flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # The flow's synthesis step only copies the netlist; -o keeps it from
 # running again on each later call.
-tools_flow_keep = -o $(1)/results/asap7/palmas_rtr/base/1_2_yosys.v \
-                  -o $(1)/results/asap7/palmas_rtr/base/1_2_yosys.sdc
+tools_flow_keep = -o $(1)/results/asap7/$(DESIGN_TOP)/base/1_2_yosys.v \
+                  -o $(1)/results/asap7/$(DESIGN_TOP)/base/1_2_yosys.sdc
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -32,19 +32,21 @@ tools_flow_keep = -o $(1)/results/asap7/palmas_rtr/base/1_2_yosys.v \
 REFERENCE_LIBS = $(wildcard $(PLATFORM_7M)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib) \
                  $(PLATFORM_7M)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_7M)/lib/NLDM/fakeram7_256x32.lib
 
-# $(1) is the output folder, $(2) more words for the script. Each run
+# $(1) is the output folder, $(2) more words for the script; TOP names
+# the top module for the script. Each run
 # also writes the reference for the equivalence check, without the
 # scan outputs that the RTL ties low and the layout's chains drive.
 define tools_synthesize
 	mkdir -p $(1)
 	set -o pipefail; $(GATESYN) tools/synth.tcl $(PLATFORM_7M) $(FUNC_SDC) $(1) \
-	    THREADS=$(FLOW_THREADS) $(SYNTH_PARAMETERS) $(2) -- $(RTL_FILES) 2>&1 | tee $(1)/synth.log
-	test -s $(1)/palmas_rtr.v
-	$(GATESYN) ref --top palmas_rtr --ignore-assertions $(foreach parameter,$(SYNTH_PARAMETERS),-G $(parameter)) \
+	    THREADS=$(FLOW_THREADS) $(if $(filter-out palmas_rtr,$(DESIGN_TOP)),TOP=$(DESIGN_TOP)) \
+	    $(SYNTH_PARAMETERS) $(2) -- $(RTL_FILES) 2>&1 | tee $(1)/synth.log
+	test -s $(1)/$(DESIGN_TOP).v
+	$(GATESYN) ref --top $(DESIGN_TOP) --ignore-assertions $(foreach parameter,$(SYNTH_PARAMETERS),-G $(parameter)) \
 	    $(foreach lib,$(REFERENCE_LIBS),--lib $(lib)) \
-	    --remove-port scan_out --findings $(1)/reference_findings.txt -o $(1)/palmas_rtr_ref.v \
+	    --remove-port scan_out --findings $(1)/reference_findings.txt -o $(1)/$(DESIGN_TOP)_ref.v \
 	    $(RTL_FILES) > $(1)/reference.log 2>&1
-	test -s $(1)/palmas_rtr_ref.v
+	test -s $(1)/$(DESIGN_TOP)_ref.v
 endef
 
 # The first netlist is floorplanned alone, so that the second synthesis
@@ -55,7 +57,7 @@ define tools_floorplan_for_synthesis
 	$(call tools_flow_make,$(FLOW_WORK_FIRST),$(SYNTH_FIRST)) \
 	    $(call tools_flow_keep,$(FLOW_WORK_FIRST)) do-floorplan
 	set -o pipefail; \
-	PALMAS_FLOORPLAN_DB=$(FLOW_WORK_FIRST)/results/asap7/palmas_rtr/base/2_floorplan.odb \
+	PALMAS_FLOORPLAN_DB=$(FLOW_WORK_FIRST)/results/asap7/$(DESIGN_TOP)/base/2_floorplan.odb \
 	PALMAS_FLOORPLAN_DEF=$(CURDIR)/$(SYNTH_FLOORPLAN) \
 	    $(LAYPNR) -exit flow/floorplan_def.tcl 2>&1 | tail -2
 	test -s $(SYNTH_FLOORPLAN)
@@ -138,20 +140,20 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, 
 define tools_equivalence
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/inputs/lib
-	PALMAS_DB=$(EQUIV_DB) PALMAS_NETLIST=$(EQUIV_DIR)/inputs/palmas_rtr.v \
+	PALMAS_DB=$(EQUIV_DB) PALMAS_NETLIST=$(EQUIV_DIR)/inputs/$(DESIGN_TOP).v \
 	    $(LAYPNR) -exit flow/equivalence_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
-	cp $(SYNTH_DIR)/palmas_rtr_ref.v $(EQUIV_DIR)/inputs/
-	test ! -e $(SYNTH_DIR)/palmas_rtr_ref.v.boxes || cp $(SYNTH_DIR)/palmas_rtr_ref.v.boxes $(EQUIV_DIR)/inputs/
+	cp $(SYNTH_DIR)/$(DESIGN_TOP)_ref.v $(EQUIV_DIR)/inputs/
+	test ! -e $(SYNTH_DIR)/$(DESIGN_TOP)_ref.v.boxes || cp $(SYNTH_DIR)/$(DESIGN_TOP)_ref.v.boxes $(EQUIV_DIR)/inputs/
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
 	for lib in $(EQUIV_LIBS); do \
 	    case $$lib in *.gz) gunzip -c $$lib > $(EQUIV_DIR)/inputs/lib/$$(basename $$lib .gz) ;; \
 	                  *) cp $$lib $(EQUIV_DIR)/inputs/lib/ ;; esac; \
 	done
 	{ echo "input_paths:"; \
-	  echo "  - ['inputs/palmas_rtr_ref.v', 'inputs/palmas_rtr_ref.v.boxes']"; \
-	  echo "  - ['inputs/palmas_rtr.v', 'inputs/palmas_rtr_ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'palmas_rtr'"; \
-	  echo "verilog_design2_top: 'palmas_rtr'"; \
+	  echo "  - ['inputs/$(DESIGN_TOP)_ref.v', 'inputs/$(DESIGN_TOP)_ref.v.boxes']"; \
+	  echo "  - ['inputs/$(DESIGN_TOP).v', 'inputs/$(DESIGN_TOP)_ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	  echo "liberty_files: [$$(cd $(EQUIV_DIR) && ls inputs/lib/* | sed "s/.*/'&'/" | paste -sd, -)]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: dont_care"; \
