@@ -13,6 +13,7 @@ include tools/tools.mk flow/flow.mk flow/checks.mk flow/tests.mk tools/sim.mk
 -include flow/handoff.mk tools/handoff.mk
 -include formal/model.mk
 -include eco/eco.mk eco/store_index.mk checks/timing_models.mk
+-include vc2/vc2.mk
 
 .PHONY: help ci model-test signoff-function signoff-early signoff-layout own-checks signoff sram-views sram-views-bad
 
@@ -21,10 +22,11 @@ help:
 	@echo "make model            protocol models (not in CI)"
 	@echo "make flow-place       synthesis, floorplan and placement"
 	@echo "make own-checks       project checks on the final layout"
-	@echo "make signoff          both levels: layouts, hand-off views, whole sign-off runs and project checks"
+	@echo "make signoff          every level: layouts, hand-off views, whole sign-off runs and project checks"
 	@echo "make eco-layout       release 1.1: patched sources, synthesis and the ECO on the 1.0 layout"
 	@echo "make handoff          layout to GDS and the hand-off views in build/handoff"
 	@echo "make views            hand-off views, with the LEF and Liberty copied into views/"
+	@echo "make vc2-TARGET       a flow, check or hand-off target on the two-VC derivative (release 1.2)"
 
 # ------------------------------------------------------------------
 # Reference model
@@ -66,8 +68,12 @@ sram-views-bad: $(SRAM_VIEW_FILES)
 signoff-function: $(SRAM_VIEW_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
+# Runs on a layout take one at a time, as each needs most of the
+# memory and CI runs the levels side by side.
+SIGNOFF_LAYOUT_RUN = flock $(CURDIR)/build/signoff.lock signoff run
+
 signoff-early: $(PLACED_DEF) $(SRAM_VIEW_FILES)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
+	$(SIGNOFF_LAYOUT_RUN) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
 
 # The routed layout: a failure that signoff/pending does not list
 # fails the run. Unconstrained endpoints and exceptions that match
@@ -78,7 +84,7 @@ signoff-early: $(PLACED_DEF) $(SRAM_VIEW_FILES)
 LAYOUT_GROUPS = structure,placement,macros,grid,routing,parasitics,slack,electrical
 
 signoff-layout: flow-final $(SRAM_VIEW_FILES)
-	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_GROUPS) --out $(CI_OUT)/layout
+	$(SIGNOFF_LAYOUT_RUN) $(SIGNOFF_CONFIG) --only $(LAYOUT_GROUPS) --out $(CI_OUT)/layout
 
 # ------------------------------------------------------------------
 # Whole run
@@ -90,23 +96,28 @@ own-checks: flow-final
 # SIGNOFF_ARGS may add --record, to renew runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# Both levels are built first: release 1.0, then its ECO, release
-# 1.1. The project checks of both levels read only the built layouts,
-# so they run beside the first sign-off run; the sign-off runs follow
-# one another, 1.0 first, since each needs most of the memory.
+# The three levels are built first: release 1.0, then its ECO,
+# release 1.1, then the two-VC derivative, release 1.2. The project
+# checks of every level read only the built layouts, so they run beside
+# the first sign-off run; the sign-off runs follow one another, 1.0
+# first, since each needs most of the memory.
 OWN_CHECKS_LOG = build/own_checks.log
 
 signoff: flow-final $(SRAM_VIEW_FILES)
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory eco-handoff-views
 	$(MAKE) --no-print-directory eco-frozen-check
+	$(MAKE) --no-print-directory vc2-handoff
 	status=0; \
 	( checks/run_own_checks.sh; first=$$?; checks/run_own_checks.sh --level eco1 $(ECO_CHECKS); second=$$?; \
+	  $(MAKE) --no-print-directory vc2-own-checks; third=$$?; \
 	  $(MAKE) --no-print-directory timing-model-compare timing-model-compare-bad; models=$$?; \
-	  $(MAKE) --no-print-directory timing-model-compare HANDOFF_DIR=$(ECO_HANDOFF_DIR) CHECK_DIR=$(ECO_BUILD)/checks; \
-	  exit $$(( first | second | models | $$? )) ) > $(OWN_CHECKS_LOG) 2>&1 & own_checks=$$!; \
+	  $(MAKE) --no-print-directory timing-model-compare HANDOFF_DIR=$(ECO_HANDOFF_DIR) CHECK_DIR=$(ECO_BUILD)/checks; eco_models=$$?; \
+	  $(MAKE) --no-print-directory vc2-timing-model-compare; \
+	  exit $$(( first | second | third | models | eco_models | $$? )) ) > $(OWN_CHECKS_LOG) 2>&1 & own_checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(VC2_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own_checks || status=1; \
 	grep -E "^(=== project checks|PASS     |PENDING  |FAIL     |PASS timing models|FAIL timing models|PASS timing model comparison)" $(OWN_CHECKS_LOG); \
 	exit $$status

@@ -18,8 +18,13 @@ proc give_up {text} {
 }
 
 foreach name {PALMAS_DEF PALMAS_PLATFORM PALMAS_CONFIG PALMAS_OUTLINE} {
-    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
-        give_up "$name is not set or names no file"
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        give_up "$name is not set"
+    }
+    foreach path $::env($name) {
+        if {![file exists $path]} {
+            give_up "$name names $path, which does not exist"
+        }
     }
 }
 
@@ -27,14 +32,17 @@ foreach name {PALMAS_DEF PALMAS_PLATFORM PALMAS_CONFIG PALMAS_OUTLINE} {
 # Flow settings
 # ------------------------------------------------------------------
 
+# A derivative's settings file follows release 1.0's and overrides it.
 set settings {}
-set channel [open $::env(PALMAS_CONFIG) r]
-foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(\S+)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach path $::env(PALMAS_CONFIG) {
+    set channel [open $path r]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(\S+)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $channel
 }
-close $channel
 foreach name {PALMAS_UTILIZATION PALMAS_ASPECT PALMAS_PIN_STRIP PALMAS_MIN_CHANNEL
               PALMAS_SLOT_GAP PALMAS_SPINE PALMAS_SCAN_CHAINS MAX_ROUTING_LAYER} {
     if {![dict exists $settings $name]} {

@@ -11,14 +11,20 @@ set -u
 cd "$(dirname "$0")/.."
 
 # --level eco1 runs the checks on the release 1.1 ECO layout, whose
-# floorplan check reads the final layout; the make words that follow
-# name that layout.
+# floorplan check reads the final layout, and --level vc2 on the
+# derivative's layout; the make words that follow name the level's
+# layout and settings.
 floorplan=floorplan-check
 level_checks=()
 if [ "${1:-}" = "--level" ]; then
-    [ "${2:-}" = "eco1" ] || { echo "unknown level ${2:-}"; exit 1; }
-    floorplan=eco-floorplan-check
-    level_checks=("store_index_bad   store-index-bad")
+    case "${2:-}" in
+        eco1)
+            floorplan=eco-floorplan-check
+            level_checks=("store_index_bad   store-index-bad") ;;
+        vc2) ;;
+        *)
+            echo "unknown level ${2:-}"; exit 1 ;;
+    esac
     shift 2
 fi
 

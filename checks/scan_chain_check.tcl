@@ -37,6 +37,9 @@ if {[info exists ::env(PALMAS_RTL)] && $::env(PALMAS_RTL) ne ""} {
 # in the layout and fails the check rather than passing unseen.
 set sync_module rtr_sync
 set top_module  palmas_rtr
+if {[info exists ::env(PALMAS_TOP)] && $::env(PALMAS_TOP) ne ""} {
+    set top_module $::env(PALMAS_TOP)
+}
 set module_text [dict create]
 foreach file [glob -nocomplain $rtl_dir/*.sv] {
     set channel [open $file r]

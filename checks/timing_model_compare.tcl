@@ -203,7 +203,7 @@ if {$side eq "model"} {
     foreach port $ports {
         puts $channel "  [join $port { }];"
     }
-    puts $channel "  palmas_rtr block ([join [lmap port $ports {format .%s(%s) [lindex $port 2] [lindex $port 2]}] {, }]);"
+    puts $channel "  $::handoff_top block ([join [lmap port $ports {format .%s(%s) [lindex $port 2] [lindex $port 2]}] {, }]);"
     puts $channel "endmodule"
     close $channel
 

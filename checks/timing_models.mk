@@ -26,7 +26,7 @@ TIMING_MODEL_EXTRACTED    = $(CHECK_DIR)/timing_models/parasitics
 TIMING_MODEL_PARASITICS   = $(or $(TIMING_MODEL_SPEF_DIR),$(TIMING_MODEL_EXTRACTED))
 
 # The kit ships one set of rules, so one extraction serves every corner.
-$(TIMING_MODEL_EXTRACTED)/SS.spef: $(TIMING_MODEL_HANDOFF_DIR)/palmas_rtr.def flow/handoff/parasitics.tcl
+$(TIMING_MODEL_EXTRACTED)/SS.spef: $(TIMING_MODEL_HANDOFF_DIR)/$(DESIGN_TOP).def flow/handoff/parasitics.tcl
 	mkdir -p $(@D)
 	PALMAS_PLATFORM=$(PLATFORM_7M) PALMAS_DEF=$< PALMAS_RULES=$(TIMING_MODEL_RULES) PALMAS_SPEF=$@.new \
 	    openroad -threads $(TIMING_MODEL_THREADS) -exit -no_splash flow/handoff/parasitics.tcl > $(@D)/extraction.log 2>&1 || \
@@ -42,13 +42,13 @@ $(TIMING_MODEL_EXTRACTED)/TT.spef $(TIMING_MODEL_EXTRACTED)/FF.spef: $(TIMING_MO
 define timing_model_compare
 mkdir -p $(4); \
 rm -f $(4)/model_$(1)_$(2).log $(4)/model_$(1)_$(2).tsv $(4)/compare_$(1)_$(2).log; \
-set -- PALMAS_PLATFORM=$(PLATFORM_7M) PALMAS_STIMULUS=$(TIMING_MODEL_STIMULUS) PALMAS_MODE=$(1) PALMAS_CORNER=$(2) \
-    PALMAS_SDC=$(TIMING_MODEL_HANDOFF_DIR)/palmas_rtr_$(1).sdc PALMAS_ARCS=$(4)/model_$(1)_$(2).tsv; \
-env "$$@" PALMAS_SIDE=model PALMAS_LIBERTY=$(3) PALMAS_NETLIST=$(TIMING_MODEL_HANDOFF_DIR)/palmas_rtr.v PALMAS_WORK=$(4) \
+set -- PALMAS_PLATFORM=$(PLATFORM_7M) PALMAS_TOP=$(DESIGN_TOP) PALMAS_STIMULUS=$(TIMING_MODEL_STIMULUS) PALMAS_MODE=$(1) PALMAS_CORNER=$(2) \
+    PALMAS_SDC=$(TIMING_MODEL_HANDOFF_DIR)/$(DESIGN_TOP)_$(1).sdc PALMAS_ARCS=$(4)/model_$(1)_$(2).tsv; \
+env "$$@" PALMAS_SIDE=model PALMAS_LIBERTY=$(3) PALMAS_NETLIST=$(TIMING_MODEL_HANDOFF_DIR)/$(DESIGN_TOP).v PALMAS_WORK=$(4) \
     sta -threads $(TIMING_MODEL_THREADS) -no_splash -exit $(TIMING_MODEL_SCRIPT) > $(4)/model_$(1)_$(2).log 2>&1 && \
-env "$$@" PALMAS_SIDE=flat PALMAS_DEF=$(TIMING_MODEL_HANDOFF_DIR)/palmas_rtr.def PALMAS_FLAT=$(4)/flat_$(1)_$(2).tsv \
+env "$$@" PALMAS_SIDE=flat PALMAS_DEF=$(TIMING_MODEL_HANDOFF_DIR)/$(DESIGN_TOP).def PALMAS_FLAT=$(4)/flat_$(1)_$(2).tsv \
     PALMAS_SPEF=$(TIMING_MODEL_PARASITICS)/$(2).spef \
-    PALMAS_FUNC_SDC=$(TIMING_MODEL_HANDOFF_DIR)/palmas_rtr_func.sdc \
+    PALMAS_FUNC_SDC=$(TIMING_MODEL_HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc \
     openroad -threads $(TIMING_MODEL_THREADS) -exit -no_splash $(TIMING_MODEL_SCRIPT) > $(4)/compare_$(1)_$(2).log 2>&1; \
 result=$$?; \
 sed -n -E '/^Timing models against/,/^(PASS|FAIL) /{/^(PASS|FAIL) /!p}' $(4)/compare_$(1)_$(2).log 2>/dev/null; \
@@ -65,7 +65,7 @@ timing-model-compare: $(TIMING_MODEL_SPEFS)
 	status=0; \
 	for corner in $(TIMING_MODEL_CORNERS); do \
 	    for mode in $(TIMING_MODEL_MODES); do \
-	        $(call timing_model_compare,$${mode},$${corner},$(TIMING_MODEL_LIBERTY_DIR)/palmas_rtr_$${corner}.lib,$(TIMING_MODEL_CHECK_DIR)) || status=1; \
+	        $(call timing_model_compare,$${mode},$${corner},$(TIMING_MODEL_LIBERTY_DIR)/$(DESIGN_TOP)_$${corner}.lib,$(TIMING_MODEL_CHECK_DIR)) || status=1; \
 	    done; \
 	done; \
 	exit $$status
@@ -76,9 +76,9 @@ TIMING_MODEL_BAD_DIR = $(TIMING_MODEL_CHECK_DIR)/timing_model_bad
 
 timing-model-compare-bad: $(if $(TIMING_MODEL_SPEF_DIR),,$(TIMING_MODEL_EXTRACTED)/FF.spef)
 	mkdir -p $(TIMING_MODEL_BAD_DIR)
-	tclsh tests/cases/timing_model_bad/make_bad.tcl $(TIMING_MODEL_LIBERTY_DIR)/palmas_rtr_FF.lib $(TIMING_MODEL_BAD_DIR)/palmas_rtr_FF.lib
+	tclsh tests/cases/timing_model_bad/make_bad.tcl $(TIMING_MODEL_LIBERTY_DIR)/$(DESIGN_TOP)_FF.lib $(TIMING_MODEL_BAD_DIR)/$(DESIGN_TOP)_FF.lib
 	set -o pipefail; \
-	if ( $(call timing_model_compare,func,FF,$(TIMING_MODEL_BAD_DIR)/palmas_rtr_FF.lib,$(TIMING_MODEL_BAD_DIR)) ) | tee $(TIMING_MODEL_BAD_DIR)/result.txt; \
+	if ( $(call timing_model_compare,func,FF,$(TIMING_MODEL_BAD_DIR)/$(DESIGN_TOP)_FF.lib,$(TIMING_MODEL_BAD_DIR)) ) | tee $(TIMING_MODEL_BAD_DIR)/result.txt; \
 	    then echo "timing_model_bad: the comparison passed an optimistic model"; exit 1; fi
 	grep -q "^FAIL timing models func FF: .* optimistic .* at sa3_gnt hold" $(TIMING_MODEL_BAD_DIR)/result.txt || \
 	    { echo "timing_model_bad: the comparison failed, but not worst on the lowered arc"; exit 1; }

@@ -53,7 +53,7 @@ ECO_START_OUT  = $(ECO_BUILD)/start
 ECO_START_SPEF = $(ECO_START_OUT)/parasitics
 
 $(ECO_START_SPEF)/SS.spef: $(FINAL_DEF) $(FINAL_GDS) $(SRAM_VIEW_FILES)
-	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(ECO_START_OUT)
+	$(SIGNOFF_LAYOUT_RUN) $(SIGNOFF_CONFIG) --only parasitics --out $(ECO_START_OUT)
 	test -s $@ && test -s $(ECO_START_SPEF)/FF.spef
 
 # Cones to copy, from the two synthesized netlists
@@ -186,9 +186,9 @@ eco-signoff-function: eco-sources $(SRAM_VIEW_FILES)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco_function
 
 eco-signoff-early: eco-layout $(SRAM_VIEW_FILES)
-	signoff run $(ECO_CONFIG) --early $(ECO_FINAL_DEF) --out $(CI_OUT)/eco_early
+	$(SIGNOFF_LAYOUT_RUN) $(ECO_CONFIG) --early $(ECO_FINAL_DEF) --out $(CI_OUT)/eco_early
 
 eco-signoff-layout: eco-layout $(SRAM_VIEW_FILES)
-	signoff run $(ECO_CONFIG) --only frozen,$(LAYOUT_GROUPS) --out $(CI_OUT)/eco_layout
+	$(SIGNOFF_LAYOUT_RUN) $(ECO_CONFIG) --only frozen,$(LAYOUT_GROUPS) --out $(CI_OUT)/eco_layout
 
 .PHONY: eco-equivalence eco-signoff-function eco-signoff-early eco-signoff-layout

@@ -18,12 +18,15 @@ ALIGNMENTS = {"centre": "centred on the die", "corner": "aligned to the die's lo
 def read_def(path):
     units = None
     die = None
+    design = None
     straps = {"VDD": [], "VSS": []}
     net = None
     in_special = False
     with open(path) as handle:
         for line in handle:
-            if line.startswith("UNITS DISTANCE MICRONS"):
+            if line.startswith("DESIGN "):
+                design = line.split()[1]
+            elif line.startswith("UNITS DISTANCE MICRONS"):
                 units = float(line.split()[3])
             elif line.startswith("DIEAREA"):
                 numbers = [float(value) for value in re.findall(r"-?\d+", line)]
@@ -49,7 +52,9 @@ def read_def(path):
     for name, found in straps.items():
         if not found:
             sys.exit(f"FAIL bump sources: no {STRAP_LAYER} straps on {name}")
-    return die, straps
+    if design is None:
+        sys.exit(f"FAIL bump sources: no DESIGN line in {path}")
+    return design, die, straps
 
 
 # A centred array sets VDD half an offset below and left of the die's
@@ -94,10 +99,10 @@ def main():
     if len(sys.argv) not in (3, 4) or (len(sys.argv) == 4 and sys.argv[3] not in ALIGNMENTS):
         sys.exit("usage: bump_sources.py DEF OUTPUT_TOML [centre|corner]")
     align = sys.argv[3] if len(sys.argv) == 4 else "centre"
-    die, straps = read_def(sys.argv[1])
+    design, die, straps = read_def(sys.argv[1])
     lines = [
         "# ------------------------------------------------------------------",
-        "# palmas_rtr.sources.toml",
+        f"# {design}.sources.toml",
         "# Supply feed points under the bumps (generated)",
         "# ------------------------------------------------------------------",
         "",

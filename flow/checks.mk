@@ -80,7 +80,7 @@ layout-checks-bad:
 # ------------------------------------------------------------------
 
 # The committed feed points must be those of the final layout.
-SOURCES_FILE = signoff/palmas_rtr.sources.toml
+SOURCES_FILE ?= signoff/palmas_rtr.sources.toml
 
 sources-check:
 	mkdir -p $(CHECK_DIR)

@@ -15,24 +15,33 @@ FLOW_THREADS        ?= 8
 PLATFORM_7M     = $(CURDIR)/$(FLOW_BUILD)/platform/asap7_7m
 PLATFORM_CONFIG = $(PLATFORM_7M)/config.mk
 
-RTL_FILES      = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# A derivative level names its own design file, top module and flow
+# settings; the defaults are those of release 1.0.
+DESIGN_JSON ?= design.json
+DESIGN_TOP  ?= palmas_rtr
+FLOW_CONFIG ?= flow/config.mk
+
+# A derivative's settings are read after those of release 1.0.
+FLOW_CONFIG_FILES = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
+
+RTL_FILES      = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 FUNC_SDC       = constraints/palmas_rtr_func.sdc
 SYNTH_DIR        = $(FLOW_BUILD)/synth
 SYNTH_FIRST_DIR  = $(SYNTH_DIR)/first
-SYNTH_FIRST      = $(SYNTH_FIRST_DIR)/palmas_rtr.v
+SYNTH_FIRST      = $(SYNTH_FIRST_DIR)/$(DESIGN_TOP).v
 SYNTH_FLOORPLAN  = $(SYNTH_DIR)/floorplan.def
-SYNTH_NETLIST    = $(SYNTH_DIR)/palmas_rtr.v
+SYNTH_NETLIST    = $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_PARAMETERS ?=
 
 FLOW_WORK_FIRST = $(CURDIR)/$(FLOW_BUILD)/orfs_first
 FLOW_WORK      = $(CURDIR)/$(FLOW_BUILD)/orfs
-FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/palmas_rtr/base
+FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/$(DESIGN_TOP)/base
 FLOW_REPORTS   = $(CURDIR)/$(FLOW_BUILD)/reports
 PLACED_DEF     = $(FLOW_RESULTS)/3_place.def
 PLACED_TIMING  = $(FLOW_REPORTS)/placed_timing.txt
 PLACED_PICTURE = $(FLOW_REPORTS)/placed.png
 
-FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/slots.tcl flow/pins.tcl \
+FLOORPLAN_SCRIPTS = $(FLOW_CONFIG_FILES) flow/outline.tcl flow/slots.tcl flow/pins.tcl \
                     flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 PLACE_SCRIPTS     = flow/scan_stitch.tcl flow/place_repair.tcl flow/placed_def.tcl
 
@@ -167,8 +176,8 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(tools_flow_gds)
 
 FINAL_DIR = $(FLOW_BUILD)/final
-FINAL_DEF = $(FINAL_DIR)/palmas_rtr.def
-FINAL_GDS = $(FINAL_DIR)/palmas_rtr.gds
+FINAL_DEF = $(FINAL_DIR)/$(DESIGN_TOP).def
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN_TOP).gds
 
 $(FINAL_DEF): $(FLOW_RESULTS)/6_final.def
 	mkdir -p $(FINAL_DIR)
@@ -242,7 +251,7 @@ flow-picture: $(PLACED_PICTURE)
 # Floorplan check
 # ------------------------------------------------------------------
 
-FLOORPLAN_CHECK = PALMAS_PLATFORM=$(PLATFORM_7M) PALMAS_CONFIG=flow/config.mk \
+FLOORPLAN_CHECK = PALMAS_PLATFORM=$(PLATFORM_7M) PALMAS_CONFIG="$(FLOW_CONFIG_FILES)" \
                   openroad -exit -no_splash checks/floorplan_check.tcl
 
 floorplan-check: $(PLACED_DEF)
@@ -251,5 +260,5 @@ floorplan-check: $(PLACED_DEF)
 # Faults laid into the placed design; the target fails if the check
 # passes any of them.
 floorplan-check-bad: $(PLACED_DEF)
-	tests/cases/floorplan_bad/run.sh $(PLACED_DEF) $(PLATFORM_7M) \
+	PALMAS_CONFIG="$(FLOW_CONFIG_FILES)" tests/cases/floorplan_bad/run.sh $(PLACED_DEF) $(PLATFORM_7M) \
 	    $(FLOW_RESULTS)/outline.txt $(CURDIR)/$(FLOW_BUILD)/tests

@@ -7,7 +7,7 @@ HANDOFF_DIR     ?= build/handoff
 HANDOFF_THREADS ?= $(FLOW_THREADS)
 HANDOFF_STAGE    = $(HANDOFF_DIR)/stage
 HANDOFF_LOGS     = $(HANDOFF_DIR)/logs
-HANDOFF_TOOL     = PALMAS_PLATFORM=$(PLATFORM_7M) openroad -threads $(HANDOFF_THREADS) -exit -no_splash
+HANDOFF_TOOL     = PALMAS_PLATFORM=$(PLATFORM_7M) PALMAS_TOP=$(DESIGN_TOP) openroad -threads $(HANDOFF_THREADS) -exit -no_splash
 
 # The views are made from the layout as it stands. make handoff runs
 # the flow, with its route ECO, first.
@@ -15,19 +15,19 @@ HANDOFF_SOURCE_ODB ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_SOURCE_DEF ?= $(FINAL_DEF)
 HANDOFF_SOURCE_GDS ?= $(FINAL_GDS)
 
-HANDOFF_ODB              = $(HANDOFF_DIR)/palmas_rtr.odb
-HANDOFF_DEF              = $(HANDOFF_DIR)/palmas_rtr.def
-HANDOFF_GDS              = $(HANDOFF_DIR)/palmas_rtr.gds
-HANDOFF_LEF              = $(HANDOFF_DIR)/palmas_rtr.lef
+HANDOFF_ODB              = $(HANDOFF_DIR)/$(DESIGN_TOP).odb
+HANDOFF_DEF              = $(HANDOFF_DIR)/$(DESIGN_TOP).def
+HANDOFF_GDS              = $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+HANDOFF_LEF              = $(HANDOFF_DIR)/$(DESIGN_TOP).lef
 HANDOFF_CORNERS          = SS TT FF
-HANDOFF_LIBS             = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/palmas_rtr_$(corner).lib)
-HANDOFF_SPEFS            = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/palmas_rtr_$(corner).spef)
-HANDOFF_SDCS             = $(HANDOFF_DIR)/palmas_rtr_func.sdc $(HANDOFF_DIR)/palmas_rtr_shift.sdc
-HANDOFF_NETLIST          = $(HANDOFF_DIR)/palmas_rtr.v
-HANDOFF_PHYSICAL_NETLIST = $(HANDOFF_DIR)/palmas_rtr_physical.v
+HANDOFF_LIBS             = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_SPEFS            = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef)
+HANDOFF_SDCS             = $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
+HANDOFF_NETLIST          = $(HANDOFF_DIR)/$(DESIGN_TOP).v
+HANDOFF_PHYSICAL_NETLIST = $(HANDOFF_DIR)/$(DESIGN_TOP)_physical.v
 HANDOFF_TECHNOLOGY       = $(HANDOFF_DIR)/make_platform.tcl
-HANDOFF_PINS             = $(HANDOFF_DIR)/palmas_rtr_pins.txt
-HANDOFF_TRACKS           = $(HANDOFF_DIR)/palmas_rtr_tracks.txt
+HANDOFF_PINS             = $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.txt
+HANDOFF_TRACKS           = $(HANDOFF_DIR)/$(DESIGN_TOP)_tracks.txt
 HANDOFF_CHECKS           = $(HANDOFF_DIR)/checks.txt
 
 # Each check leaves its verdict lines here.
@@ -115,7 +115,7 @@ HANDOFF_RULES_SS ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_RULES_TT ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_RULES_FF ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
-$(HANDOFF_DIR)/palmas_rtr_%.spef: $(HANDOFF_DEF) flow/handoff/parasitics.tcl $(HANDOFF_KIT)
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(HANDOFF_DEF) flow/handoff/parasitics.tcl $(HANDOFF_KIT)
 	PALMAS_DEF=$(HANDOFF_DEF) PALMAS_RULES=$(HANDOFF_RULES_$*) PALMAS_SPEF=$(HANDOFF_STAGE)/$(notdir $@) \
 	    $(HANDOFF_TOOL) flow/handoff/parasitics.tcl > $(HANDOFF_LOGS)/parasitics_$*.log 2>&1 || \
 	    { tail -3 $(HANDOFF_LOGS)/parasitics_$*.log; exit 1; }
@@ -128,7 +128,7 @@ $(HANDOFF_DIR)/palmas_rtr_%.spef: $(HANDOFF_DEF) flow/handoff/parasitics.tcl $(H
 
 # Written on the layout with all three corners, then read back alone
 # in a new session, which must give the same slack.
-$(HANDOFF_DIR)/palmas_rtr_%.sdc: constraints/palmas_rtr_%.sdc $(HANDOFF_DEF) $(HANDOFF_SPEFS) \
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: constraints/palmas_rtr_%.sdc $(HANDOFF_DEF) $(HANDOFF_SPEFS) \
                                  flow/handoff/constraints.tcl $(HANDOFF_KIT)
 	PALMAS_DEF=$(HANDOFF_DEF) PALMAS_SPEF_DIR=$(HANDOFF_DIR) PALMAS_MODE=$* PALMAS_SDC=$< \
 	    PALMAS_OUTPUT=$(HANDOFF_STAGE)/$(notdir $@) PALMAS_SLACKS=$(HANDOFF_LOGS)/slacks_$*.txt \
@@ -136,7 +136,7 @@ $(HANDOFF_DIR)/palmas_rtr_%.sdc: constraints/palmas_rtr_%.sdc $(HANDOFF_DEF) $(H
 	    { tail -3 $(HANDOFF_LOGS)/constraints_$*.log; exit 1; }
 	mv $(HANDOFF_STAGE)/$(notdir $@) $@
 
-$(HANDOFF_LOGS)/constraints_%.txt: $(HANDOFF_DIR)/palmas_rtr_%.sdc flow/handoff/constraints_check.tcl $(HANDOFF_KIT)
+$(HANDOFF_LOGS)/constraints_%.txt: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc flow/handoff/constraints_check.tcl $(HANDOFF_KIT)
 	PALMAS_DEF=$(HANDOFF_DEF) PALMAS_SPEF_DIR=$(HANDOFF_DIR) PALMAS_SDC=$< PALMAS_SLACKS=$(HANDOFF_LOGS)/slacks_$*.txt \
 	    $(HANDOFF_TOOL) flow/handoff/constraints_check.tcl > $(HANDOFF_LOGS)/constraints_check_$*.log 2>&1; \
 	    status=$$?; grep -E "^(ok|FAIL|PASS) " $(HANDOFF_LOGS)/constraints_check_$*.log; \
@@ -149,11 +149,11 @@ $(HANDOFF_LOGS)/constraints_%.txt: $(HANDOFF_DIR)/palmas_rtr_%.sdc flow/handoff/
 
 # One session a corner, from the hand-off's own SPEF and functional
 # constraints.
-$(HANDOFF_DIR)/palmas_rtr_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/palmas_rtr_%.spef $(HANDOFF_DIR)/palmas_rtr_func.sdc \
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc \
                                  flow/handoff/timing_model.tcl $(HANDOFF_KIT)
 	$(call tools_handoff_run,flow/handoff/timing_model.tcl,$(HANDOFF_LOGS)/timing_model_$*.log,\
 	    PALMAS_PLATFORM=$(PLATFORM_7M) PALMAS_DB=$(HANDOFF_ODB) PALMAS_CORNER=$* \
-	    PALMAS_SPEF=$(HANDOFF_DIR)/palmas_rtr_$*.spef PALMAS_SDC=$(HANDOFF_DIR)/palmas_rtr_func.sdc \
+	    PALMAS_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$*.spef PALMAS_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc \
 	    PALMAS_LIBERTY=$(HANDOFF_STAGE)/$(notdir $@)) || \
 	    { tail -3 $(HANDOFF_LOGS)/timing_model_$*.log; exit 1; }
 	mv $(HANDOFF_STAGE)/$(notdir $@) $@
@@ -215,10 +215,10 @@ $(HANDOFF_LOGS)/technology.txt: $(HANDOFF_TECHNOLOGY)
 # Pin order
 # ------------------------------------------------------------------
 
-HANDOFF_PIN_PLAN = flow/pins.tcl flow/slots.tcl flow/config.mk
+HANDOFF_PIN_PLAN = flow/pins.tcl flow/slots.tcl $(FLOW_CONFIG_FILES)
 
 $(HANDOFF_PINS) $(HANDOFF_LOGS)/pin_order.txt &: $(HANDOFF_DEF) flow/handoff/pin_order.tcl $(HANDOFF_PIN_PLAN) $(HANDOFF_KIT)
-	PALMAS_DEF=$(HANDOFF_DEF) PALMAS_CONFIG=flow/config.mk PALMAS_REPORT=$(HANDOFF_STAGE)/$(notdir $(HANDOFF_PINS)) \
+	PALMAS_DEF=$(HANDOFF_DEF) PALMAS_CONFIG="$(FLOW_CONFIG_FILES)" PALMAS_REPORT=$(HANDOFF_STAGE)/$(notdir $(HANDOFF_PINS)) \
 	    $(HANDOFF_TOOL) flow/handoff/pin_order.tcl > $(HANDOFF_LOGS)/pin_order.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL) " $(HANDOFF_LOGS)/pin_order.log | tail -1 > $(HANDOFF_LOGS)/pin_order.txt.new; \
 	    cat $(HANDOFF_LOGS)/pin_order.txt.new; \
@@ -229,7 +229,7 @@ $(HANDOFF_PINS) $(HANDOFF_LOGS)/pin_order.txt &: $(HANDOFF_DEF) flow/handoff/pin
 # Two crossbar pins swapped in a copy of the layout must fail the check.
 $(HANDOFF_LOGS)/pin_order_bad.txt: $(HANDOFF_DEF) flow/handoff/pin_order.tcl tests/cases/pin_order_bad/edits.tcl
 	$(BAD_RUN) tests/cases/pin_order_bad flow/handoff/pin_order.tcl $(HANDOFF_DEF) $(PLATFORM_7M) \
-	    $(abspath $(HANDOFF_STAGE))/pin_order_bad PALMAS_CONFIG=flow/config.mk \
+	    $(abspath $(HANDOFF_STAGE))/pin_order_bad PALMAS_CONFIG="$(FLOW_CONFIG_FILES)" \
 	    PALMAS_REPORT=$(abspath $(HANDOFF_STAGE))/pin_order_bad/pins.txt > $@.new; \
 	    status=$$?; cat $@.new; rm -rf $(HANDOFF_STAGE)/pin_order_bad; \
 	    test $$status -eq 0 && { echo "PASS pin order check: fails on tests/cases/pin_order_bad"; } > $@

@@ -14,9 +14,12 @@ CHAIN_TABLE    = $(CURDIR)/$(SCAN_CHECK_DIR)/chains.txt
 # Scan chain check
 # ------------------------------------------------------------------
 
+# SCAN_RTL names the sources of a level whose RTL is not rtl/.
+SCAN_RTL ?=
+
 scan-check:
 	mkdir -p $(SCAN_CHECK_DIR)
-	PALMAS_DEF=$(CHECK_DEF) PALMAS_CHAIN_TABLE=$(CHAIN_TABLE) \
+	PALMAS_DEF=$(CHECK_DEF) PALMAS_CHAIN_TABLE=$(CHAIN_TABLE) PALMAS_TOP=$(DESIGN_TOP) PALMAS_RTL=$(SCAN_RTL) \
 	    $(LAYOUT_TOOL) checks/scan_chain_check.tcl > $(SCAN_CHECK_DIR)/check.log 2>&1; \
 	    status=$$?; grep -E "^ +[0-9]+ +[0-9]+ |^chain|^  fault" $(SCAN_CHECK_DIR)/check.log; \
 	    grep -E "^(PASS|FAIL) " $(SCAN_CHECK_DIR)/check.log || status=1; exit $$status

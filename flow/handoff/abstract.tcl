@@ -100,13 +100,13 @@ set name [file tail $::env(PALMAS_LEF)]
 set channel [open $::env(PALMAS_LEF) w]
 puts $channel "# ------------------------------------------------------------------"
 puts $channel "# $name"
-puts $channel "# Abstract of the routed palmas_rtr block (generated)"
+puts $channel "# Abstract of the routed $::handoff_top block (generated)"
 puts $channel "# ------------------------------------------------------------------"
 puts $channel ""
 puts $channel "# Written by make handoff (flow/handoff/abstract.tcl) from the routed"
 puts $channel "# database. Signal pins are those of the layout. VDD and VSS are the"
 puts $channel "# pieces of the M7 straps under the bumps of the feed point list"
-puts $channel "# (signoff/palmas_rtr.sources.toml). M1 to M7 are blocked over the"
+puts $channel "# (signoff/[file tail $::env(PALMAS_SOURCES)]). M1 to M7 are blocked over the"
 puts $channel "# whole block."
 puts $channel ""
 puts -nonewline $channel $body

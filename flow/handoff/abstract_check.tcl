@@ -33,9 +33,9 @@ set db     [ord::get_db]
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set die    [$block getDieArea]
-set master [$db findMaster palmas_rtr]
+set master [$db findMaster $::handoff_top]
 if {$master eq "NULL"} {
-    give_up "$::env(PALMAS_LEF) has no macro palmas_rtr"
+    give_up "$::env(PALMAS_LEF) has no macro $::handoff_top"
 }
 
 proc um {value} {

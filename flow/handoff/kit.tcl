@@ -3,6 +3,12 @@
 # Platform files and layout reading for the hand-off
 # ------------------------------------------------------------------
 
+# Top module of the level; release 1.0's unless PALMAS_TOP names another
+set handoff_top palmas_rtr
+if {[info exists ::env(PALMAS_TOP)] && $::env(PALMAS_TOP) ne ""} {
+    set handoff_top $::env(PALMAS_TOP)
+}
+
 proc handoff_require {names} {
     foreach name $names {
         if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -74,7 +80,7 @@ proc handoff_read_corners {platform def spef_dir} {
     }
     handoff_read_layout $platform $def
     foreach corner {SS TT FF} {
-        read_spef -corner $corner $spef_dir/palmas_rtr_$corner.spef
+        read_spef -corner $corner $spef_dir/${::handoff_top}_$corner.spef
     }
 }
 

@@ -16,6 +16,11 @@ foreach name {PALMAS_PLATFORM PALMAS_LIBERTY_DIR PALMAS_LEF PALMAS_WORK} {
 set corners {SS TT FF}
 set period  740.7
 
+set handoff_top palmas_rtr
+if {[info exists ::env(PALMAS_TOP)] && $::env(PALMAS_TOP) ne ""} {
+    set handoff_top $::env(PALMAS_TOP)
+}
+
 # Signal pins of the abstract, which the models must match
 set channel [open $::env(PALMAS_LEF) r]
 set ports {}
@@ -36,7 +41,7 @@ if {![llength $ports]} {
 define_corners {*}$corners
 set arcs {}
 foreach corner $corners {
-    set path [file join $::env(PALMAS_LIBERTY_DIR) palmas_rtr_$corner.lib]
+    set path [file join $::env(PALMAS_LIBERTY_DIR) ${::handoff_top}_$corner.lib]
     if {![file exists $path]} {
         give_up "no model at $path"
     }
@@ -46,7 +51,7 @@ foreach corner $corners {
     dict set arcs $corner [regexp -all {\mtiming\s*\(\s*\)} $text]
     set pins [regexp -all {\mpin\s*\(} $text]
     if {$pins != [llength $ports]} {
-        give_up "palmas_rtr_$corner has $pins pins, the abstract [llength $ports]"
+        give_up "${::handoff_top}_$corner has $pins pins, the abstract [llength $ports]"
     }
     if {[catch {read_liberty -corner $corner $path} message]} {
         give_up "$path could not be read: $message"
@@ -64,7 +69,7 @@ set channel [open $top w]
 puts $channel "module model_top (clk, sa0_gnt, xb0_valid);"
 puts $channel "  input clk, sa0_gnt;"
 puts $channel "  output xb0_valid;"
-puts $channel "  palmas_rtr block (.clk(clk), .sa0_gnt(sa0_gnt), .xb0_valid(xb0_valid));"
+puts $channel "  $::handoff_top block (.clk(clk), .sa0_gnt(sa0_gnt), .xb0_valid(xb0_valid));"
 puts $channel "endmodule"
 close $channel
 read_verilog $top

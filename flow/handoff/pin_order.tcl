@@ -13,9 +13,9 @@ foreach name {PALMAS_DEF PALMAS_PLATFORM PALMAS_CONFIG PALMAS_REPORT} {
         give_up "$name is not set"
     }
 }
-foreach name {PALMAS_DEF PALMAS_CONFIG} {
-    if {![file exists $::env($name)]} {
-        give_up "no file at $::env($name)"
+foreach path [list $::env(PALMAS_DEF) {*}$::env(PALMAS_CONFIG)] {
+    if {![file exists $path]} {
+        give_up "no file at $path"
     }
 }
 set root [file normalize [file join [file dirname [info script]] .. ..]]
@@ -119,13 +119,15 @@ dict for {name shapes} $layout {
 # The floorplan script places every port again on the same layout,
 # with its own settings. The supply pins are left out: the grid makes
 # them after the plan.
-set channel [open $::env(PALMAS_CONFIG) r]
-foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*(?:override\s+)?(?:export\s+)?(PALMAS_[A-Z_0-9]+)\s*[?:]?=\s*([^\s$]+)\s*$} $line -> name value]} {
-        set ::env($name) $value
+foreach path $::env(PALMAS_CONFIG) {
+    set channel [open $path r]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*(?:override\s+)?(?:export\s+)?(PALMAS_[A-Z_0-9]+)\s*[?:]?=\s*([^\s$]+)\s*$} $line -> name value]} {
+            set ::env($name) $value
+        }
     }
+    close $channel
 }
-close $channel
 set ::env(PALMAS_ROOT) $root
 
 foreach name {VDD VSS} {
@@ -158,7 +160,7 @@ dict for {name shapes} $layout {
 # ------------------------------------------------------------------
 
 set report [open $::env(PALMAS_REPORT) w]
-puts $report "Pin order of palmas_rtr ([file tail $::env(PALMAS_DEF)])"
+puts $report "Pin order of $::handoff_top ([file tail $::env(PALMAS_DEF)])"
 puts $report ""
 puts $report "Positions are pin centres in microns from the die's lower left corner."
 puts $report "West and east pins run south to north, south and north pins west to east."

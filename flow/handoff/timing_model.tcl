@@ -40,7 +40,7 @@ utl::report "Timing model: $dropped driving cells left out"
 
 set name [file tail $::env(PALMAS_LIBERTY)]
 set written $::env(PALMAS_LIBERTY).written
-write_timing_model -library_name [file rootname $name] -cell_name palmas_rtr $written
+write_timing_model -library_name [file rootname $name] -cell_name $::handoff_top $written
 
 set channel [open $written r]
 set body [read $channel]
@@ -51,7 +51,7 @@ regsub -line {^/\* generated-by:.*\*/\n} $body {} body
 set channel [open $::env(PALMAS_LIBERTY) w]
 puts $channel "/* ------------------------------------------------------------------"
 puts $channel "   $name"
-puts $channel "   Timing model of palmas_rtr, functional mode, $corner (generated)"
+puts $channel "   Timing model of $::handoff_top, functional mode, $corner (generated)"
 puts $channel "   ------------------------------------------------------------------"
 puts $channel ""
 puts $channel "   Written by make handoff (flow/handoff/timing_model.tcl) from the"

@@ -30,7 +30,8 @@ openroad -exit -no_splash "$work/make_bad.tcl" > "$work/make_bad.log" 2>&1 || {
     exit 1
 }
 
-PALMAS_DEF=$work/floorplan_bad.def PALMAS_PLATFORM=$platform PALMAS_CONFIG=flow/config.mk \
+# A derivative passes its settings files in PALMAS_CONFIG.
+PALMAS_DEF=$work/floorplan_bad.def PALMAS_PLATFORM=$platform PALMAS_CONFIG=${PALMAS_CONFIG:-flow/config.mk} \
 PALMAS_OUTLINE=$outline openroad -exit -no_splash checks/floorplan_check.tcl > "$work/check.log" 2>&1
 status=$?
 grep -E "^(FAIL|ok|info) " "$work/check.log"
