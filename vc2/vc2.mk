@@ -1,0 +1,92 @@
+# ------------------------------------------------------------------
+# vc2.mk
+# Release 1.2 sources and the derivative's runs of the flow rules
+# ------------------------------------------------------------------
+
+VC2_BUILD   = build/vc2
+VC2_SRC     = $(VC2_BUILD)/src
+VC2_PATCHES = $(sort $(wildcard vc2/*.patch))
+VC2_DESIGN  = vc2/palmas_rtr_vc2.json
+VC2_CONFIG  = signoff/palmas_rtr_vc2.toml
+VC2_SOURCES = signoff/palmas_rtr_vc2.sources.toml
+VC2_TOP     = palmas_rtr_vc2
+
+# ------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------
+
+# Release 1.0's sources and benches are copied, release 1.1's patches
+# applied, and then the derivative's own, each in the order of its
+# name with patch -p1 from the copy's root.
+VC2_COPIED      = rtl tb model sim
+VC2_BENCHES     = tests/scan tests/reset
+VC2_SOURCE_DEPS = $(ECO_PATCHES) $(VC2_PATCHES) \
+                  $(wildcard rtl/*.sv tb/*.sv model/*.py sim/*.sv tests/scan/*.sv tests/reset/*.sv)
+
+$(VC2_SRC)/applied: $(VC2_SOURCE_DEPS)
+	rm -rf $(VC2_SRC)
+	mkdir -p $(VC2_SRC)/tests
+	cp -r $(VC2_COPIED) $(VC2_SRC)/
+	cp -r $(VC2_BENCHES) $(VC2_SRC)/tests/
+	for patch in $(ECO_PATCHES) $(VC2_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 --no-backup-if-mismatch -s -d $(VC2_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+vc2-sources: $(VC2_SRC)/applied
+
+.PHONY: vc2-sources
+
+# ------------------------------------------------------------------
+# Flow rules on the derivative
+# ------------------------------------------------------------------
+
+# Every flow, check and hand-off rule of release 1.0 runs on the
+# derivative as make vc2-TARGET, with its own build folder, design
+# file, settings, views and feed points.
+VC2_VARS = FLOW_BUILD=$(VC2_BUILD)/flow \
+           DESIGN_JSON=$(VC2_DESIGN) \
+           DESIGN_TOP=$(VC2_TOP) \
+           FLOW_CONFIG=vc2/config.mk \
+           HANDOFF_DIR=$(VC2_BUILD)/handoff \
+           SOURCES_FILE=$(VC2_SOURCES) \
+           SIGNOFF_CONFIG=$(VC2_CONFIG) \
+           CI_OUT=$(CI_OUT)/vc2 \
+           SCAN_RTL=$(VC2_SRC)/rtl \
+           SHIFT_BENCH=$(VC2_SRC)/tests/scan/scan_shift_tb.sv \
+           RESET_BENCH=$(VC2_SRC)/tests/reset/reset_tb.sv
+VC2_MAKE = $(MAKE) --no-print-directory $(VC2_VARS)
+
+vc2-%: $(VC2_SRC)/applied
+	$(VC2_MAKE) $*
+
+# ------------------------------------------------------------------
+# Hand-off views and project checks
+# ------------------------------------------------------------------
+
+vc2-views: vc2-handoff-views
+	mkdir -p views/vc2
+	cp $(VC2_BUILD)/handoff/$(VC2_TOP).lef $(VC2_BUILD)/handoff/$(VC2_TOP)_*.lib views/vc2/
+
+vc2-own-checks: $(VC2_SRC)/applied
+	checks/run_own_checks.sh --level vc2 $(VC2_VARS)
+
+.PHONY: vc2-views vc2-own-checks
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+# The derivative's chain runs beside those of releases 1.0 and 1.1
+# (.ci/run), at the same thread count. Its sign-off runs on a layout
+# wait for the others' through a lock, since each needs most of the
+# memory.
+VC2_CI = signoff-function flow-place flow-timing signoff-early flow-final equivalence track-report \
+         signoff-layout
+
+vc2-ci: $(VC2_SRC)/applied
+	$(VC2_MAKE) $(VC2_CI)
+	$(MAKE) --no-print-directory vc2-own-checks
+
+.PHONY: vc2-ci
