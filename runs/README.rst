@@ -73,3 +73,4 @@ Records:
 12. Release 1.0 run
 13. Release 1.1 layout ECO
 14. Release 1.1 sign-off run
+15. Extraction rules of the stack

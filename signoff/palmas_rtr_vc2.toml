@@ -30,6 +30,30 @@ lef = [
 ]
 
 # ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+
+# Parasitics are extracted with the seven-layer platform's copy of the
+# kit's rules. The kit's ten-level file, read against the seven-layer
+# technology, takes 20 of the 35 over-under tables of an M1 to M7
+# layout from other patterns (run record "Extraction rules of the
+# stack").
+[[corner]]
+name = "SS"
+role = "slow"
+rcx  = "build/vc2/flow/platform/asap7_7m/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx  = "build/vc2/flow/platform/asap7_7m/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx  = "build/vc2/flow/platform/asap7_7m/rcx_patterns.rules"
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 
