@@ -130,3 +130,37 @@ section for 1.1. Both view sets name the cell ``palmas_rtr``, and the
 integration notes say which folder holds which revision. CI grows by a
 second synthesis, the ECO and an equivalence run, and its time is in
 the run table.
+
+3 Release 1.2 two-VC derivative
+===============================
+
+The plan of the two-VC derivative (specification, section 12) was
+reviewed in the same way before its settings and scripts were written.
+Rows D1 to D4 come from that reading. Each finding and its cover are
+listed in the following table.
+
+==== ============================================= ======== ============================================= ==============================================
+Row  Failing case                                  Severity Fix                                           Cover
+==== ============================================= ======== ============================================= ==============================================
+D1   An outline from an estimate of 6,600 to       Serious  The outline follows the derivative's own      The derivative's floorplan check on its placed
+     8,000 um2 of cells is 138 to 142 um tall,              first synthesis (259.90 x 144.45 um core).    design, with its own thresholds, and the
+     under the 145.5 um that 1.0's 20 um south              Channels stay at 12 um and the edge strips    global route overflow and layout picture in
+     strip needs, and leaves channels of 9.7 to             narrow to 8 um, with a 16 um south strip.     the run record "Two-VC derivative, first full
+     10.7 um. Tables in a north band keep the               The north band was dropped from the plan.     pass".
+     channel and need 145 um of height.
+D2   "About a third smaller" contradicts the       Serious  The plan states the measured counts and       First synthesis, placed, tree and routed
+     trial at 2 VCs (13% fewer cells), since the            plans the derivative at 74,000 cells after    counts of the derivative in the specification,
+     macros do not shrink.                                  the tree and repair.                          section 12.2, and in the run record.
+D3   The derivative's netlist, strips and patches  Serious  Own design file, settings, sign-off           Final DEF MD5 and undated GDS digest of both
+     in 1.0's settings or the ECO's patch folder            configuration and patch folder. Shared        frozen levels, and sign-off ``rebuilt`` at
+     change what 1.0 or 1.1 builds.                         scripts take 1.0's values by default.         both, in each run record of the derivative.
+D4   A third synthesis and full-size flow through  Serious  The derivative's chain runs beside the        The time of a clean-checkout CI rehearsal in
+     detailed routing in sequence bring CI to               others at the same thread count, with layout  the run record.
+     about 90 minutes.                                      sign-off runs one at a time under a lock.
+==== ============================================= ======== ============================================= ==============================================
+
+The minor findings are covered as follows. The derivative generates its
+own feed point list from its final layout, and the project's feed point
+check compares it with the committed one. The plan states that the
+locked ``cells`` value is the planned size, which sign-off allows 1.5
+times in synthesis.

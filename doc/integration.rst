@@ -240,20 +240,38 @@ therefore drives the pins with the ideal edge.
 1.4 Revisions
 -------------
 
-Two revisions of the block are kept. Release 1.0 is the level
+Three revisions of the block are kept. Release 1.0 is the level
 ``palmas_rtr`` and release 1.1 the level ``palmas_rtr_eco1``, an ECO on
 1.0's routed layout that changes the register file only. Both view sets
 name the cell ``palmas_rtr`` and have the same pins, outline, power
 pins and port budgets, so a top takes one or the other, never both.
-Their folders are given in the following table.
+Release 1.2 is the level ``palmas_rtr_vc2``, release 1.1's function at
+two VCs a port, laid out anew on a die of 262.062 x 146.610 um. Its
+cell is ``palmas_rtr_vc2``, with narrower VC ports (interface
+specification, revision 1.2), so its views can sit in one library with
+either of the others. Their folders are given in the following table.
 
-========== ========================== ===================================== ===================
-Revision   Committed views            Built views                           ``ID[7:4]``
-========== ========================== ===================================== ===================
-1.0        ``views/``                 ``build/handoff`` (``make views``)    0
-1.1        ``views/eco1/``            ``build/eco1/handoff``                1
+========== ========================== ===================================== =============
+Revision   Committed views            Built views                           ``ID[7:0]``
+========== ========================== ===================================== =============
+1.0        ``views/``                 ``build/handoff`` (``make views``)    0x03
+1.1        ``views/eco1/``            ``build/eco1/handoff``                0x13
                                       (``make eco-views``)
-========== ========================== ===================================== ===================
+1.2        ``views/vc2/``             ``build/vc2/handoff``                 0x12
+                                      (``make vc2-views``)
+========== ========================== ===================================== =============
+
+A top that extracts the block's wires itself must use the rules that
+its sign-off used, or its timing of the block's paths will not match.
+Releases 1.0 and 1.1 were signed off, and their SPEF and timing models
+written, with the kit's own extraction rules. Release 1.2 was extracted
+everywhere with the seven-layer platform's copy, which the technology
+script writes. The kit's ten-level file, read against the seven-layer
+technology, takes 20 of the 35 over-under tables of an M1 to M7 layout
+from other patterns and gives about 4% less wire capacitance (median
+over nets). On release 1.0's layout, setup at SS read 2.0 ps worse
+with the copy than with the kit's rules (run record "Extraction rules
+of the stack").
 
 A driver written for 1.0 behaves differently on 1.1 in two ways. A
 write of ones to the unused bits of ``IRQ_ENABLE`` now sets bit 2, which

@@ -363,3 +363,116 @@ mutants were caught at 100% and 95% (control). At the 62% starting utilization t
 is a die of 269.24 x 150.66 um (40,564 um2) around a core of 267.08 x
 148.50 um. A later RTL change needs a reason from a report, a review
 or a failing test, and is listed here with that reason.
+
+12 Two-VC derivative
+====================
+
+12.1 Function and sources
+-------------------------
+
+Release 1.2 is the block at ``VCS`` = 2, the level ``palmas_rtr_vc2``
+with the top module of the same name. It has release 1.1's function
+(write-back error counts, ``STATUS[10]`` and ``IRQ_ENABLE[2]``), and
+``ID`` reads 2 in bits 3:0 and 1 in bits 7:4. The tables, coordinate
+engine, drain controller, register port, clocks, modes, pipeline and
+port budgets are those of release 1.1. The interface specification
+gives the port widths at 2 VCs and the handling of a VC number of 2 or
+more, which is a protocol error since the VC fields stay 3 bits wide.
+
+The sources are those of release 1.1: release 1.0's RTL with the patches
+of release 1.1 applied to a copy, and then the derivative's own patches,
+which rename the top and set its ``VCS`` to 2. The benches cannot
+override a parameter, and the views of both variants must be able to
+sit in one library, so the derivative is a module of its own. Releases
+1.0 and 1.1 build from the same files as before, and their final DEFs
+rebuild to the byte.
+
+The following table lists what changes with ``VCS`` inside a port.
+
+======================== ================ ================
+Item                     ``VCS`` = 3      ``VCS`` = 2
+======================== ================ ================
+Slots a VC               43, 43, 42       64, 64
+Tail and route store     43 entries       64 entries
+Slot index               6 bits           6 bits
+Head flits in flops      3 x 257 bits     2 x 257 bits
+Credit and request ports 3 bits a port    2 bits a port
+Route port field         9 bits a port    6 bits a port
+======================== ================ ================
+
+At 2 VCs every store has 2^6 entries, so no slot index can pass the end
+of a store (finding R15).
+
+12.2 Size
+---------
+
+The requirements put the block at 2 VCs about a third below 80,000
+cells. Only the head flits, VC state, credit counters and request logic
+scale with ``VCS``. The buffers, stores, tables and the 48 macros
+(14,607 um2) do not, so the count falls by about a tenth and the die by
+about a twentieth. The following table gives the counts of the sizing
+trial of section 2.1 at ``VCS`` = 2 and those of the derivative's own
+first layout, with cells that exclude macros, taps, fill and decap.
+
+=================================== ============ ============ ============ ============
+Layout                              Synthesized  Placed       After tree   Routed
+                                                              and repair
+=================================== ============ ============ ============ ============
+Sizing trial, release 1.0 RTL       56,989       68,727       72,630       \-
+Derivative, release 1.1 RTL         58,989       70,365       74,437       78,762
+Release 1.0 at ``VCS`` = 3          66,193       79,030       83,324       88,602
+=================================== ============ ============ ============ ============
+
+The derivative carries release 1.1's register file and about 2,000
+cells more than the trial. It is planned at 74,000 cells after the tree
+and hold repair, 2% above the 73,000 of the first plan, and the locked
+cell value of its level is twice the first plan's figure.
+
+12.3 Outline
+------------
+
+The first synthesis of the derivative gives 8,655 um2 of cells. With
+the macros the core is (8,655 + 14,607) / 0.62 = 37,519 um2, which the
+floorplan script rounds to whole sites and rows as 259.90 x 144.45 um
+at 1.8 to 1, inside a die of 262.06 x 146.61 um (38,421 um2). That is
+5.3% less die than release 1.0's 269.24 x 150.66 um.
+
+12.4 Floorplan
+--------------
+
+The derivative keeps the slot arrangement and data flow of section 8.3.
+The sixteen columns, six gaps and the spine take 146.8 um of the width,
+so the two edge strips and eight channels share 115.3 um of the die. The
+channels keep the 12 um of release 1.0, because the SRAM pins on each
+channel are the same at 2 VCs, and the edge strips narrow to 8 um, which
+hold the link pins, their input buffers and the input registers. The
+channel is (W - 162.8 um) / 8 less one site, 12.31 um at the derivative's
+die. The east strip is 8.49 um, the site grid taking the rest.
+
+In height the columns take 113.28 um. The south strip narrows from
+20 um to 16 um, since each port now keeps two head flits in flops
+instead of three, and the north strip is then 17.1 um, above its
+minimum of 12 um. The derivative's floorplan check has its own
+thresholds: macros at least 8 um from every edge with pins and channels
+of at least 12 um. Release 1.0's thresholds stay as they are.
+
+The plan was judged at global routing. The router's extra iterations
+ended with no gcell edge over capacity, and the last edge to clear was
+at the pin edge of port 0's west column in the 2 um gap between its
+buffer SRAMs, the place that release 1.0's run record "Global route
+overflow" describes. The trials of the run record "Two-VC derivative,
+first full pass" with wider macro gaps also ended with none. The
+alternatives of a narrower channel or a wider aspect were therefore not
+needed.
+
+12.5 Parasitics
+---------------
+
+The derivative's flow, hand-off and sign-off extract with the
+seven-layer platform's copy of the kit's extraction rules. The kit's
+ten-level file must not be read against the seven-layer technology: the
+extractor then takes 20 of the 35 over-under tables of an M1 to M7
+layout from other patterns, and the wires lose about 4% of their
+capacitance (median over nets), as the run record "Extraction rules of
+the stack" shows. Releases 1.0 and 1.1 were signed off with the kit's
+file and stay so.
