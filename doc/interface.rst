@@ -588,3 +588,89 @@ Register write to ``STATUS`` with bit 10    Bit 10 is unchanged. Bits 8 and 9 ar
 set                                         written value has a 1, as in revision 1.0.
 Core reset                                  The counts, ``STATUS[10]`` and ``IRQ_ENABLE`` are cleared.
 =========================================== ==========================================================
+
+9 Revision 1.2
+==============
+
+Revision 1.2 is the block with two VCs per port (``VCS`` = 2) and the
+function of revision 1.1. Its top module is ``palmas_rtr_vc2``, so
+that its views and those of ``palmas_rtr`` can sit in one library.
+Clocks, resets, memories, the pipeline, the route tables, the drain
+and the registers are as sections 1 to 8 describe with ``VCS`` = 2.
+Where this section differs from them, it applies to revision 1.2.
+
+9.1 Identification
+------------------
+
+``ID`` reads 0x52540012 in revision 1.2. Its fields are given in the
+following table, with those of the earlier revisions for comparison.
+
+========== ================== ============= ==============
+Revision   Top module         ``ID[7:4]``   ``ID[3:0]``
+========== ================== ============= ==============
+1.0        ``palmas_rtr``     0             3
+1.1        ``palmas_rtr``     1             3
+1.2        ``palmas_rtr_vc2`` 1             2
+========== ================== ============= ==============
+
+Software tells revision 1.2 from 1.1 by ``ID[3:0]``.
+
+9.2 Port widths
+---------------
+
+The ports whose width follows ``VCS`` are listed in the following
+table with their width in revision 1.2. Every other port keeps the
+width that section 2 gives, and ``lnk{p}_vc``, ``sa{p}_gnt_vc`` and
+``xb{p}_vc`` stay 3 bits wide.
+
+====================== ===== ====== ===============================================
+Port                   Dir   Width  Bits
+====================== ===== ====== ===============================================
+``lnk{p}_credit``      out   2      [v] VC v
+``sa{p}_req``          out   2      [v] VC v
+``sa{p}_req_more``     out   2      [v] VC v
+``sa{p}_req_port``     out   6      [2:0] VC 0, [5:3] VC 1
+``sa{p}_req_class``    out   2      [v] VC v
+====================== ===== ====== ===============================================
+
+9.3 Buffers and credits
+-----------------------
+
+Each port keeps its 128 buffer slots in the four buffer SRAMs, and
+each of its two VCs owns 64 of them. The sizes per port are listed in
+the following table.
+
+====================== ==========================================================
+Item                   Revision 1.2
+====================== ==========================================================
+Buffer slots per VC    64
+Credits per VC         64 after the core reset and after ``lnk{p}_idle`` falls,
+                       returned in 64 consecutive cycles
+Head registers         2, one for each VC
+Route store per VC     64 entries of 4 bits
+Tail store per VC      64 entries of 1 bit
+====================== ==========================================================
+
+The partner of a link therefore holds at most 64 credits of each VC,
+and a flit on a VC whose 64 credits are used is a link error (section
+2.2).
+
+9.4 VC numbers 2 to 7
+---------------------
+
+The VC fields on the link and on the grant are 3 bits wide, so values
+2 to 7 name no VC in revision 1.2 and are protocol errors. The block
+treats them as section 2 gives for a VC number at or above ``VCS``.
+The outcomes are listed in the following table.
+
+============================ ==================================================================
+Case                         Outcome
+============================ ==================================================================
+Link flit of VC 2 to 7       A head, body or tail flit with ``lnk{p}_vc`` from 2 to 7 is
+                             dropped, and ``ERR_LINK`` of port p is incremented once. It uses
+                             and returns no credit and leaves the packets in progress on VCs 0
+                             and 1 as they were. A head flit is still looked up (section 2.2).
+Grant of VC 2 to 7           A grant with ``sa{p}_gnt_vc`` from 2 to 7 is unservable. It is
+                             ignored, ``ERR_GRANT`` of port p is incremented, and no flit
+                             leaves. It counts as a grant for the grant rule (section 2.3).
+============================ ==================================================================
