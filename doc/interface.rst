@@ -476,10 +476,8 @@ Swap and a lookup in one cycle              The lookup uses the epoch bit of its
                                             does not change it.
 Register write during a rebuild             Configuration writes take effect (software must avoid them,
                                             section 4.2). ``COMMAND`` is refused.
-Register write to ``ERRORS{p}`` and an      The clear wins, and the error in that cycle is lost.
-error in the same cycle
-Register write to ``STATUS`` and a done     The new done bit is set.
-event in the same cycle
+``ERRORS{p}`` write, error in one cycle     The clear wins, and the error in that cycle is lost.
+``STATUS`` write, done event in one cycle   The new done bit is set.
 Two resets                                  Any order and overlap. The effects add (section 3).
 Register access and a core reset            The access ends with ``csr_err``, or waits if not started.
 Register access and a register reset        The access is dropped without ``csr_ack``.
@@ -575,17 +573,17 @@ write to ``ERRORS{p}`` and an error in the same cycle.
 =========================================== ==========================================================
 Case                                        Outcome
 =========================================== ==========================================================
-Register write to ``ERRORS{p}`` and an      The write subtracts first, and the error is then counted,
-error of port p in the same cycle           saturating at 255. A count of 5 written with 5 becomes 1,
+``ERRORS{p}`` write, port p error at once   The write subtracts first, and the error is then counted,
+                                            saturating at 255. A count of 5 written with 5 becomes 1,
                                             and a count of 255 written with 0 stays 255.
-Write-back that brings every count to 0     ``STATUS[10]`` stays at 1, because the new error leaves its
-and a new error in the same cycle           count at 1.
-Register write to ``IRQ_ENABLE`` while      Setting bit 2 raises ``csr_irq``, and clearing it lowers
-``STATUS[10]`` is 1                         ``csr_irq`` unless another enabled source holds it
+Write-back to all 0s, new error at once     ``STATUS[10]`` stays at 1, because the new error leaves its
+                                            count at 1.
+``IRQ_ENABLE`` write, ``STATUS[10]`` at 1   Setting bit 2 raises ``csr_irq``, and clearing it lowers
+                                            ``csr_irq`` unless another enabled source holds it
                                             (section 8.2 gives the delay). No error is lost, and
                                             none is latched.
-Register write to ``STATUS`` with bit 10    Bit 10 is unchanged. Bits 8 and 9 are cleared where the
-set                                         written value has a 1, as in revision 1.0.
+``STATUS`` write with bit 10 set            Bit 10 is unchanged. Bits 8 and 9 are cleared where the
+                                            written value has a 1, as in revision 1.0.
 Core reset                                  The counts, ``STATUS[10]`` and ``IRQ_ENABLE`` are cleared.
 =========================================== ==========================================================
 
