@@ -67,7 +67,9 @@ sram-views-bad: $(SRAM_VIEW_FILES)
 # Sign-off command, in parts
 # ------------------------------------------------------------------
 
-signoff-function: $(SRAM_VIEW_FILES)
+# A level that names the platform's extraction rules needs the
+# platform before any run.
+signoff-function: $(SRAM_VIEW_FILES) $(PLATFORM_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 # Runs on a layout take one at a time, as each needs most of the
