@@ -30,6 +30,9 @@ Run   Commit   VCS   Stage reached     WNS ps   TNS ns    Hold ps  Overflow  DRC
 11    b7e838a  3     ECO, sign-off     +10.1    0         +2.6     \-        0     90,667    \-          13, 14
 12    54b8f8a  3     ECO, sign-off     +10.7    0         +2.5     \-        0     90,665    13,100.7    13, 14
 13    d283948  3     ECO, release      +10.7    0         +2.5     \-        0     90,665    13,100.7    14
+14    bb86d7d  2     placement         +13.6    0         \-       \-        \-    70,365    10,557.6    17
+15    bb86d7d  2     global route      -2.4     -0.002    \-       0         \-    77,052    \-          17
+16    df68457  2     routed, sign-off  +13.6    0         +5.2     0         0     78,762    11,242.4    17
 ===== ======== ===== ================= ======== ========= ======== ========= ===== ========= =========== ========
 
 Runs 2 to 4 used the clock-tree hooks in development at that commit's
@@ -51,6 +54,12 @@ read without their buffer. Run 12 is the fixed ECO with the whole
 sign-off run, and run 13 its release run. The ECO's incremental global
 route gives no overflow figure after its reroute passes, hence the
 dash.
+
+Runs 14 to 16 are the two-VC derivative of release 1.2 (level
+``palmas_rtr_vc2``). Run 15's figures are the flow's after its repair at
+global routing, and its overflow is the router's at the end of its
+iterations. The trials with wider macro gaps between runs 15 and 16 are
+compared in record 17 and are not in this table.
 
 A CI rehearsal (``.ci/run`` in a clean checkout of b7e838a, with an
 empty ``HOME``), which adds the ECO level's synthesis, layout,
@@ -74,3 +83,5 @@ Records:
 13. Release 1.1 layout ECO
 14. Release 1.1 sign-off run
 15. Extraction rules of the stack
+16. Register port mutant
+17. Two-VC derivative, first full pass
