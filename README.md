@@ -10,13 +10,58 @@ switches re-patch the torus, and a drain controller swaps every port to
 the new tables in one cycle. The block is one flat level, `palmas_rtr`,
 on ASAP7 with a metal stack that ends at M7, clocked at 1.35 GHz.
 
-Two revisions are kept. Release 1.0 is the level `palmas_rtr`; release
+Three revisions are kept. Release 1.0 is the level `palmas_rtr`; release
 1.1 is the level `palmas_rtr_eco1`, an ECO on 1.0's routed layout that
 changes the register file only: an interrupt while any error count is
 not zero (`STATUS[10]`, `IRQ_ENABLE[2]`), error counts that software
-clears by writing back what it read, and `ID[7:4]` = 1.
+clears by writing back what it read, and `ID[7:4]` = 1. Release 1.2,
+in progress, is the level `palmas_rtr_vc2`: release 1.1's function at
+two VCs a port, built from RTL through the whole flow on its own
+262.06 x 146.61 um outline (`make vc2-TARGET` runs any flow, check or
+hand-off target on it).
 
 ![Release 1.1 layout: ECO cells in red, blue and orange](runs/eco1_final.png)
+
+## Release 1.2 (first full pass, not signed off)
+
+The derivative has been through synthesis, floorplan, placement, the
+clock tree, routing, the route ECO, fill, GDS, its hand-off views
+(`views/vc2/`) and one whole sign-off run, `signoff run
+signoff/palmas_rtr_vc2.toml` at commit df68457. That run passed 29
+checks and failed one: `record`, since `runs/signoff.csv` has no row
+for the level until a recorded run writes it. The project's own checks
+of the level all passed (run record "Two-VC derivative, first full
+pass"). It extracts with the seven-layer platform's copy of the kit's
+rules in its flow, hand-off, checks and sign-off (run record
+"Extraction rules of the stack"). Closure of the record and the release
+are the next work.
+
+| Target | Specification | Release 1.2, first pass | Source |
+|---|---|---|---|
+| Setup, both modes, SS, TT and FF | slack >= 0 at 1.35 GHz | +13.6 ps (func, SS); +0.53 ns in shift | sign-off `slack` |
+| Hold, both modes, SS, TT and FF | slack >= 0 | +5.2 ps (FF), +12.9 ps (TT), +23.1 ps (SS) | sign-off `slack` |
+| Port throughput (`bench_port_gbps`) | >= 345.6 Gb/s | 345.6 Gb/s (339.6 under pressure) | sign-off `bench`, `goals` |
+| Route latency (`bench_route_latency_cycles`) | <= 5 cycles | 4 cycles | sign-off `bench`, `goals` |
+| Cells | planned 74,000 after the tree and repair (specification, 12.2) | 74,437 after the tree and repair; 78,762 after routing | flow, sign-off `placement` |
+| Synthesized cells | under 146,000 (locked) | 58,941 | sign-off `size` |
+| Outline | 1.8 : 1, 62% starting utilization | die 262.06 x 146.61 um (38,421 um2), core 259.90 x 144.45 um, 69.7% after routing | floorplan check, sign-off `placement` |
+| Insertion delay at SS | <= 380 ps | 314.0 ps on `clk`, skew 48.3 ps; `reg_clk` 86.9 ps | clock insertion check on sign-off's extraction |
+| SLVT share | <= 28% of instances | 10.6% | SLVT check |
+| Grid share of M6 and M7 tracks | <= 30% | 18.4%, 23.2% | track report |
+| Static IR drop, each rail | <= 3% | 2.36% worst rail (estimates, SRAMs at the specification's powers) | sign-off `ir` |
+| DRC, LVS, routing | no error beyond a stock block's | pass, pass, 0 router violations | sign-off `drc`, `lvs`, `routing` |
+| Coverage, mutants | 90%; 85% and 70% | 100%, 100%; 96.7% and 95% | sign-off `coverage`, `mutants` |
+| Scan, reset | 32 chains with shift simulation; no control output unknown | pass (91 to 524 flops a chain); pass | project checks |
+| Power (TT, workload) | reported | 123.4 mW | sign-off `power` |
+
+Open for release 1.2: the recorded sign-off run; a mutant survivor at
+`rtr_route.sv` line 419 (the wrap compare of port 4's VC 0), which the
+bench does not reach; the store index assertions, which cannot fail at
+two VCs since every store then has 64 entries (the laid-in store fault
+is caught by the bench's scoreboards instead); and the closing record.
+Releases 1.0 and 1.1 rebuild unchanged with the shared scripts: both
+final DEFs equal the signed-off ones to the byte and sign-off's
+`rebuilt` check passes at both.
 
 ## Release 1.1
 
@@ -171,6 +216,19 @@ hand-off timing model of both revisions is compared with flat timing of
 the routed block (`make timing-model-compare`, within 1.23 ps with the
 top's 5% derate), and the clock insertion check reports `reg_clk`.
 
+Release 1.2 adds the derivative `palmas_rtr_vc2`: sources from 1.1's
+with patches in `vc2/` applied to a copy in `build/vc2/src`, its own
+design file, flow settings, feed points, sign-off configuration and
+hand-off views in `views/vc2/`, the shared flow, check and hand-off
+scripts taking each level's names with 1.0's as defaults, and its
+chain in CI beside the other levels'. The interface specification has a
+1.2 section, the specification a section 12 with the derivative's
+measured size and floorplan, and the design review rows D1 to D4. The
+review of 1.1's extraction found that the kit's ten-level rules, read
+against the seven-layer technology, take wrong tables; the technology
+script was right, and the derivative extracts with its copy everywhere
+(run record "Extraction rules of the stack").
+
 ## Open
 
 - Hold at FF is met by 2.5 ps in 1.1 (3.0 ps in 1.0), on grant inputs
@@ -182,9 +240,13 @@ top's 5% derate), and the clock insertion check reports `reg_clk`.
 - The ECO's incremental global route reported an overflow of 15 gcell
   edges before its reroute passes and gives no figure after them; the
   detailed route ended with 0 violations.
-- The mutant runs of both revisions leave one control survivor in the
-  register port (run record "Sign-off checks before routing"); no test
-  kills it.
+- The mutant runs of every revision leave one control survivor in the
+  register port (`rtr_csr_port.sv` line 62). No test kills it; a proof
+  in CI (`make csr-port-mutant-proof`) shows that it is never seen at
+  the ports from a reachable state (run record "Register port
+  mutant"). On the same line, `!acknowledge_sync` stuck at 1 is caught
+  by the port's own assertion, but one bench run without the RTL's
+  assertions did not catch it.
 - A driver written for 1.0 behaves differently on 1.1 when it sets
   unused `IRQ_ENABLE` bits or clears the error counts by writing 0
   (integration notes, section 1.4).
@@ -215,8 +277,8 @@ These limits of release 1.0 stand:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: reference model test, the function checks of the sign-off command (design, bench, coverage, mutants), synthesis and placement at full size, placed timing and the early sign-off run, the flow to the routed GDS, equivalence of the routed netlist with the RTL, the track report, the layout checks of the sign-off command, and the project's own checks; then for release 1.1 the ECO through detailed routing, equivalence of the ECO netlist with the patched RTL, and the early and layout checks of level `palmas_rtr_eco1`. `.ci/run` calls it and runs the function checks of `palmas_rtr_eco1` (design, bench, coverage, mutants) beside it |
-| `make signoff` | The flow to GDS, the ECO, the hand-off views of both revisions, the frozen list check, the whole sign-off runs of `palmas_rtr` and then `palmas_rtr_eco1`, and beside them the project's own checks and the timing model comparisons of both levels; about 3.5 hours from an empty build folder (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` applies the release bars, and the sign-off command takes the two only in separate runs) |
+| `make ci` | The test command: reference model test, the register port mutant proof and its failing case, the function checks of the sign-off command (design, bench, coverage, mutants), synthesis and placement at full size, placed timing and the early sign-off run, the flow to the routed GDS, equivalence of the routed netlist with the RTL, the track report, the layout checks of the sign-off command, and the project's own checks; then for release 1.1 the ECO through detailed routing, equivalence of the ECO netlist with the patched RTL, and the early and layout checks of level `palmas_rtr_eco1`. `.ci/run` calls it and runs beside it the function checks of `palmas_rtr_eco1` (design, bench, coverage, mutants) and the chain of `palmas_rtr_vc2` (`make vc2-ci`: function checks, flow through detailed routing and GDS, placed timing, early and layout sign-off runs, equivalence, track report and the project's checks); sign-off runs on a layout take one at a time |
+| `make signoff` | The flow to GDS, the ECO, the derivative's flow, the hand-off views of all three revisions, the frozen list check, the whole sign-off runs of `palmas_rtr`, `palmas_rtr_eco1` and `palmas_rtr_vc2` one after another, and beside them the project's own checks and the timing model comparisons of every level; about 4.5 hours from an empty build folder (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` applies the release bars, and the sign-off command takes the two only in separate runs) |
 | `make handoff` | The flow to GDS and the hand-off views in `build/handoff`; `make views` also copies the LEF and Liberty into `views/` |
 | `make own-checks` | The project's own checks on the final layout, each with its laid-in faults; a failure not in `signoff/pending` fails |
 | `make flow-final` | Synthesis, floorplan, placement, clock tree, routing, route ECO and GDS into `build/flow`; a stage reruns when the content of its inputs changes |
@@ -229,6 +291,8 @@ These limits of release 1.0 stand:
 | `make eco-picture` | The ECO layout picture with the ECO's cells marked |
 | `make store-index-bad` | The bench with a laid-in store index fault, which the assertions must catch |
 | `make timing-model-compare` | Each hand-off timing model against flat timing of the routed block at its corner (`HANDOFF_DIR=build/eco1/handoff` for 1.1); `timing-model-compare-bad` shows it failing on a laid-in fault |
+| `make vc2-TARGET` | Any flow, check or hand-off target on the two-VC derivative, in `build/vc2` (for example `vc2-flow-final`, `vc2-handoff`, `vc2-own-checks`, `vc2-ci`); `make vc2-views` copies its LEF and Liberty into `views/vc2/` |
+| `make csr-port-mutant-proof` | The proof that the register port's surviving mutant is never seen at the ports, for releases 1.0, 1.1 and 1.2; `csr-port-mutant-proof-bad` shows it failing on a visible mutant |
 | `make model` | The protocol models, about 3.5 minutes (needs the Debian package `rumur`; not in CI) |
 
 The build folder `build/` may be a link to a cache folder. Every result
