@@ -209,6 +209,20 @@ FF      191.3           27.8        163.5 to 191.3       169.4 to 190.0
 ``reg_clk`` has 86.9 ps of insertion at SS, with 1.0 ps of skew over its
 91 registers.
 
+``make vc2-timing-model-compare vc2-timing-model-compare-bad`` compared
+each hand-off timing model with flat timing of the routed block, both
+extracted with the seven-layer rules, and passed at every corner in
+both modes, as the following table gives. The laid-in fault (one hold
+arc of ``sa3_gnt`` lowered) failed the comparison, as it must.
+
+======= ============ ================================ ==================
+Corner  Arcs (func)  Most optimistic, top's derate    As written
+======= ============ ================================ ==================
+SS      8,986        1.38 ps                          28.68 ps
+TT      8,986        1.62 ps                          20.03 ps
+FF      8,986        1.52 ps                          15.48 ps
+======= ============ ================================ ==================
+
 7 Frozen levels
 ===============
 
@@ -238,7 +252,5 @@ streamed from.
 =============
 
 The congestion map was read as the router's congestion reports and
-tightest-area figure; no heat map picture was drawn. The timing model
-comparison of the derivative ran after the sign-off run and is in the
-closing record. Nothing was tried at the alternatives of a narrower
-channel or a wider aspect.
+tightest-area figure; no heat map picture was drawn. Nothing was
+tried at the alternatives of a narrower channel or a wider aspect.
