@@ -410,7 +410,14 @@ Revision Corner Earliest   Latest    Mean     Skew
 1.1      SS     79.3       91.8      82.8     12.5
 1.1      TT     59.5       69.5      62.5     10.0
 1.1      FF     48.9       57.6      51.6     8.7
+1.2      SS     85.9       86.9      86.5     1.0
+1.2      TT     64.8       65.9      65.5     1.1
+1.2      FF     53.4       55.2      54.3     1.8
 ======== ====== ========== ========= ======== ========
+
+The 1.2 rows come from the same check on sign-off's extraction of the
+derivative's first routed layout (run record "Two-VC derivative, first
+full pass"), with the seven-layer rules.
 
 The register port's budgets count from the mean of these registers in
 the same way.
@@ -650,6 +657,19 @@ neighbours: 22 on ``clk`` make chain 15 622 flops long, and 20 on
 ``reg_clk`` make chain 31 91 flops long. Both keep their parity, so
 1.1 has 18,696 scan flops and a whole load takes 622 shift cycles.
 ``make eco-own-checks`` traces and shifts the 1.1 chains.
+
+Release 1.2 has 16,320 scan flops in the same 32 chains, stitched by
+location on its own layout, as the following table gives from ``make
+vc2-scan-check`` on its first routed layout. A whole load takes 524
+shift cycles.
+
+=============================================================== ========= ======== ========
+Chains                                                          Clock     Flops    Parity
+=============================================================== ========= ======== ========
+0, 2, 4, 6, 8, 10, 12, 14, 16, 18, 20, 22, 24, 26, 28           ``clk``   523      1
+1, 3, 5, 7, 9, 11, 13, 15, 17, 19, 21, 23, 25, 27, 29, 30       ``clk``   524      0
+31                                                              reg_clk   91       1
+=============================================================== ========= ======== ========
 
 The kit's scan flop has only an inverted output, so each flop inverts
 the bit that it passes on, and some chains hold inverters as well.
