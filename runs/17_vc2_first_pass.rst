@@ -248,7 +248,27 @@ both levels were built again and equal the committed ones, and
 this change, so the GDS is shown unchanged only by the DEF it is
 streamed from.
 
-8 Not checked
+8 CI rehearsal
+==============
+
+``.ci/run`` ran in a clean clone of commit 89a21ae, with an empty
+``HOME`` and no other environment than ``PATH``, while the whole
+sign-off run of section 5 was still in its clock check. It passed in
+2,681 s (45 minutes), with the derivative's chain beside the other
+levels': its function checks, flow to GDS, placed timing, early run,
+equivalence (``eqcheck exit 0``), layout checks of the sign-off
+command and project checks. A first attempt at commit 66a1f3a failed
+at once in the derivative's function checks, because their
+configuration names the platform's extraction rules and the platform
+was not yet built, and was stopped; commit 89a21ae builds the platform
+first.
+
+That clean build made all three levels again, and each final DEF and
+undated GDS digest equals the one of the working build in section 7:
+release 1.0 f3ada7c5 and 6b42513a, release 1.1 0c357319 and 25308d79,
+release 1.2 21d77d5c and 12a73db6.
+
+9 Not checked
 =============
 
 The congestion map was read as the router's congestion reports and
