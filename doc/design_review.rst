@@ -81,9 +81,11 @@ R15  Synthesis warns that reads of the 43-entry    Minor    None to the logic. T
                                                                                                            pointer wraps a slot late.
 ==== ============================================= ======== ============================================= ==============================================
 
-The ``VCS`` = 2 run of R7 is not in the bench list, because the bench
-does not override parameters. It was run by hand once, from a copy of
-the top with ``VCS`` = 2, and gave 345.6 Gb/s.
+The ``VCS`` = 2 run of R7 is not in release 1.0's bench list, because
+the bench does not override parameters. It was run by hand once, from a
+copy of the top with ``VCS`` = 2, and gave 345.6 Gb/s. From release 1.2
+the derivative ``palmas_rtr_vc2`` runs every bench run at ``VCS`` = 2,
+with 345.6 Gb/s in its sign-off runs.
 
 2 Release 1.1 ECO
 =================
