@@ -31,3 +31,19 @@ palmas_rtr_eco1,setup_slack_ns,0.010728
 palmas_rtr_eco1,synth_cells,66878
 palmas_rtr_eco1,timed_endpoints,104716
 palmas_rtr_eco1,wire_length_um,771562
+palmas_rtr_vc2,bench_port_gbps,345.6
+palmas_rtr_vc2,bench_pressure_port_gbps,339.6
+palmas_rtr_vc2,bench_route_latency_cycles,4
+palmas_rtr_vc2,cell_area_um2,11242.4
+palmas_rtr_vc2,core_area_um2,37542.8
+palmas_rtr_vc2,die_area_um2,38420.9
+palmas_rtr_vc2,excepted_endpoints,344
+palmas_rtr_vc2,exceptions,17
+palmas_rtr_vc2,hold_slack_ns,0.005219
+palmas_rtr_vc2,max_delays_ns,0.74
+palmas_rtr_vc2,period_ns,0.7407
+palmas_rtr_vc2,power_mw,123.418
+palmas_rtr_vc2,setup_slack_ns,0.013644
+palmas_rtr_vc2,synth_cells,58941
+palmas_rtr_vc2,timed_endpoints,92698
+palmas_rtr_vc2,wire_length_um,687110
