@@ -153,11 +153,11 @@ checks and failed one::
     SIGNOFF FAIL palmas_rtr_vc2 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
 
 The record check fails until a recorded run has written the level's
-row, which the closing run of release 1.2 will do. Its figures are
-given in the following table, with release 1.1's for comparison.
+row, which the second run below did. The figures are given in the
+following table, with release 1.1's for comparison.
 
 =========================================== ===================== =====================
-Figure                                      Release 1.2, first    Release 1.1
+Figure                                      Release 1.2           Release 1.1
 =========================================== ===================== =====================
 Setup, ``func`` at SS                       +13.6 ps              +10.7 ps
 Hold at FF (both modes)                     +5.2 ps               +2.5 ps
@@ -173,8 +173,23 @@ Router and DRC violations                   0, 0                  0, 0
 ``bench_port_gbps``                         345.6                 345.6
 ``bench_route_latency_cycles``              4                     4
 Coverage, lines and branches                100%, 100%            100%, 100%
-Mutants, all and control                    96.7%, 95%            100%, 95%
+Mutants, all and control                    96.7%, 95% (first     100%, 95%
+                                            run); 100%, 95%
+                                            (recorded run)
 =========================================== ===================== =====================
+
+A second whole run, ``signoff run signoff/palmas_rtr_vc2.toml
+--record`` on the same build at commit 870ecb7 (48 minutes), which adds
+the bench patch of section 5.1, wrote the level's 16 figures to
+``runs/signoff.csv`` and ended::
+
+    PASS  mutants      2 of 2 items passed, 768 s
+            note: survivor 103 (control): .../rtr_csr_port.sv:62: '!csr_ack' stuck at 1 in 'csr_req & !csr_ack', in the logic of u_csr_port.start
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS palmas_rtr_vc2: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every figure of the first run stayed the same, except the mutant score
+of all mutants, which rose to 100%.
 
 The drop was 2.36% with the derivative's own 627 feed points on each
 rail. The mutant run left two survivors: the register port's start
@@ -185,6 +200,30 @@ bench run of this sign-off run read the derivative's source copy, which
 was built again during the run with the bench patch that checks ``ID``
 and link flits of VC 2 to 7, so whether it ran with that patch is not
 known from this run.
+
+5.1 The route store survivor
+----------------------------
+
+With the mutant, ``local_following`` is 0 instead of 60 when VC 0's
+next slot index is 59. The route store is read only when a tail is
+granted, and a VC is granted in two cycles in a row only within a
+packet, so the mutant shows only when a body flit in slot 58 is granted,
+the tail in slot 59 follows in the next cycle, and the head behind it is
+in route stage 2 in the first of those cycles. No run of the bench made
+that timing at slot 58. The derivative's bench now ends its
+``back_to_back`` run with a walk of every VC of every port: 129
+three-flit packets into an empty VC, one idle link cycle after each
+tail, each grant as early as the rules allow, and routes that alternate
+between two groups so that a stale store read gives a wrong route. Since
+3 is prime to 64, every slot meets that case twice, and the bench counts
+the cases (128 on every VC) and fails on any other count, which a trial
+with two idle cycles showed. With the mutation applied by hand to port
+4's VC 0, the run failed::
+
+    ERROR t=6969320 cycle=9418: port 4 VC 0 request port 7 class 0, expected port 3 class 1
+
+and the mutant run of the recorded sign-off run above caught it in the
+run ``pressure+back_to_back``.
 
 6 Project checks
 ================

@@ -22,21 +22,27 @@ hand-off target on it).
 
 ![Release 1.1 layout: ECO cells in red, blue and orange](runs/eco1_final.png)
 
-## Release 1.2 (first full pass, not signed off)
+## Release 1.2 (derivative through sign-off, not yet released)
 
 The derivative has been through synthesis, floorplan, placement, the
 clock tree, routing, the route ECO, fill, GDS, its hand-off views
-(`views/vc2/`) and one whole sign-off run, `signoff run
-signoff/palmas_rtr_vc2.toml` at commit df68457. That run passed 29
-checks and failed one: `record`, since `runs/signoff.csv` has no row
-for the level until a recorded run writes it. The project's own checks
-of the level all passed (run record "Two-VC derivative, first full
-pass"). It extracts with the seven-layer platform's copy of the kit's
-rules in its flow, hand-off, checks and sign-off (run record
-"Extraction rules of the stack"). Closure of the record and the release
-are the next work.
+(`views/vc2/`) and two whole sign-off runs on the working build. The
+first, `signoff run signoff/palmas_rtr_vc2.toml` at commit df68457,
+passed 29 checks and failed `record`, since `runs/signoff.csv` had no
+row for the level. The second, with `--record` at commit 870ecb7, which
+adds a bench run that kills a mutant survivor of the first, ended
+`SIGNOFF PASS palmas_rtr_vc2` (29 checks) and wrote the level's
+figures. The project's own checks of the level all passed, and its
+timing models are within 1.62 ps of flat timing with the top's derate
+(run record "Two-VC derivative, first full pass"). The layout rebuilds
+to the byte from a clean checkout (CI rehearsal at 89a21ae, 45
+minutes). The derivative extracts with the seven-layer platform's copy
+of the kit's rules in its flow, hand-off, checks and sign-off (run
+record "Extraction rules of the stack"). A `make signoff` of all three
+levels from a clean checkout and the release run of 1.2 have not been
+run; they are the next work.
 
-| Target | Specification | Release 1.2, first pass | Source |
+| Target | Specification | Release 1.2 (runs at df68457 and 870ecb7) | Source |
 |---|---|---|---|
 | Setup, both modes, SS, TT and FF | slack >= 0 at 1.35 GHz | +13.6 ps (func, SS); +0.53 ns in shift | sign-off `slack` |
 | Hold, both modes, SS, TT and FF | slack >= 0 | +5.2 ps (FF), +12.9 ps (TT), +23.1 ps (SS) | sign-off `slack` |
@@ -50,15 +56,15 @@ are the next work.
 | Grid share of M6 and M7 tracks | <= 30% | 18.4%, 23.2% | track report |
 | Static IR drop, each rail | <= 3% | 2.36% worst rail (estimates, SRAMs at the specification's powers) | sign-off `ir` |
 | DRC, LVS, routing | no error beyond a stock block's | pass, pass, 0 router violations | sign-off `drc`, `lvs`, `routing` |
-| Coverage, mutants | 90%; 85% and 70% | 100%, 100%; 96.7% and 95% | sign-off `coverage`, `mutants` |
+| Coverage, mutants | 90%; 85% and 70% | 100%, 100%; 100% and 95% (recorded run; 96.7% in the first) | sign-off `coverage`, `mutants` |
 | Scan, reset | 32 chains with shift simulation; no control output unknown | pass (91 to 524 flops a chain); pass | project checks |
 | Power (TT, workload) | reported | 123.4 mW | sign-off `power` |
 
-Open for release 1.2: the recorded sign-off run; a mutant survivor at
-`rtr_route.sv` line 419 (the wrap compare of port 4's VC 0), which the
-bench does not reach; the store index assertions, which cannot fail at
-two VCs since every store then has 64 entries (the laid-in store fault
-is caught by the bench's scoreboards instead); and the closing record.
+Open for release 1.2: the release run and a `make signoff` of all
+three levels from a clean checkout; the store index assertions, which
+cannot fail at two VCs since every store then has 64 entries (the
+laid-in store fault is caught by the bench's scoreboards instead); hold
+at FF met by 5.2 ps.
 Releases 1.0 and 1.1 rebuild unchanged with the shared scripts: both
 final DEFs equal the signed-off ones to the byte and sign-off's
 `rebuilt` check passes at both.
