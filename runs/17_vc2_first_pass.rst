@@ -248,6 +248,15 @@ FF      191.3           27.8        163.5 to 191.3       169.4 to 190.0
 ``reg_clk`` has 86.9 ps of insertion at SS, with 1.0 ps of skew over its
 91 registers.
 
+The hand-off's track report (``make vc2-handoff``) reads::
+
+    Layer  Direction   Tracks   Grid (%)   Free (%)  Signal (um) Signal (%)
+    M5     vertical      5460       10.6       89.4       150390       18.8
+    M6     horizontal    2291       18.4       81.6       134319       22.4
+    M7     vertical      4095       23.2       76.8        62879       10.5
+
+    PASS grid track share: M6 18.4%, M7 23.2% of tracks (limit 30%)
+
 ``make vc2-timing-model-compare vc2-timing-model-compare-bad`` compared
 each hand-off timing model with flat timing of the routed block, both
 extracted with the seven-layer rules, and passed at every corner in
