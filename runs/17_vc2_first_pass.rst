@@ -311,7 +311,11 @@ configuration names the platform's extraction rules and the platform
 was not yet built, and was stopped; commit 89a21ae builds the platform
 first.
 
-That clean build made all three levels again, and each final DEF and
+A second rehearsal in a clean clone of commit f6524f8, which adds the
+bench walk of section 5.1 and the documents, passed in 2,629 s (44
+minutes), beside the clock check of the recorded sign-off run.
+
+The first clean build made all three levels again, and each final DEF and
 undated GDS digest equals the one of the working build in section 7:
 release 1.0 f3ada7c5 and 6b42513a, release 1.1 0c357319 and 25308d79,
 release 1.2 21d77d5c and 12a73db6.

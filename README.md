@@ -35,8 +35,8 @@ adds a bench run that kills a mutant survivor of the first, ended
 figures. The project's own checks of the level all passed, and its
 timing models are within 1.62 ps of flat timing with the top's derate
 (run record "Two-VC derivative, first full pass"). The layout rebuilds
-to the byte from a clean checkout (CI rehearsal at 89a21ae, 45
-minutes). The derivative extracts with the seven-layer platform's copy
+to the byte from a clean checkout (CI rehearsals at 89a21ae and
+f6524f8 passed in 45 and 44 minutes, with an empty `HOME`). The derivative extracts with the seven-layer platform's copy
 of the kit's rules in its flow, hand-off, checks and sign-off (run
 record "Extraction rules of the stack"). A `make signoff` of all three
 levels from a clean checkout and the release run of 1.2 have not been
