@@ -304,7 +304,7 @@ streamed from.
 sign-off run of section 5 was still in its clock check. It passed in
 2,681 s (45 minutes), with the derivative's chain beside the other
 levels': its function checks, flow to GDS, placed timing, early run,
-equivalence (``eqcheck exit 0``), layout checks of the sign-off
+equivalence (passed), layout checks of the sign-off
 command and project checks. A first attempt at commit 66a1f3a failed
 at once in the derivative's function checks, because their
 configuration names the platform's extraction rules and the platform
