@@ -191,6 +191,19 @@ the bench patch of section 5.1, wrote the level's 16 figures to
 Every figure of the first run stayed the same, except the mutant score
 of all mutants, which rose to 100%.
 
+A third run started from a clean clone of commit 2556ee7 with an empty
+build folder and an empty ``HOME``: ``make sram-views vc2-handoff`` and
+then ``signoff run signoff/palmas_rtr_vc2.toml``, 55 minutes in all. It
+rebuilt the same final DEF (MD5 21d77d5c) and hand-off views equal to
+the committed ones, and ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS palmas_rtr_vc2: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The clone lay outside the project's usual place, so the command found
+no locked limits to compare and reported ``lock`` as not applicable;
+the two runs on the working build passed ``lock``.
+
 The drop was 2.36% with the derivative's own 627 feed points on each
 rail. The mutant run left two survivors: the register port's start
 term that the run record "Register port mutant" proves unseen at the

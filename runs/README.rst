@@ -34,6 +34,7 @@ Run   Commit   VCS   Stage reached     WNS ps   TNS ns    Hold ps  Overflow  DRC
 15    bb86d7d  2     global route      -2.4     -0.002    \-       0         \-    77,052    \-          17
 16    df68457  2     routed, sign-off  +13.6    0         +5.2     0         0     78,762    11,242.4    17
 17    870ecb7  2     routed, sign-off  +13.6    0         +5.2     0         0     78,762    11,242.4    17
+18    2556ee7  2     clean, sign-off   +13.6    0         +5.2     0         0     78,762    11,242.4    17
 ===== ======== ===== ================= ======== ========= ======== ========= ===== ========= =========== ========
 
 Runs 2 to 4 used the clock-tree hooks in development at that commit's
@@ -56,9 +57,11 @@ sign-off run, and run 13 its release run. The ECO's incremental global
 route gives no overflow figure after its reroute passes, hence the
 dash.
 
-Runs 14 to 17 are the two-VC derivative of release 1.2 (level
+Runs 14 to 18 are the two-VC derivative of release 1.2 (level
 ``palmas_rtr_vc2``). Run 17 is the recorded sign-off run of run 16's
-layout with the derivative's final bench, which ended ``SIGNOFF PASS``.
+layout with the derivative's final bench, which ended ``SIGNOFF PASS``,
+and run 18 the same layout rebuilt from a clean clone, which ended
+``SIGNOFF PASS`` with its record check passing.
 Run 15's figures are the flow's after its repair at
 global routing, and its overflow is the router's at the end of its
 iterations. The trials with wider macro gaps between runs 15 and 16 are

@@ -32,6 +32,9 @@ passed 29 checks and failed `record`, since `runs/signoff.csv` had no
 row for the level. The second, with `--record` at commit 870ecb7, which
 adds a bench run that kills a mutant survivor of the first, ended
 `SIGNOFF PASS palmas_rtr_vc2` (29 checks) and wrote the level's
+figures. A third run, from a clean clone of commit 2556ee7 with an
+empty build folder (`make sram-views vc2-handoff`, then the sign-off
+command), ended `SIGNOFF PASS` with its record check passing 18 of 18
 figures. The project's own checks of the level all passed, and its
 timing models are within 1.62 ps of flat timing with the top's derate
 (run record "Two-VC derivative, first full pass"). The layout rebuilds
@@ -39,10 +42,10 @@ to the byte from a clean checkout (CI rehearsals at 89a21ae and
 f6524f8 passed in 45 and 44 minutes, with an empty `HOME`). The derivative extracts with the seven-layer platform's copy
 of the kit's rules in its flow, hand-off, checks and sign-off (run
 record "Extraction rules of the stack"). A `make signoff` of all three
-levels from a clean checkout and the release run of 1.2 have not been
-run; they are the next work.
+levels in one call and the release run of 1.2 have not been run; they
+are the next work.
 
-| Target | Specification | Release 1.2 (runs at df68457 and 870ecb7) | Source |
+| Target | Specification | Release 1.2 (runs at df68457, 870ecb7 and 2556ee7) | Source |
 |---|---|---|---|
 | Setup, both modes, SS, TT and FF | slack >= 0 at 1.35 GHz | +13.6 ps (func, SS); +0.53 ns in shift | sign-off `slack` |
 | Hold, both modes, SS, TT and FF | slack >= 0 | +5.2 ps (FF), +12.9 ps (TT), +23.1 ps (SS) | sign-off `slack` |
@@ -61,7 +64,7 @@ run; they are the next work.
 | Power (TT, workload) | reported | 123.4 mW | sign-off `power` |
 
 Open for release 1.2: the release run and a `make signoff` of all
-three levels from a clean checkout; the store index assertions, which
+three levels in one call; the store index assertions, which
 cannot fail at two VCs since every store then has 64 entries (the
 laid-in store fault is caught by the bench's scoreboards instead); hold
 at FF met by 5.2 ps.
