@@ -326,7 +326,9 @@ first.
 
 A second rehearsal in a clean clone of commit f6524f8, which adds the
 bench walk of section 5.1 and the documents, passed in 2,629 s (44
-minutes), beside the clock check of the recorded sign-off run.
+minutes), beside the clock check of the recorded sign-off run. A third
+in a clean clone of commit 9039e32, with the machine to itself, passed
+in 2,584 s (43 minutes).
 
 The first clean build made all three levels again, and each final DEF and
 undated GDS digest equals the one of the working build in section 7:

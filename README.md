@@ -38,8 +38,8 @@ command), ended `SIGNOFF PASS` with its record check passing 18 of 18
 figures. The project's own checks of the level all passed, and its
 timing models are within 1.62 ps of flat timing with the top's derate
 (run record "Two-VC derivative, first full pass"). The layout rebuilds
-to the byte from a clean checkout (CI rehearsals at 89a21ae and
-f6524f8 passed in 45 and 44 minutes, with an empty `HOME`). The derivative extracts with the seven-layer platform's copy
+to the byte from a clean checkout (CI rehearsals at 89a21ae, f6524f8
+and 9039e32 passed in 45, 44 and 43 minutes, with an empty `HOME`). The derivative extracts with the seven-layer platform's copy
 of the kit's rules in its flow, hand-off, checks and sign-off (run
 record "Extraction rules of the stack"). A `make signoff` of all three
 levels in one call and the release run of 1.2 have not been run; they
