@@ -105,3 +105,12 @@ min    = 345.6
 [[goal]]
 figure = "bench_route_latency_cycles"
 max    = 5
+
+# ------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------
+
+# 62% starting utilization at the frozen RTL gives 262.06 x 146.61 um
+[[goal]]
+figure = "die_area_um2"
+max    = 38450
