@@ -116,7 +116,7 @@ signoff: flow-final $(SRAM_VIEW_FILES)
 	( checks/run_own_checks.sh; first=$$?; checks/run_own_checks.sh --level eco1 $(ECO_CHECKS); second=$$?; \
 	  $(MAKE) --no-print-directory vc2-own-checks; third=$$?; \
 	  $(MAKE) --no-print-directory timing-model-compare timing-model-compare-bad; models=$$?; \
-	  $(MAKE) --no-print-directory timing-model-compare HANDOFF_DIR=$(ECO_HANDOFF_DIR) CHECK_DIR=$(ECO_BUILD)/checks; eco_models=$$?; \
+	  $(MAKE) --no-print-directory timing-model-compare HANDOFF_DIR=$(ECO_HANDOFF_DIR) CHECK_DIR=$(ECO_BUILD)/checks SIGNOFF_CONFIG=$(ECO_CONFIG); eco_models=$$?; \
 	  $(MAKE) --no-print-directory vc2-timing-model-compare; \
 	  exit $$(( first | second | third | models | eco_models | $$? )) ) > $(OWN_CHECKS_LOG) 2>&1 & own_checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \

@@ -92,7 +92,7 @@ if {[info exists ::env(PALMAS_SPEF)] && $::env(PALMAS_SPEF) ne ""} {
     } message]} {
         give_up "extraction failed: $message"
     }
-    set wires "extracted with [file tail $::env(PALMAS_RULES)] to $spef"
+    set wires "extracted with rules [file normalize $::env(PALMAS_RULES)] to $spef"
 }
 if {[catch {read_spef $spef} message]} {
     give_up "SPEF $spef could not be read: $message"

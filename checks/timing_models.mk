@@ -6,8 +6,8 @@
 # Like the layout checks, the comparison reads the hand-off as it
 # stands and never builds it. TIMING_MODEL_LIBERTY_DIR names the
 # folder of the models under test. The flat side reads the routed DEF
-# with parasitics extracted by the kit's rules, as sign-off extracts
-# them. TIMING_MODEL_SPEF_DIR, given on the make command line, names a
+# with parasitics extracted by the level's rules (LEVEL_RULES), as
+# sign-off extracts them. TIMING_MODEL_SPEF_DIR, given on the make command line, names a
 # folder of SS.spef, TT.spef and FF.spef (sign-off's parasitics folder,
 # or one that holds the hand-off SPEF under those names) read instead.
 # TIMING_MODEL_STIMULUS=driver drives the pins with the constraints'
@@ -21,12 +21,17 @@ TIMING_MODEL_CORNERS      = SS TT FF
 TIMING_MODEL_MODES        = func shift
 TIMING_MODEL_CHECK_DIR    = $(CHECK_DIR)/timing_models/$(TIMING_MODEL_STIMULUS)
 TIMING_MODEL_SCRIPT       = checks/timing_model_compare.tcl
-TIMING_MODEL_RULES        = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+TIMING_MODEL_RULES        = $(LEVEL_RULES)
 TIMING_MODEL_EXTRACTED    = $(CHECK_DIR)/timing_models/parasitics
 TIMING_MODEL_PARASITICS   = $(or $(TIMING_MODEL_SPEF_DIR),$(TIMING_MODEL_EXTRACTED))
 
-# The kit ships one set of rules, so one extraction serves every corner.
-$(TIMING_MODEL_EXTRACTED)/SS.spef: $(TIMING_MODEL_HANDOFF_DIR)/$(DESIGN_TOP).def flow/handoff/parasitics.tcl
+# The kit ships one set of rules, so one extraction serves every
+# corner; the stamp holds the rules file's checksum, so that new rules
+# extract again. The extraction log names the file.
+$(TIMING_MODEL_EXTRACTED)/rules.stamp: FORCE
+	@flow/stamp.sh $@ $(TIMING_MODEL_RULES) -- RULES=$(TIMING_MODEL_RULES)
+
+$(TIMING_MODEL_EXTRACTED)/SS.spef: $(TIMING_MODEL_HANDOFF_DIR)/$(DESIGN_TOP).def $(TIMING_MODEL_EXTRACTED)/rules.stamp flow/handoff/parasitics.tcl
 	mkdir -p $(@D)
 	PALMAS_PLATFORM=$(PLATFORM_7M) PALMAS_DEF=$< PALMAS_RULES=$(TIMING_MODEL_RULES) PALMAS_SPEF=$@.new \
 	    openroad -threads $(TIMING_MODEL_THREADS) -exit -no_splash flow/handoff/parasitics.tcl > $(@D)/extraction.log 2>&1 || \
@@ -62,6 +67,7 @@ endef
 TIMING_MODEL_SPEFS = $(if $(TIMING_MODEL_SPEF_DIR),,$(TIMING_MODEL_CORNERS:%=$(TIMING_MODEL_EXTRACTED)/%.spef))
 
 timing-model-compare: $(TIMING_MODEL_SPEFS)
+	@echo "Parasitics of the flat side: $(if $(TIMING_MODEL_SPEF_DIR),read from $(TIMING_MODEL_SPEF_DIR),extracted with rules $(TIMING_MODEL_RULES))"
 	status=0; \
 	for corner in $(TIMING_MODEL_CORNERS); do \
 	    for mode in $(TIMING_MODEL_MODES); do \

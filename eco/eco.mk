@@ -135,7 +135,8 @@ eco-frozen-check: $(ECO_ROUTED)
 
 ECO_HANDOFF_DIR = $(ECO_BUILD)/handoff
 ECO_HANDOFF     = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_SOURCE_ODB=$(ECO_RESULTS)/6_final.odb \
-                  HANDOFF_SOURCE_DEF=$(ECO_FINAL_DEF) HANDOFF_SOURCE_GDS=$(ECO_FINAL_GDS)
+                  HANDOFF_SOURCE_DEF=$(ECO_FINAL_DEF) HANDOFF_SOURCE_GDS=$(ECO_FINAL_GDS) \
+                  SIGNOFF_CONFIG=$(ECO_CONFIG)
 
 eco-handoff-views: eco-layout
 	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF)
@@ -149,7 +150,7 @@ eco-views: eco-handoff-views
 # placed stage. Its laid-in faults expect a placed design without port
 # buffers, so they stay on release 1.0's placed design, whose
 # floorplan the ECO keeps.
-ECO_CHECKS = CHECK_DEF=$(ECO_FINAL_DEF) CHECK_DIR=$(ECO_BUILD)/checks
+ECO_CHECKS = CHECK_DEF=$(ECO_FINAL_DEF) CHECK_DIR=$(ECO_BUILD)/checks SIGNOFF_CONFIG=$(ECO_CONFIG)
 
 eco-floorplan-check:
 	PALMAS_DEF=$(ECO_FINAL_DEF) PALMAS_OUTLINE=$(FLOW_RESULTS)/outline.txt $(FLOORPLAN_CHECK)
@@ -182,7 +183,7 @@ eco-equivalence: eco-layout
 	$(MAKE) --no-print-directory equivalence EQUIV_DB=$(ECO_RESULTS)/6_final.odb \
 	    SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_BUILD)/equivalence
 
-eco-signoff-function: eco-sources $(SRAM_VIEW_FILES)
+eco-signoff-function: eco-sources $(SRAM_VIEW_FILES) $(PLATFORM_CONFIG)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco_function
 
 eco-signoff-early: eco-layout $(SRAM_VIEW_FILES)

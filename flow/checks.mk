@@ -20,14 +20,21 @@ track-report:
 	    $(LAYOUT_TOOL) flow/track_usage.tcl > $(FLOW_REPORTS)/track_usage.log 2>&1
 	cat $(TRACK_REPORT)
 
+# Every extraction of a level, in its project checks and its hand-off,
+# uses the rules that the level's sign-off configuration names, so that
+# a check reads the parasitics that sign-off reads; each check prints
+# the file it used. A configuration without one file for all corners
+# leaves LEVEL_RULES naming no file, and the checks then fail.
+LEVEL_RULES = $(CURDIR)/$(or $(shell python3 flow/level_rules.py $(SIGNOFF_CONFIG)),no-rules-in-$(notdir $(SIGNOFF_CONFIG)))
+
 # Insertion delay binds at the slow corner; the others are reported.
-# At each corner the check extracts the routed wires with the kit's
+# At each corner the check extracts the routed wires with the level's
 # rules, as sign-off does, writes them to CLOCK_SPEF_DIR and times the
 # tree from that SPEF. CHECK_SPEF_DIR, given on the make command line,
 # names a folder of SS.spef, TT.spef and FF.spef (sign-off's own
 # parasitics folder, for one) that the check reads instead.
 CHECK_SPEF_DIR ?=
-CLOCK_RULES     = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+CLOCK_RULES     = $(LEVEL_RULES)
 CLOCK_SPEF_DIR  = $(CHECK_DIR)/clock_spef
 CLOCK_THREADS  ?= 4
 

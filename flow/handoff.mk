@@ -48,7 +48,8 @@ handoff: flow-final
 
 handoff-views: handoff-layout
 	$(MAKE) --no-print-directory handoff-files
-	cat $(HANDOFF_VERDICTS) > $(HANDOFF_CHECKS)
+	{ cat $(HANDOFF_VERDICTS); \
+	  $(foreach corner,$(HANDOFF_CORNERS),echo "extraction $(corner): rules $(HANDOFF_RULES_$(corner))";) } > $(HANDOFF_CHECKS)
 	cat $(HANDOFF_CHECKS)
 
 handoff-files: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_NETLIST) \
@@ -107,15 +108,22 @@ $(HANDOFF_LOGS)/abstract.txt: $(HANDOFF_LEF) $(HANDOFF_DEF) $(SOURCES_FILE) flow
 # ------------------------------------------------------------------
 
 # The kit ships one set of extraction rules, so the three corners are
-# extracted alike, with the kit's rules as sign-off extracts. The
-# seven-layer copy of the rules gave about 5% more wire capacitance,
-# and timing models written from it read hold up to 16 ps optimistic
-# against the routed block with sign-off's parasitics.
-HANDOFF_RULES_SS ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-HANDOFF_RULES_TT ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-HANDOFF_RULES_FF ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# extracted alike, with the rules that the level's sign-off
+# configuration names (LEVEL_RULES): the seven-layer platform's copy.
+# The log of each corner names the file.
+HANDOFF_RULES_SS ?= $(LEVEL_RULES)
+HANDOFF_RULES_TT ?= $(LEVEL_RULES)
+HANDOFF_RULES_FF ?= $(LEVEL_RULES)
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(HANDOFF_DEF) flow/handoff/parasitics.tcl $(HANDOFF_KIT)
+# The stamp holds the rules files' checksums, so that new rules, not
+# only a new layout, extract again.
+HANDOFF_RULES_STAMP = $(HANDOFF_LOGS)/rules.stamp
+
+$(HANDOFF_RULES_STAMP): FORCE
+	@flow/stamp.sh $@ $(sort $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RULES_$(corner)))) -- \
+	    $(foreach corner,$(HANDOFF_CORNERS),RULES_$(corner)=$(HANDOFF_RULES_$(corner)))
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(HANDOFF_DEF) $(HANDOFF_RULES_STAMP) flow/handoff/parasitics.tcl $(HANDOFF_KIT)
 	PALMAS_DEF=$(HANDOFF_DEF) PALMAS_RULES=$(HANDOFF_RULES_$*) PALMAS_SPEF=$(HANDOFF_STAGE)/$(notdir $@) \
 	    $(HANDOFF_TOOL) flow/handoff/parasitics.tcl > $(HANDOFF_LOGS)/parasitics_$*.log 2>&1 || \
 	    { tail -3 $(HANDOFF_LOGS)/parasitics_$*.log; exit 1; }

@@ -34,6 +34,33 @@ lef = [
 ]
 
 # ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+
+# Parasitics are extracted with the seven-layer platform's copy of the
+# kit's rules, at sign-off, in the hand-off and in the project checks.
+# Release 1.0 was first signed off, and its timing models written,
+# with the kit's ten-level file, which, read against the seven-layer
+# technology, takes 20 of the 35 over-under tables of an M1 to M7
+# layout from other patterns and gives about 4.3% less wire
+# capacitance (run record "Extraction rules of the stack"). Only the
+# extraction changed: the layout is the one released.
+[[corner]]
+name = "SS"
+role = "slow"
+rcx  = "build/flow/platform/asap7_7m/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx  = "build/flow/platform/asap7_7m/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx  = "build/flow/platform/asap7_7m/rcx_patterns.rules"
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 

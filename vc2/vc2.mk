@@ -45,12 +45,8 @@ vc2-sources: $(VC2_SRC)/applied
 # Every flow, check and hand-off rule of release 1.0 runs on the
 # derivative as make vc2-TARGET, with its own build folder, design
 # file, settings, views and feed points. Its hand-off and project
-# checks extract with the seven-layer platform's rules, as its flow
-# and its sign-off do: read against the seven-layer technology, the
-# kit's ten-level rules take 20 of the 35 over-under tables of an M1
-# to M7 layout from other patterns.
-VC2_RULES = $(CURDIR)/$(VC2_BUILD)/flow/platform/asap7_7m/rcx_patterns.rules
-
+# checks extract with the rules that its sign-off configuration names
+# (LEVEL_RULES), the seven-layer platform's copy, as every level does.
 VC2_VARS = FLOW_BUILD=$(VC2_BUILD)/flow \
            DESIGN_JSON=$(VC2_DESIGN) \
            DESIGN_TOP=$(VC2_TOP) \
@@ -61,10 +57,7 @@ VC2_VARS = FLOW_BUILD=$(VC2_BUILD)/flow \
            CI_OUT=$(CI_OUT)/vc2 \
            SCAN_RTL=$(VC2_SRC)/rtl \
            SHIFT_BENCH=$(VC2_SRC)/tests/scan/scan_shift_tb.sv \
-           RESET_BENCH=$(VC2_SRC)/tests/reset/reset_tb.sv \
-           $(foreach corner,SS TT FF,HANDOFF_RULES_$(corner)=$(VC2_RULES)) \
-           CLOCK_RULES=$(VC2_RULES) \
-           TIMING_MODEL_RULES=$(VC2_RULES)
+           RESET_BENCH=$(VC2_SRC)/tests/reset/reset_tb.sv
 VC2_MAKE = $(MAKE) --no-print-directory $(VC2_VARS)
 
 vc2-%: $(VC2_SRC)/applied

@@ -27,4 +27,4 @@ if {$cuts == 0} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PALMAS_RULES)
 write_spef $::env(PALMAS_SPEF)
-utl::report "Parasitics: [file normalize $::env(PALMAS_SPEF)], $cuts cut layers with resistance"
+utl::report "Parasitics: [file normalize $::env(PALMAS_SPEF)], rules [file normalize $::env(PALMAS_RULES)], $cuts cut layers with resistance"
