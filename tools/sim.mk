@@ -1,11 +1,11 @@
 # ------------------------------------------------------------------
 # sim.mk
-# Poppy runs of the scan shift and reset benches
+# Poppy runs of the netlist and RTL benches
 # ------------------------------------------------------------------
 
 # The rules for the netlist, the cell models and the chain table are
-# in flow/tests.mk. Every run is four-state from X, with no random
-# start state, and without the cells' timing.
+# in flow/tests.mk. Every netlist run is four-state from X, with no
+# random start state, and without the cells' timing.
 POPPY      ?= poppy
 SIM_THREADS ?= 2
 
@@ -74,3 +74,45 @@ reset-sim-bad: final-netlist $(CELL_MODELS)
 	$(call write_final_netlist,tests/cases/reset_bad/edits.tcl,$(RESET_SIM_DIR)/bad_register.v)
 	$(call sim_run_bad,$(RESET_BENCH) $(RESET_SIM_DIR)/bad_register.v,reset_tb,$(RESET_SIM_DIR)/bad_register.log,,reset_bad/register)
 	$(call sim_run_bad,$(RESET_BENCH) $(SIM_NETLIST),reset_tb,$(RESET_SIM_DIR)/bad_short.log,+reset_ns=10,reset_bad/short)
+
+# ------------------------------------------------------------------
+# RTL benches
+# ------------------------------------------------------------------
+
+# Every register starts at 0, since the RTL's assertions are not held
+# off in the first core cycles, while the resets still come through
+# the synchronizers from X.
+RTL_SIM_OPTIONS = --threads $(SIM_THREADS) --x-initial 0
+
+# $(1) bench and sources, $(2) top, $(3) log, $(4) plusargs, with the
+# RTL's assertions on. The run passes only with exit 0 and a PASS line
+# last.
+define rtl_sim_run
+	mkdir -p $(dir $(3))
+	$(POPPY) sim $(1) --top $(2) $(RTL_SIM_OPTIONS) $(4) > $(3) 2>&1; \
+	    status=$$?; grep -vE "^ +Time: " $(3); \
+	    tail -1 $(3) | grep -qE "^PASS " || { tail -1 $(3) | grep -qE "^(PASS|FAIL) " || echo "FAIL simulation: no verdict in $(3)"; status=1; }; \
+	    exit $$status
+endef
+
+# Faulty RTL, with $(3) the log name without its suffix, $(5) the case
+# name and $(6) the RTL assertion that the fault trips. The assertion
+# must fail in a run with assertions on, so that the fault is known to
+# be in the sources. The run that counts has them dropped, reports no
+# assertion, and must end in FAIL from the bench's own checks.
+define rtl_sim_run_bad
+	mkdir -p $(dir $(3))
+	$(POPPY) sim $(1) --top $(2) $(RTL_SIM_OPTIONS) $(4) > $(3)_assertions.log 2>&1; \
+	    grep -A1 "\[ProcAssertFail\]" $(3)_assertions.log | grep -E "Scope: .*\.$(6)$$" | head -1 | grep . \
+	    || { echo "$(5): $(6) did not fail with assertions on"; exit 1; }
+	$(POPPY) sim $(1) --top $(2) $(RTL_SIM_OPTIONS) --no-assert $(4) > $(3).log 2>&1; \
+	    status=$$?; grep -vE "^ +Time: " $(3).log; \
+	    echo "$(5): $$(grep -c "\[ProcAssertFail\]" $(3).log) assertion reports with assertions off, $$(grep -c "\[ProcAssertFail\]" $(3)_assertions.log) with them on"; \
+	    if grep -q "\[ProcAssertFail\]" $(3).log; then \
+	        echo "$(5): an RTL assertion ran with assertions off"; exit 1; \
+	    fi; \
+	    if [ $$status -eq 0 ] || ! tail -1 $(3).log | grep -qE "^FAIL "; then \
+	        echo "$(5): the bench passed the faulty RTL with its assertions off"; exit 1; \
+	    fi; \
+	    echo "$(5): the bench failed on the faulty RTL with its assertions off, as it must"
+endef
