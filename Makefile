@@ -15,6 +15,7 @@ include tools/tools.mk flow/flow.mk flow/checks.mk flow/tests.mk tools/sim.mk
 -include eco/eco.mk eco/store_index.mk checks/timing_models.mk
 -include vc2/vc2.mk
 -include formal/csr_port.mk
+-include tests/csr_port/csr_port.mk
 
 .PHONY: help ci model-test signoff-function signoff-early signoff-layout own-checks signoff sram-views sram-views-bad
 
@@ -22,6 +23,7 @@ help:
 	@echo "make ci               tests that every landing runs"
 	@echo "make model            protocol models (not in CI)"
 	@echo "make csr-port-mutant-proof  proof that the register port's surviving mutant is never seen"
+	@echo "make csr-port-pins    register accesses back to back at the pins, releases 1.0 to 1.2"
 	@echo "make flow-place       synthesis, floorplan and placement"
 	@echo "make own-checks       project checks on the final layout"
 	@echo "make signoff          every level: layouts, hand-off views, whole sign-off runs and project checks"
@@ -132,5 +134,5 @@ signoff: flow-final $(SRAM_VIEW_FILES)
 
 # The function checks of release 1.1 need only its sources, so CI runs
 # them beside these (.ci/run).
-ci: model-test csr-port-mutant-proof csr-port-mutant-proof-bad signoff-function flow-place flow-timing signoff-early flow-final equivalence track-report \
+ci: model-test csr-port-mutant-proof csr-port-mutant-proof-bad csr-port-pins csr-port-pins-bad signoff-function flow-place flow-timing signoff-early flow-final equivalence track-report \
     signoff-layout own-checks eco-layout eco-equivalence eco-signoff-early eco-signoff-layout
