@@ -91,3 +91,4 @@ Records:
 15. Extraction rules of the stack
 16. Register port mutant
 17. Two-VC derivative, first full pass
+18. Register port at the pins

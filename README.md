@@ -254,8 +254,10 @@ script was right, and the derivative extracts with its copy everywhere
   in CI (`make csr-port-mutant-proof`) shows that it is never seen at
   the ports from a reachable state (run record "Register port
   mutant"). On the same line, `!acknowledge_sync` stuck at 1 is caught
-  by the port's own assertion, but one bench run without the RTL's
-  assertions did not catch it.
+  by the port's own assertion, and without the RTL's assertions by the
+  register port bench at the pins (`make csr-port-pins-bad`, run record
+  "Register port at the pins"), but not by the testbench that the
+  sign-off command runs.
 - A driver written for 1.0 behaves differently on 1.1 when it sets
   unused `IRQ_ENABLE` bits or clears the error counts by writing 0
   (integration notes, section 1.4).
@@ -286,7 +288,7 @@ These limits of release 1.0 stand:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: reference model test, the register port mutant proof and its failing case, the function checks of the sign-off command (design, bench, coverage, mutants), synthesis and placement at full size, placed timing and the early sign-off run, the flow to the routed GDS, equivalence of the routed netlist with the RTL, the track report, the layout checks of the sign-off command, and the project's own checks; then for release 1.1 the ECO through detailed routing, equivalence of the ECO netlist with the patched RTL, and the early and layout checks of level `palmas_rtr_eco1`. `.ci/run` calls it and runs beside it the function checks of `palmas_rtr_eco1` (design, bench, coverage, mutants) and the chain of `palmas_rtr_vc2` (`make vc2-ci`: function checks, flow through detailed routing and GDS, placed timing, early and layout sign-off runs, equivalence, track report and the project's checks); sign-off runs on a layout take one at a time |
+| `make ci` | The test command: reference model test, the register port mutant proof, the register port bench at the pins and their failing cases, the function checks of the sign-off command (design, bench, coverage, mutants), synthesis and placement at full size, placed timing and the early sign-off run, the flow to the routed GDS, equivalence of the routed netlist with the RTL, the track report, the layout checks of the sign-off command, and the project's own checks; then for release 1.1 the ECO through detailed routing, equivalence of the ECO netlist with the patched RTL, and the early and layout checks of level `palmas_rtr_eco1`. `.ci/run` calls it and runs beside it the function checks of `palmas_rtr_eco1` (design, bench, coverage, mutants) and the chain of `palmas_rtr_vc2` (`make vc2-ci`: function checks, flow through detailed routing and GDS, placed timing, early and layout sign-off runs, equivalence, track report and the project's checks); sign-off runs on a layout take one at a time |
 | `make signoff` | The flow to GDS, the ECO, the derivative's flow, the hand-off views of all three revisions, the frozen list check, the whole sign-off runs of `palmas_rtr`, `palmas_rtr_eco1` and `palmas_rtr_vc2` one after another, and beside them the project's own checks and the timing model comparisons of every level; about 4.5 hours from an empty build folder (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` applies the release bars, and the sign-off command takes the two only in separate runs) |
 | `make handoff` | The flow to GDS and the hand-off views in `build/handoff`; `make views` also copies the LEF and Liberty into `views/` |
 | `make own-checks` | The project's own checks on the final layout, each with its laid-in faults; a failure not in `signoff/pending` fails |
@@ -302,6 +304,7 @@ These limits of release 1.0 stand:
 | `make timing-model-compare` | Each hand-off timing model against flat timing of the routed block at its corner (`HANDOFF_DIR=build/eco1/handoff` for 1.1); `timing-model-compare-bad` shows it failing on a laid-in fault |
 | `make vc2-TARGET` | Any flow, check or hand-off target on the two-VC derivative, in `build/vc2` (for example `vc2-flow-final`, `vc2-handoff`, `vc2-own-checks`, `vc2-ci`); `make vc2-views` copies its LEF and Liberty into `views/vc2/` |
 | `make csr-port-mutant-proof` | The proof that the register port's surviving mutant is never seen at the ports, for releases 1.0, 1.1 and 1.2; `csr-port-mutant-proof-bad` shows it failing on a visible mutant |
+| `make csr-port-pins` | Register accesses back to back at the pins of releases 1.0, 1.1 and 1.2, at the specified clocks and four other clock ratios, each response checked against the register contents; `csr-port-pins-bad` shows the bench failing on a register port mutation with the RTL's assertions off |
 | `make model` | The protocol models, about 3.5 minutes (needs the Debian package `rumur`; not in CI) |
 
 The build folder `build/` may be a link to a cache folder. Every result
