@@ -113,6 +113,24 @@ define tools_flow_gds
 endef
 
 # ------------------------------------------------------------------
+# Congestion map
+# ------------------------------------------------------------------
+
+# The map's script runs with the flow's global-route settings, on a
+# copy of the clock-tree database in the map's own work folder.
+define tools_congestion_map
+	rm -rf $(CONGESTION_WORK)
+	mkdir -p $(CONGESTION_WORK)/results/asap7/$(DESIGN_TOP)/base $(FLOW_REPORTS)
+	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(CONGESTION_WORK)/results/asap7/$(DESIGN_TOP)/base/
+	PALMAS_CONGESTION_DUMP=$(CONGESTION_DUMP) PALMAS_CONGESTION_SOURCE=$(FLOW_RESULTS)/4_cts.odb \
+	    $(call tools_flow_make,$(CONGESTION_WORK),$(SYNTH_NETLIST)) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/congestion_map.tcl RUN_LOG_NAME_STEM=congestion_map \
+	    > $(CONGESTION_WORK)/run.log 2>&1 || { tail -5 $(CONGESTION_WORK)/run.log; exit 1; }
+	grep -E "GRT-9038|GRT-9011|^Congestion map" $(CONGESTION_WORK)/run.log | tail -4
+	test -s $(CONGESTION_DUMP)
+endef
+
+# ------------------------------------------------------------------
 # Placed timing
 # ------------------------------------------------------------------
 
