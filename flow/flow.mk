@@ -248,6 +248,39 @@ flow-timing: $(PLACED_TIMING)
 flow-picture: $(PLACED_PICTURE)
 
 # ------------------------------------------------------------------
+# Congestion map
+# ------------------------------------------------------------------
+
+# The map repeats the first global route on the clock-tree database in
+# a work folder of its own, so the flow's results stay as they are. It
+# never starts a layout run.
+CONGESTION_WORK    = $(CURDIR)/$(FLOW_BUILD)/congestion
+CONGESTION_DUMP    = $(FLOW_REPORTS)/congestion_map.txt
+CONGESTION_PICTURE = $(FLOW_REPORTS)/congestion.png
+CONGESTION_LABEL  ?= $(DESIGN_TOP) in $(FLOW_BUILD)
+CONGESTION_DRAW    = python3 flow/congestion_picture.py
+
+flow-congestion:
+	@test -s $(FLOW_RESULTS)/4_cts.odb || { echo "$(FLOW_RESULTS)/4_cts.odb is missing; run make flow-cts"; exit 1; }
+	$(tools_congestion_map)
+	$(CONGESTION_DRAW) --picture $(CONGESTION_PICTURE) --report $(CONGESTION_PICTURE:.png=.txt) \
+	    --label "$(CONGESTION_LABEL)" $(CONGESTION_DUMP)
+
+# A map without gcells and one without capacity must be refused.
+CONGESTION_BAD = $(FLOW_BUILD)/tests/congestion_bad
+
+congestion-picture-bad:
+	mkdir -p $(CONGESTION_BAD)
+	for name in no_gcells no_capacity; do \
+	    if $(CONGESTION_DRAW) --picture $(CONGESTION_BAD)/$$name.png --report $(CONGESTION_BAD)/$$name.txt \
+	        tests/cases/congestion_bad/$$name.txt; then \
+	        echo "congestion_picture.py drew $$name.txt"; exit 1; fi; \
+	done
+	@echo "congestion_picture.py refused both bad maps, as it must"
+
+.PHONY: flow-congestion congestion-picture-bad
+
+# ------------------------------------------------------------------
 # Floorplan check
 # ------------------------------------------------------------------
 

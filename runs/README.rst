@@ -66,6 +66,12 @@ Run 15's figures are the flow's after its repair at
 global routing, and its overflow is the router's at the end of its
 iterations. The trials with wider macro gaps between runs 15 and 16 are
 compared in record 17 and are not in this table.
+``vc2_congestion.png`` is a copy of the picture that ``make
+vc2-congestion-compared`` writes to
+``build/vc2/flow/reports/congestion_compared.png``. It draws, for the
+derivative and its two macro-gap trials, the first global route's use of
+each gcell's tracks after blockages and layer adjustment, with the
+horizontal and vertical layers apart.
 
 A CI rehearsal (``.ci/run`` in a clean checkout of b7e838a, with an
 empty ``HOME``), which adds the ECO level's synthesis, layout,

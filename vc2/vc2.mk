@@ -77,6 +77,33 @@ vc2-own-checks: $(VC2_SRC)/applied
 .PHONY: vc2-views vc2-own-checks
 
 # ------------------------------------------------------------------
+# Congestion maps
+# ------------------------------------------------------------------
+
+# The derivative's map, that of a trial layout in a build folder of its
+# own (VC2_TRIAL), and the derivative beside its macro-gap trials in one
+# picture. Each reads what the flow has built and starts no layout run.
+VC2_TRIAL   ?= build/vc2_gap3.0
+VC2_TRIALS   = build/vc2_gap3.0 build/vc2_gap4.0
+VC2_COMPARED = $(VC2_BUILD)/flow/reports/congestion_compared.png
+
+vc2-congestion-picture:
+	$(VC2_MAKE) flow-congestion CONGESTION_LABEL="$(VC2_TOP) in $(VC2_BUILD), planned gaps"
+
+vc2-congestion-trial:
+	$(VC2_MAKE) FLOW_BUILD=$(VC2_TRIAL)/flow flow-congestion CONGESTION_LABEL="$(VC2_TOP) in $(VC2_TRIAL)"
+
+vc2-congestion-compared: vc2-congestion-picture
+	for trial in $(VC2_TRIALS); do \
+	    $(MAKE) --no-print-directory vc2-congestion-trial VC2_TRIAL=$$trial || exit 1; \
+	done
+	$(CONGESTION_DRAW) --picture $(VC2_COMPARED) --report $(VC2_COMPARED:.png=.txt) \
+	    --label "$(VC2_TOP) in $(VC2_BUILD), planned gaps" $(foreach trial,$(VC2_TRIALS),--label "$(VC2_TOP) in $(trial)") \
+	    $(foreach build,$(VC2_BUILD) $(VC2_TRIALS),$(build)/flow/reports/congestion_map.txt)
+
+.PHONY: vc2-congestion-picture vc2-congestion-trial vc2-congestion-compared
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
