@@ -134,5 +134,5 @@ signoff: flow-final $(SRAM_VIEW_FILES)
 
 # The function checks of release 1.1 need only its sources, so CI runs
 # them beside these (.ci/run).
-ci: model-test csr-port-mutant-proof csr-port-mutant-proof-bad csr-port-pins csr-port-pins-bad signoff-function flow-place flow-timing signoff-early flow-final equivalence track-report \
+ci: model-test csr-port-mutant-proof csr-port-mutant-proof-bad csr-port-pins csr-port-pins-bad congestion-picture-bad signoff-function flow-place flow-timing signoff-early flow-final equivalence track-report \
     signoff-layout own-checks eco-layout eco-equivalence eco-signoff-early eco-signoff-layout
