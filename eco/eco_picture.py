@@ -7,7 +7,8 @@
 
 Usage: eco_picture.py DEF LEF_DIR CHANGES PNG
 
-CHANGES is the ECO's list of changed cells (eco_changes.txt). Macros
+CHANGES is the ECO's list of changed cells (eco_changes.txt), or "-"
+for a layout without an ECO, whose cells are then all grey. Macros
 are green, cells that the ECO kept are grey, the copied cone cells red,
 new flops blue, repair, port and hold buffers orange. Fill, taps and
 decap are left out. The picture is drawn at four pixels a micrometre,
@@ -133,7 +134,7 @@ def main():
         fail("usage: eco_picture.py DEF LEF_DIR CHANGES PNG")
     def_path, lef_dir, changes_path, png_path = sys.argv[1:]
     sizes = read_sizes(lef_dir)
-    kinds = read_changes(changes_path)
+    kinds = {} if changes_path == "-" else read_changes(changes_path)
     units, die, cells = read_def(def_path)
 
     width = int((die[2] - die[0]) / units * SCALE) + 1

@@ -77,6 +77,21 @@ vc2-own-checks: $(VC2_SRC)/applied
 .PHONY: vc2-views vc2-own-checks
 
 # ------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------
+
+# Cells grey and SRAMs green at four pixels a micrometre; the README
+# shows a copy as runs/vc2_layout.png.
+VC2_PICTURE = $(VC2_BUILD)/flow/reports/vc2_layout.png
+
+vc2-picture: $(VC2_SRC)/applied
+	$(VC2_MAKE) flow-final
+	mkdir -p $(dir $(VC2_PICTURE))
+	python3 eco/eco_picture.py $(VC2_BUILD)/flow/final/$(VC2_TOP).def $(VC2_BUILD)/flow/platform/asap7_7m/lef - $(VC2_PICTURE)
+
+.PHONY: vc2-picture
+
+# ------------------------------------------------------------------
 # Congestion maps
 # ------------------------------------------------------------------
 
