@@ -349,8 +349,16 @@ before the RTL, as described in the protocol model notes.
 ===========
 
 The sign-off command judges the level ``palmas_rtr`` in modes
-``func`` and ``shift`` at the kit's SS, TT and FF corners with 5% OCV.
-Items not yet met stand in the pending list with their figures.
+``func`` and ``shift`` at the kit's SS, TT and FF corners with 5% OCV,
+and each later level the same way. Items not yet met stand in the
+pending list with their figures.
+
+The sign-off ``antenna`` check is not applicable at any level. The
+kit's technology LEF has no antenna rules, and neither the cell nor the
+SRAM LEFs give antenna areas (no ``ANTENNA`` statement in any of them),
+so the check has nothing to judge, and the sign-off report says "the
+kit has no antenna rules". No antenna figure is claimed for any
+release, and the targets tables give none.
 
 11 RTL freeze
 =============
@@ -468,11 +476,28 @@ needed.
 12.5 Parasitics
 ---------------
 
-The derivative's flow, hand-off and sign-off extract with the
-seven-layer platform's copy of the kit's extraction rules. The kit's
-ten-level file must not be read against the seven-layer technology: the
-extractor then takes 20 of the 35 over-under tables of an M1 to M7
-layout from other patterns, and the wires lose about 4% of their
-capacitance (median over nets), as the run record "Extraction rules of
-the stack" shows. Releases 1.0 and 1.1 were signed off with the kit's
-file and stay so.
+Every level extracts with the seven-layer platform's copy of the kit's
+extraction rules, at sign-off and in its hand-off and project checks.
+The kit's ten-level file must not be read against the seven-layer
+technology: the extractor then takes 20 of the 35 over-under tables of
+an M1 to M7 layout from other patterns, and the wires lose about 4% of
+their capacitance (median over nets), as the run record "Extraction
+rules of the stack" shows. Releases 1.0 and 1.1 were first signed off
+with the kit's file. From release 1.2 on, their sign-off
+configurations, SPEF and timing models use the copy as well, on the
+same layouts, and the figures of both readings are given in the README
+and the integration notes.
+
+12.6 RTL freeze
+---------------
+
+The derivative's sources are frozen at commit 870ecb7: release 1.0's
+RTL and benches with release 1.1's patches and the four patches of the
+derivative's folder (top at ``VCS`` = 2, bench set-up, the ID and
+link flit checks, and the route store slot walk). The whole sign-off
+runs at 870ecb7 and at 2556ee7 read exactly these sources. The outline
+frozen with them is the die of 262.06 x 146.61 um (38,421 um2), and the
+specification's limits hold it at 38,450 um2 at most. A later change
+needs a reason from a report, a review finding or a failing test, goes
+into the derivative's patch folder as a patch of its own, and is listed
+here with that reason. None has been made.
