@@ -166,3 +166,43 @@ own feed point list from its final layout, and the project's feed point
 check compares it with the committed one. The plan states that the
 locked ``cells`` value is the planned size, which sign-off allows 1.5
 times in synthesis.
+
+4 Release 1.2 first pass
+========================
+
+The first whole sign-off pass of the derivative and the records of
+release 1.1 were read before the 1.2 release. Rows P1 to P5 come from
+that reading, and each finding and its cover are listed in the
+following table.
+
+==== ============================================= ======== ============================================= ==============================================
+Row  Failing case                                  Severity Fix                                           Cover
+==== ============================================= ======== ============================================= ==============================================
+P1   Releases 1.0 and 1.1 were signed off, and     Serious  Both sign-off configurations name the         The clean ``make signoff`` of all three levels
+     their timing models written, with the kit's            seven-layer copy on every corner, and their   with the corrected extraction, and the
+     ten-level extraction rules read against the            hand-off SPEF and timing models are written   re-signed figures in the run record "Releases
+     seven-layer technology, which take 20 of 35            with it. The layouts are not changed: final   1.0 and 1.1 with the seven-layer rules".
+     over-under tables from other patterns (about           DEF MD5 and undated GDS digests stay those
+     4.3% less wire capacitance). The released              released.
+     figures and models are optimistic.
+P2   Sign-off's ``antenna`` check has been "not    Minor    The specification (section 10) and the        The sign-off report's note on the check in
+     applicable" at every level, and no document            README say that the kit's LEFs have no        every whole run of the clean ``make signoff``.
+     says so.                                               antenna rules, so the check has nothing to
+                                                            judge, and that no antenna figure is claimed.
+P3   The derivative's floorplan was judged from    Minor    The global route congestion is drawn per      ``runs/vc2_congestion.png`` (``make
+     the router's congestion reports only, with             gcell, usage over capacity with the macros    vc2-congestion-compared``) and its reading in
+     no picture of where the tracks run short.              outlined, for the floorplan and its two       the run record "Congestion map of the
+                                                            macro-gap trials, from a repeat of the        derivative"; the generator refuses a map with
+                                                            flow's first global route.                    no gcells or no capacity
+                                                                                                          (``make congestion-picture-bad``).
+P4   A record said that the derivative's clock     Minor    Every extraction of a level's hand-off and    The rules path printed by the clock insertion
+     check extracted with the kit's rules while             project checks reads the rules file of that   check, the timing model comparison and the
+     its make file says the copy; the check's               level's sign-off configuration, and prints    hand-off summary in the clean ``make
+     output named the file only by its base name,           its full path.                                signoff``.
+     which both files share.
+P5   ``!acknowledge_sync`` stuck at 1 in the       Serious  A register port bench at the block's pins     ``make csr-port-pins`` and
+     register port start term was caught only by            chains accesses with ``csr_req`` held into    ``make csr-port-pins-bad`` in CI (run record
+     an RTL assertion when the RTL's assertions             the cycle after ``csr_ack`` at five clock     "Register port at the pins"): the bench fails
+     were off.                                              settings and checks every response and the    on the mutation with the assertions off.
+                                                            cycle counts of the interface specification.
+==== ============================================= ======== ============================================= ==============================================

@@ -66,12 +66,12 @@ Run 15's figures are the flow's after its repair at
 global routing, and its overflow is the router's at the end of its
 iterations. The trials with wider macro gaps between runs 15 and 16 are
 compared in record 17 and are not in this table.
-``vc2_congestion.png`` is a copy of the picture that ``make
-vc2-congestion-compared`` writes to
-``build/vc2/flow/reports/congestion_compared.png``. It draws, for the
-derivative and its two macro-gap trials, the first global route's use of
-each gcell's tracks after blockages and layer adjustment, with the
-horizontal and vertical layers apart.
+Record 19 draws the first global route of run 16's layout and of the
+two macro-gap trials as congestion maps. ``vc2_congestion.png`` is the
+picture that ``make vc2-congestion-compared`` writes to
+``build/vc2/flow/reports/congestion_compared.png``, and
+``vc2_layout.png`` the one that ``make vc2-picture`` writes to
+``build/vc2/flow/reports/vc2_layout.png``; both are generated.
 
 A CI rehearsal (``.ci/run`` in a clean checkout of b7e838a, with an
 empty ``HOME``), which adds the ECO level's synthesis, layout,
