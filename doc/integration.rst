@@ -781,3 +781,267 @@ The known limits of the hand-off are the following.
   paths worse than the block's own sign-off.
 * Data registers, ``xb{p}_data`` among them, are not reset (section
   6).
+
+10 Release 1.2
+==============
+
+Release 1.2 is the hard macro ``palmas_rtr_vc2``, release 1.1's
+function at ``VCS`` = 2, of 262.062 x 146.610 um on the same seven-layer
+stack. Each timing model has 4,499 pins and 8,994 arcs, the gate
+netlist holds 78,810 instances, and the physical netlist adds 86,463
+taps, fill and decap cells. The hand-off SPEF of release 1.2 is
+extracted with the seven-layer platform's copy of the kit's extraction
+rules, as every level now is (Palmas-RTR specification, section 12.5).
+
+Unless a figure names another source, it comes from the derivative's
+first-pass layout and the checks on it (run record "Two-VC derivative,
+first full pass"). That layout was made with the flow files of commit
+bb86d7d, its final DEF has the MD5 21d77d5cf27a86929686ddad8a5fc3e7,
+and its checks ran with the content of commit 2556ee7.
+
+10.1 Pins by interface
+----------------------
+
+Release 1.0's pin script places the pins, so every interface keeps
+the side, layers and order within its span that section 2 gives. The
+die is 7.182 um narrower and 4.050 um lower, and the derivative's flow
+settings narrow the edge strips to 8.0 um and the south strip to
+16.0 um, so every span moves. Each link has one credit pin fewer and
+each allocator port six request pins fewer, which leaves 4,499 pins,
+1,060 on each short edge and 2,225 on the south (1,064 and 2,273 in
+release 1.0). The abstract has 1,064 of them on M4, 1,189 on M5, 1,056
+on M6 and 1,190 on M7. The interfaces are listed in the following
+table (first-pass layout, run record "Two-VC derivative, first full
+pass"), with release 1.0's pin count where it differs and spans in um
+along the edge as in section 2.
+
+========================= ========================================================== ===== ===== ====== ====== ====================
+Interface                 Ports and widths                                           Pins  1.0   Side   Layers Span (um)
+========================= ========================================================== ===== ===== ====== ====== ====================
+Link p, p = 0 to 3        In ``lnk{p}_data[255:0]``, ``valid``, ``head``, ``tail``,  265   266   West   M4, M6 1.068 to 145.548
+                          ``idle``, ``vc[2:0]``, out ``lnk{p}_credit[1:0]``
+Link p, p = 4 to 7        As ports 0 to 3                                            265   266   East   M4, M6 1.068 to 145.548
+Crossbar p                Out ``xb{p}_data[255:0]``, ``head``, ``tail``, ``valid``,  262         South  M5, M7 7.884 to 253.648
+                          ``vc[2:0]``
+Allocator p               In ``sa{p}_gnt``, ``sa{p}_gnt_vc[2:0]``, out               16    22    South  M5, M7 21.420 to 239.504
+                          ``sa{p}_req[1:0]``, ``req_more[1:0]``, ``req_port[5:0]``,
+                          ``req_class[1:0]``
+Register port             In ``csr_req``, ``csr_we``, ``csr_addr[15:0]``,            85          North  M5, M7 55.884 to 197.724
+                          ``csr_wdata[31:0]``, out ``csr_ack``, ``csr_err``,
+                          ``csr_irq``, ``csr_rdata[31:0]``
+Core clock                ``clk``                                                    1           South  M7     130.768
+Clock, reset, test pins   ``reg_clk``, ``reg_rst_n``, ``rst_n``, ``scan_en``,        5           North  M5, M7 199.440 to 206.160
+                          ``scan_mode``
+Scan chains 0 to 15       ``scan_in[n]``, ``scan_out[n]``                            32          North  M5, M7 1.836 to 54.224
+Scan chains 31, 16 to 30  ``scan_in[n]``, ``scan_out[n]``                            32          North  M5, M7 207.852 to 260.240
+========================= ========================================================== ===== ===== ====== ====== ====================
+
+The spans of each port are given in the following table. A link span
+is 36.0 um long (37.0 um in release 1.0), a crossbar span 29.2 to
+29.3 um (29.1 to 29.2 um) and an allocator span 1.6 um (2.1 to 2.2 um).
+
+==== ====== ==================== ==================== ====================
+Port Side   Link span            Crossbar span        Allocator span
+==== ====== ==================== ==================== ====================
+0    West   1.068 to 37.068      7.884 to 37.136      21.420 to 22.992
+1    West   37.212 to 73.260     38.460 to 67.728     51.996 to 53.584
+2    West   73.356 to 109.404    69.036 to 98.320     82.572 to 84.176
+3    West   109.548 to 145.548   99.612 to 128.848    113.148 to 114.704
+4    East   109.548 to 145.548   132.684 to 161.936   146.220 to 147.792
+5    East   73.356 to 109.404    163.260 to 192.528   176.796 to 178.384
+6    East   37.212 to 73.260     193.836 to 223.120   207.372 to 208.976
+7    East   1.068 to 37.068      224.412 to 253.648   237.948 to 239.504
+==== ====== ==================== ==================== ====================
+
+10.2 Clock insertion by corner
+------------------------------
+
+The insertion delay and skew of both clocks are given in the following
+table, measured as in section 3 on sign-off's extraction of the
+first-pass layout (run record "Two-VC derivative, first full pass").
+The 80 SRAM clock pins are the write and read clocks of the 32 buffer
+SRAMs and the clocks of the 16 tables.
+
+====== ========= ================= ======= ========== ========= ======== ========
+Corner Clock     Sinks             Count   Earliest   Latest    Mean     Skew
+                                           (ps)       (ps)      (ps)     (ps)
+====== ========= ================= ======= ========== ========= ======== ========
+SS     ``clk``   Registers         16,229  265.7      291.4     279.5    25.7
+SS     ``clk``   SRAM clock pins   80      277.7      314.0     290.5    36.4
+SS     ``clk``   All               16,309  265.7      314.0     279.6    48.3
+SS     reg_clk   Registers         91      85.9       86.9      86.5     1.0
+TT     ``clk``   Registers         16,229  199.6      225.1     211.9    25.5
+TT     ``clk``   SRAM clock pins   80      207.8      234.3     219.6    26.5
+TT     ``clk``   All               16,309  199.6      234.3     211.9    34.7
+TT     reg_clk   Registers         91      64.8       65.9      65.5     1.1
+FF     ``clk``   Registers         16,229  163.5      191.3     174.9    27.8
+FF     ``clk``   SRAM clock pins   80      169.4      190.0     180.4    20.6
+FF     ``clk``   All               16,309  163.5      191.3     175.0    27.8
+FF     reg_clk   Registers         91      53.4       55.2      54.3     1.8
+====== ========= ================= ======= ========== ========= ======== ========
+
+The insertion delay of ``clk`` is 314.0 ps at SS (304.7 ps in release
+1.0), at the read clock of port 3's fourth buffer SRAM, against the
+limit of 380 ps. The SRAM clock pins lie between 1.9 ps before and
+34.5 ps after the register mean at SS (4.0 and 22.5 ps at TT, 5.5 and
+15.1 ps at FF). The link layer and crossbar are balanced to the
+register mean of ``clk``, 279.5, 211.9 and 174.9 ps at SS, TT and FF
+(282.9, 218.9 and 184.9 ps in release 1.0).
+
+10.3 Port budgets
+-----------------
+
+The port budgets of both modes, the crossing bounds and the reset
+bounds are those of section 4. Release 1.2 is timed with release 1.0's
+constraint files, and its hand-off constraints give every port the
+same input and output delays as release 1.0's. Only the reference pins
+differ, since each is the register clock pin nearest the mean of its
+own layout. They are ``u_port7.u_link_rx.flit_data[247]$_DFF_P_/CLK``
+for ``clk`` and ``u_csr_port.csr_rdata[7]$_DFF_P_/CLK`` for ``reg_clk``.
+
+10.4 Feed points
+----------------
+
+The bump array of section 5.1 is kept, centred on the die. On the
+smaller die it falls on other strap pieces, as the following table
+shows from the derivative's committed feed point list, which the
+project's feed point check compares with the first-pass layout. The
+pad centres follow from the die and the array (i from 0 to 6, j from 0
+to 3).
+
+=============================== ======================== ========================
+Item                            Release 1.0              Release 1.2
+=============================== ======================== ========================
+Pads on the die, each rail      28, 7 columns of 4       28, 7 columns of 4
+VDD pad centres (um)            4.622 + 40 i,            1.031 + 40 i,
+                                25.330 + 40 j            23.305 + 40 j
+VSS pad centres (um)            24.622 + 40 i,           21.031 + 40 i,
+                                5.330 + 40 j             3.305 + 40 j
+M7 strap pieces, each rail      80                       76
+Feed points, each rail          680                      627
+=============================== ======================== ========================
+
+Under each pad the feed points lie 2 um apart along each M7 strap of
+its rail, on straps 5.4 um apart, so a pad wholly on the die feeds 27
+points. The abstract's ``VDD`` and ``VSS`` pins are the 76 strap
+pieces. With these feed points sign-off's drop check gave estimates of
+1.98% on VDD and 2.36% (16.5 mV) on VSS against the limit of 3% (2.18%
+and 1.64% in release 1.0).
+
+10.5 SRAM power estimates
+-------------------------
+
+The derivative has release 1.0's 48 SRAMs, six in each port, and the
+drop analysis takes them at the specification's powers, as the
+following table gives. The SRAM views that sign-off reads have their
+energy tables removed and their leakage set to zero, so that the SRAMs
+are not counted twice.
+
+============ ======================= ======== ======= ========= ========
+SRAM         Macro                   Per port Count   Each      Total
+============ ======================= ======== ======= ========= ========
+Flit buffer  ``fakeregfile_128x64``  4        32      2.0 mW    64.0 mW
+Route table  ``fakeram7_256x32``     2        16      0.6 mW    9.6 mW
+All                                  6        48                73.6 mW
+============ ======================= ======== ======= ========= ========
+
+These powers are estimates, so every drop figure of release 1.2 is an
+estimate. Sign-off's power count over the workload at TT was 123.4 mW
+in all (128.0 mW in release 1.0).
+
+10.6 Scan chains
+----------------
+
+Release 1.2 has 32 chains, like release 1.0. They are summarized in
+the following table from the scan chain trace and the scan shift
+simulation of the first-pass layout, and section 7 gives the length
+and parity of each. The shift simulation passed on every chain with no
+unknown after the flush, and a whole load takes 5.24 us at 10 ns.
+
+======================================= ============== ==============
+Item                                    Release 1.0    Release 1.2
+======================================= ============== ==============
+Flops per chain, chains 0 to 30         599 to 600     523 to 524
+Flops on chain 31 (``reg_clk``)         71             91
+Scan flops                              18,654         16,320
+Clock gates enabled by ``scan_en``      42             34
+Shift cycles for a whole load           600            524
+======================================= ============== ==============
+
+10.7 Resets
+-----------
+
+The resets are those of section 6, with the same pins, minimum low
+time of 20 ns and effects. After the core reset, and after
+``lnk{p}_idle`` falls, a port returns 64 credits for each of its two
+VCs in 64 consecutive cycles (interface specification, revision 1.2).
+The four-state reset simulation of the first-pass netlist released
+both resets after 20 ns and found no control output unknown over 2,702
+``clk`` and 400 ``reg_clk`` cycles. With 10 ns resets it failed.
+
+10.8 Model accuracy
+-------------------
+
+The timing models of release 1.2 were compared with flat timing of the
+routed block as section 1.3 describes, with the seven-layer copy's
+parasitics on both sides (``make vc2-timing-model-compare``, first-pass
+layout, run record "Two-VC derivative, first full pass"). Mode ``func``
+paired 8,986 arcs at each corner. With the top's 5% derate every arc
+lies within 1.62 ps of flat timing (bound 2 ps), and as written within
+28.68 ps. The following table gives the most optimistic difference in
+ps for each interface in mode ``func``, with the signs of section 1.3.
+
+=================== ======== ====== ====== ====== ======
+Interface           Clock    Arc    1.2 SS 1.2 TT 1.2 FF
+=================== ======== ====== ====== ====== ======
+Link flits, state   clk      setup  -1.09  -1.03  -0.43
+Link flits, state   clk      hold   -0.23  -0.16  -0.11
+Link credits        clk      late   -0.39  -0.31  -0.19
+Link credits        clk      early  -0.14  -0.03  -0.01
+Grants              clk      setup  -0.09  -0.15  -0.07
+Grants              clk      hold   -1.09  -1.62  -1.52
+Route requests      clk      late   -0.64  -0.41  -0.28
+Route requests      clk      early  +0.06  +0.08  +0.00
+Crossbar flits      clk      late   -0.54  -0.36  -0.26
+Crossbar flits      clk      early  +0.04  +0.08  +0.02
+Register port       reg_clk  setup  -0.16  -0.06  -0.16
+Register port       reg_clk  hold   -0.08  -0.07  -0.03
+Register port       reg_clk  late   -0.08  -0.09  -0.09
+Register port       reg_clk  early  -0.07  +0.02  -0.03
+Scan chains 0 to 30 clk      setup  -1.38  -1.02  -0.59
+Scan chains 0 to 30 clk      hold   -0.15  -0.13  -0.14
+Scan chains 0 to 30 clk      late   +0.03  +0.02  -0.02
+Scan chains 0 to 30 clk      early  -0.05  +0.06  -0.03
+Scan chain 31       reg_clk  setup  -0.40  -0.32  -0.27
+Scan chain 31       reg_clk  hold   +0.14  +0.01  +0.13
+Scan chain 31       reg_clk  late   +0.16  +0.03  +0.05
+Scan chain 31       reg_clk  early  -0.10  -0.21  -0.07
+Resets              clk      setup  -0.80  -0.27  -0.12
+Resets              reg_clk  setup  -0.72  -0.23  -0.08
+=================== ======== ====== ====== ====== ======
+
+Mode ``shift`` gives the same figures on 8,982 arcs. It holds the
+reset pins, which then have no arcs, and times the four arcs of
+``scan_en``, which the models leave out.
+
+10.9 Known limits of release 1.2
+--------------------------------
+
+The limits of section 9 on the timing models, crossings, reset pins
+and data registers apply to release 1.2 as well, with the following.
+
+* Hold at FF is met by 5.2 ps inside the block, on ``sa7_gnt_vc[0]``
+  into the read enable of port 7's first buffer SRAM. The block was not
+  timed flat inside a top, so this margin is the only allowance for a
+  top whose flat timing reads the block's hold paths worse.
+* The store index assertions (``a_tail_store_index`` and
+  ``a_route_store_index``) cannot fail at ``VCS`` = 2, because every
+  tail and route store has 64 entries and its 6-bit slot index cannot
+  pass the end. A laid-in store fault is caught by the bench's
+  scoreboards instead.
+* The SRAMs are the kit's fake macros, whose timing views are typical
+  only. The block derates them by 10% at every corner.
+* Every drop figure rests on the specification's SRAM powers and is an
+  estimate. Only the centred bump array was analysed, and the
+  abstract's supply pins are drawn for it. The drop with the
+  corner-aligned array of section 5.3 was not measured.
