@@ -80,6 +80,15 @@ DRC, LVS                           pass, pass
 Equivalence                        sign-off ``equiv`` and ``rtl`` pass; the equivalence
                                    job gave EQUIVALENT on the release layout
 Coverage, mutants                  100% of lines and branches; 100% and 95% of mutants
+Layers                             seven-layer technology, router 0 violations, no
+                                   overflow at the end of global routing
+SRAM clock pins (clock check)      within -8.6 and +21.8 ps of the register mean at
+                                   every corner
+Clock-domain crossings             pass, 67 crossings
+Scan                               32 chains, 71 to 600 flops a chain, shift simulation
+                                   through each
+Reset                              no control output unknown after reset (four-state
+                                   simulation)
 ================================== ====================================================
 
 4 Known limits

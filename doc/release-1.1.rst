@@ -108,6 +108,19 @@ SLVT share                         17.7% of instances             19.5% of insta
 Scan                               32 chains, 71 to 600 flops     32 chains, 91 to 622 flops
 DRC, LVS                           pass, pass                     pass, pass
 Coverage, mutants                  100%, 100%; 100%, 95%          100%, 100%; 100%, 95%
+Die                                269.24 x 150.66 um             1.0's die (40,564 um2)
+                                   (40,564 um2)
+``clk`` insertion (SS)             304.7 ps                       304.7 ps
+Grid share of M6 and M7 tracks     18.7%, 23.1%                   18.7%, 23.1%
+Layers                             seven layers, router 0         seven layers, router 0
+                                   violations                     violations
+Equivalence                        EQUIVALENT, sign-off           EQUIVALENT with the patched
+                                   ``equiv`` and ``rtl`` pass     RTL, ``equiv`` and ``rtl``
+                                                                  pass
+Clock-domain crossings             pass                           pass
+Reset                              pass                           pass
+Frozen layout                      \-                             pass, 0 changes outside the
+                                                                  listed exceptions
 ECO bounds                         \-                             3,228 added, 1,165 removed,
                                                                   0 resized, 0 moved, 5,020
                                                                   nets rerouted: all within
