@@ -99,6 +99,24 @@ signoff-layout: flow-final $(SRAM_VIEW_FILES)
 own-checks: flow-final
 	checks/run_own_checks.sh
 
+# The released layouts must rebuild to the byte. LAYOUT_LEVELS names
+# the levels to compare, every level of the list when empty. The ECO
+# and the derivative were once rebuilt from changed inputs without any
+# other check failing before a whole sign-off run.
+RELEASED_LAYOUTS = flow/released_layouts.txt
+LAYOUT_LEVELS   ?=
+
+layout-digests:
+	flow/layout_digests.sh $(RELEASED_LAYOUTS) $(LAYOUT_LEVELS)
+
+# A list with one digit of 1.0's MD5 changed must fail.
+layout-digests-bad: flow-final
+	if flow/layout_digests.sh tests/cases/layout_digests_bad/released_layouts.txt; then \
+	    echo "layout_digests.sh passed a wrong digest"; exit 1; fi
+	@echo "layout_digests.sh failed on a wrong digest, as it must"
+
+.PHONY: layout-digests layout-digests-bad
+
 # SIGNOFF_ARGS may add --record, to renew runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -115,6 +133,7 @@ signoff: flow-final $(SRAM_VIEW_FILES)
 	$(MAKE) --no-print-directory eco-frozen-check
 	$(MAKE) --no-print-directory vc2-handoff
 	status=0; \
+	$(MAKE) --no-print-directory layout-digests layout-digests-bad || status=1; \
 	( checks/run_own_checks.sh; first=$$?; checks/run_own_checks.sh --level eco1 $(ECO_CHECKS); second=$$?; \
 	  $(MAKE) --no-print-directory vc2-own-checks; third=$$?; \
 	  $(MAKE) --no-print-directory timing-model-compare timing-model-compare-bad; models=$$?; \
@@ -135,4 +154,5 @@ signoff: flow-final $(SRAM_VIEW_FILES)
 # The function checks of release 1.1 need only its sources, so CI runs
 # them beside these (.ci/run).
 ci: model-test csr-port-mutant-proof csr-port-mutant-proof-bad csr-port-pins csr-port-pins-bad congestion-picture-bad signoff-function flow-place flow-timing signoff-early flow-final equivalence track-report \
-    signoff-layout own-checks eco-layout eco-equivalence eco-signoff-early eco-signoff-layout
+    signoff-layout own-checks eco-layout eco-equivalence eco-signoff-early eco-signoff-layout layout-digests-bad
+	$(MAKE) --no-print-directory layout-digests LAYOUT_LEVELS="palmas_rtr palmas_rtr_eco1"

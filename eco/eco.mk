@@ -48,12 +48,16 @@ eco-synth: $(ECO_NETLIST)
 # ------------------------------------------------------------------
 
 # Sign-off's extraction of the release 1.0 layout, for the nets the
-# ECO leaves as they are
-ECO_START_OUT  = $(ECO_BUILD)/start
-ECO_START_SPEF = $(ECO_START_OUT)/parasitics
+# ECO leaves as they are. The ECO was made from the kit's ten-level
+# rules, which sign-off read for 1.0 then, and keeps them, so that it
+# rebuilds the released layout; 1.0 itself now signs off with the
+# seven-layer copy.
+ECO_START_OUT   = $(ECO_BUILD)/start
+ECO_START_SPEF  = $(ECO_START_OUT)/parasitics
+ECO_START_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 $(ECO_START_SPEF)/SS.spef: $(FINAL_DEF) $(FINAL_GDS) $(SRAM_VIEW_FILES)
-	$(SIGNOFF_LAYOUT_RUN) $(SIGNOFF_CONFIG) --only parasitics --out $(ECO_START_OUT)
+	$(SIGNOFF_LAYOUT_RUN) $(SIGNOFF_CONFIG) --only parasitics -D rules=$(ECO_START_RULES) --out $(ECO_START_OUT)
 	test -s $@ && test -s $(ECO_START_SPEF)/FF.spef
 
 # Cones to copy, from the two synthesized netlists

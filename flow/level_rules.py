@@ -11,11 +11,13 @@ The project checks and the hand-off of a level extract the routed
 wires with the rules that the level's sign-off configuration gives in
 its [[corner]] tables, so that a check reads the parasitics that
 sign-off reads. Every corner must name one and the same file: the kit
-ships one set of rules. A configuration without corners, a corner
-without rules, or corners with different rules is an error, and the
-script then prints nothing and exits 1.
+ships one set of rules. Entries of [vars] and environment variables in
+the path are expanded. A configuration without corners, a corner
+without rules, a name left unexpanded, or corners with different rules
+is an error, and the script then prints nothing and exits 1.
 """
 
+import os
 import sys
 import tomllib
 
@@ -32,11 +34,17 @@ def main():
     corners = table.get("corner", [])
     if not corners:
         sys.exit(f"level_rules.py: {config} has no [[corner]] tables")
+    variables = table.get("vars", {})
     rules = set()
     for corner in corners:
         path = corner.get("rcx")
         if not path:
             sys.exit(f"level_rules.py: corner {corner.get('name', '?')} of {config} names no rcx file")
+        for name in sorted(variables, key=len, reverse=True):
+            path = path.replace("$" + name, str(variables[name]))
+        path = os.path.expandvars(path)
+        if "$" in path:
+            sys.exit(f"level_rules.py: {config} leaves '{path}' unexpanded")
         rules.add(path)
     if len(rules) != 1:
         sys.exit(f"level_rules.py: corners of {config} name different rules: {sorted(rules)}")

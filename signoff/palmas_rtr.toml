@@ -15,6 +15,7 @@ patience = 3
 [vars]
 flow       = "build/flow"
 sram_views = "build/sram_views"
+rules      = "build/flow/platform/asap7_7m/rcx_patterns.rules"
 
 [files]
 synth = "$flow/synth/palmas_rtr.v"
@@ -44,21 +45,23 @@ lef = [
 # technology, takes 20 of the 35 over-under tables of an M1 to M7
 # layout from other patterns and gives about 4.3% less wire
 # capacitance (run record "Extraction rules of the stack"). Only the
-# extraction changed: the layout is the one released.
+# extraction changed: the layout is the one released. The release 1.1
+# ECO starts from this level's parasitics as they were when it was
+# made, so its start run passes the kit's file as -D rules=.
 [[corner]]
 name = "SS"
 role = "slow"
-rcx  = "build/flow/platform/asap7_7m/rcx_patterns.rules"
+rcx  = "$rules"
 
 [[corner]]
 name = "TT"
 role = "typical"
-rcx  = "build/flow/platform/asap7_7m/rcx_patterns.rules"
+rcx  = "$rules"
 
 [[corner]]
 name = "FF"
 role = "fast"
-rcx  = "build/flow/platform/asap7_7m/rcx_patterns.rules"
+rcx  = "$rules"
 
 # ------------------------------------------------------------------
 # Modes

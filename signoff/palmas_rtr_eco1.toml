@@ -12,6 +12,7 @@ patience = 3
 [vars]
 eco        = "build/eco1"
 sram_views = "build/sram_views"
+rules      = "build/flow/platform/asap7_7m/rcx_patterns.rules"
 
 [files]
 synth = "$eco/synth/palmas_rtr.v"
@@ -79,17 +80,17 @@ lef = [
 [[corner]]
 name = "SS"
 role = "slow"
-rcx  = "build/flow/platform/asap7_7m/rcx_patterns.rules"
+rcx  = "$rules"
 
 [[corner]]
 name = "TT"
 role = "typical"
-rcx  = "build/flow/platform/asap7_7m/rcx_patterns.rules"
+rcx  = "$rules"
 
 [[corner]]
 name = "FF"
 role = "fast"
-rcx  = "build/flow/platform/asap7_7m/rcx_patterns.rules"
+rcx  = "$rules"
 
 # ------------------------------------------------------------------
 # Modes

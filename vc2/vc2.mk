@@ -132,5 +132,6 @@ VC2_CI = signoff-function flow-place flow-timing signoff-early flow-final equiva
 vc2-ci: $(VC2_SRC)/applied
 	$(VC2_MAKE) $(VC2_CI)
 	$(MAKE) --no-print-directory vc2-own-checks
+	$(MAKE) --no-print-directory layout-digests LAYOUT_LEVELS=palmas_rtr_vc2
 
 .PHONY: vc2-ci
