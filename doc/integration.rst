@@ -158,15 +158,16 @@ and falling. Both sides drive every input pin with an ideal edge of the
 slew that ``BUFx2_ASAP7_75t_R`` gives into the model's pin, load every
 output with 4 fF, and leave out port delays, uncertainty and the
 ``set_max_delay`` bounds. The flat side reads the parasitics of the
-kit's extraction rules, as sign-off does, and keeps the block's
-derates of 5% on cells and wires and 10% on the SRAMs.
+rules that the level's sign-off configuration names, the seven-layer
+platform's copy of the kit's rules, as sign-off does, and keeps the
+block's derates of 5% on cells and wires and 10% on the SRAMs.
 
 The clock-to-output arcs of the models carry no derate, and their setup
 and hold arcs carry the block's own. A top therefore derates the
 models' cell delays by 5% early and late, which reaches the
 clock-to-output arcs only, and leaves their setup and hold checks as
 they are. No further derate or margin is needed: with that derate every
-arc of both revisions lies within 1.23 ps of flat timing, inside the
+arc of both revisions lies within 1.21 ps of flat timing, inside the
 comparison's bound of 2 ps.
 
 The following table gives, for each interface, the most optimistic
@@ -179,30 +180,30 @@ other sign means that no arc of the row is.
 =================== ======== ====== ====== ====== ====== ====== ====== ======
 Interface           Clock    Arc    1.0 SS 1.0 TT 1.0 FF 1.1 SS 1.1 TT 1.1 FF
 =================== ======== ====== ====== ====== ====== ====== ====== ======
-Link flits, state   clk      setup  -1.10  -0.89  -0.44  -1.10  -0.89  -0.44
-Link flits, state   clk      hold   -0.14  -0.16  -0.09  -0.14  -0.16  -0.09
-Link credits        clk      late   -0.27  -0.14  -0.05  -0.26  -0.14  -0.05
-Link credits        clk      early  +0.03  +0.06  -0.09  +0.03  +0.06  -0.09
-Grants              clk      setup  -0.13  -0.17  -0.04  -0.12  -0.17  -0.04
-Grants              clk      hold   -1.16  -1.23  -1.19  -1.16  -1.23  -1.18
-Route requests      clk      late   -0.53  -0.38  -0.25  -0.53  -0.39  -0.25
-Route requests      clk      early  +0.16  +0.09  -0.02  +0.16  +0.09  -0.02
-Crossbar flits      clk      late   -0.57  -0.33  -0.24  -0.57  -0.33  -0.24
-Crossbar flits      clk      early  +0.11  +0.09  +0.00  +0.11  +0.09  +0.00
-Register port       reg_clk  setup  -0.69  -0.50  -0.26  -0.69  -0.39  -0.26
-Register port       reg_clk  hold   -0.04  -0.03  -0.06  -0.08  -0.05  -0.09
-Register port       reg_clk  late   +0.03  -0.08  -0.10  +0.05  -0.08  -0.10
-Register port       reg_clk  early  +0.00  +0.02  -0.03  +0.00  +0.00  -0.02
-Scan chains 0 to 30 clk      setup  -0.85  -1.13  -0.50  -0.99  -1.15  -0.50
-Scan chains 0 to 30 clk      hold   -0.16  -0.16  -0.09  -0.16  -0.16  -0.09
-Scan chains 0 to 30 clk      late   +0.03  +0.00  +0.02  +0.02  +0.00  +0.02
-Scan chains 0 to 30 clk      early  +0.03  +0.10  -0.03  +0.03  +0.12  -0.03
-Scan chain 31       reg_clk  setup  +0.00  +0.01  +0.03  +0.00  +0.04  +0.03
-Scan chain 31       reg_clk  hold   -0.04  -0.03  -0.06  -0.05  -0.04  -0.06
-Scan chain 31       reg_clk  late   +0.08  +0.10  +0.00  +0.08  +0.10  +0.03
-Scan chain 31       reg_clk  early  -0.08  -0.17  -0.07  -0.08  -0.18  -0.08
-Resets              clk      setup  -0.09  -0.06  -0.04  -0.12  -0.08  -0.03
-Resets              reg_clk  setup  -0.05  -0.02  -0.02  -0.08  +0.00  +0.00
+Link flits, state   clk      setup  -1.16  -0.84  -0.44  -1.16  -0.84  -0.44
+Link flits, state   clk      hold   -0.15  -0.12  -0.12  -0.15  -0.13  -0.10
+Link credits        clk      late   -0.24  -0.14  -0.08  -0.25  -0.14  -0.08
+Link credits        clk      early  +0.05  +0.06  -0.10  +0.05  +0.06  -0.10
+Grants              clk      setup  -0.13  -0.16  -0.04  -0.13  -0.16  -0.03
+Grants              clk      hold   -1.16  -1.21  -1.21  -1.15  -1.21  -1.20
+Route requests      clk      late   -0.57  -0.35  -0.28  -0.57  -0.35  -0.28
+Route requests      clk      early  +0.22  +0.08  -0.04  +0.22  +0.09  -0.03
+Crossbar flits      clk      late   -0.55  -0.29  -0.27  -0.55  -0.29  -0.27
+Crossbar flits      clk      early  +0.13  +0.08  -0.02  +0.13  +0.08  -0.02
+Register port       reg_clk  setup  -0.70  -0.49  -0.26  -0.70  -0.39  -0.27
+Register port       reg_clk  hold   -0.03  -0.04  -0.05  -0.08  -0.05  -0.06
+Register port       reg_clk  late   +0.04  -0.09  -0.08  +0.08  -0.08  -0.09
+Register port       reg_clk  early  -0.02  +0.01  -0.02  -0.01  +0.02  -0.03
+Scan chains 0 to 30 clk      setup  -0.89  -1.12  -0.50  -0.99  -1.14  -0.50
+Scan chains 0 to 30 clk      hold   -0.16  -0.13  -0.11  -0.16  -0.13  -0.11
+Scan chains 0 to 30 clk      late   +0.03  +0.02  -0.01  +0.03  +0.03  +0.00
+Scan chains 0 to 30 clk      early  +0.04  +0.06  -0.03  +0.04  +0.10  -0.04
+Scan chain 31       reg_clk  setup  +0.01  +0.02  +0.03  +0.00  +0.03  +0.04
+Scan chain 31       reg_clk  hold   -0.03  -0.04  -0.04  -0.03  -0.04  -0.05
+Scan chain 31       reg_clk  late   +0.09  +0.10  +0.00  +0.09  +0.02  +0.01
+Scan chain 31       reg_clk  early  -0.07  -0.17  -0.08  -0.07  -0.17  -0.08
+Resets              clk      setup  -0.10  -0.06  -0.05  -0.13  -0.07  -0.03
+Resets              reg_clk  setup  -0.06  -0.03  -0.02  -0.08  +0.00  +0.00
 =================== ======== ====== ====== ====== ====== ====== ====== ======
 
 Mode ``shift`` gives the same figures within 0.01 ps, except that it
@@ -216,17 +217,21 @@ derate. The bound is a quarter of the specification's hold uncertainty
 of 8 ps, since any error of a model comes out of the top's margins.
 The figures above come from ``make timing-model-compare`` on the views
 of both levels (``HANDOFF_DIR=build/eco1/handoff`` for release 1.1), as
-``make signoff`` ran it in a clean checkout of commit 54b8f8a, and every
-run passed.
+``make signoff`` ran it in a clean checkout of commit 4ac6f9b with the
+seven-layer rules on both sides, and every run passed (run record
+"Releases 1.0 and 1.1 with the seven-layer rules"). With the kit's
+ten-level file on both sides, at commit 54b8f8a, every arc lay within
+1.23 ps.
 
-The models were first written from a SPEF extracted with the
-seven-layer copy of the kit's rules, whose wires carry about 5% more
-capacitance than the kit's rules give them (the median over all nets,
-up to 18%). Against the routed block with sign-off's parasitics those
-models read up to 16.0 ps optimistic (route request outputs, early
-clock-to-output at SS) and the comparison failed at every corner. The
-hand-off now extracts with the kit's rules, as sign-off does, and the
-committed views of both revisions were written so.
+The models of releases 1.0 and 1.1 were first written from a SPEF
+extracted with the seven-layer copy while their sign-off read the kit's
+ten-level file, whose tables, read against the seven-layer technology,
+give about 4% less wire capacitance. Against the routed block with
+those parasitics the models read up to 16.0 ps optimistic (route
+request outputs, early clock-to-output at SS), so the hand-off was then
+moved to the kit's file. Since release 1.2 sign-off, hand-off and this
+comparison all read the copy, at every level, and the views of 1.0 and
+1.1 were written again from it on their released layouts.
 
 With the constraints' driving cell on every input in place of the ideal
 edge, as sign-off times the block, and the hand-off SPEF on both sides
@@ -262,16 +267,38 @@ Revision   Committed views            Built views                           ``ID
 ========== ========================== ===================================== =============
 
 A top that extracts the block's wires itself must use the rules that
-its sign-off used, or its timing of the block's paths will not match.
-Releases 1.0 and 1.1 were signed off, and their SPEF and timing models
-written, with the kit's own extraction rules. Release 1.2 was extracted
-everywhere with the seven-layer platform's copy, which the technology
-script writes. The kit's ten-level file, read against the seven-layer
-technology, takes 20 of the 35 over-under tables of an M1 to M7 layout
-from other patterns and gives about 4% less wire capacitance (median
-over nets). On release 1.0's layout, setup at SS read 2.0 ps worse
-with the copy than with the kit's rules (run record "Extraction rules
-of the stack").
+the block's sign-off used, or its timing of the block's paths will not
+match. Every revision is signed off, and its SPEF and timing models are
+written, with the seven-layer platform's copy of the kit's rules, which
+the technology script writes (``rcx_patterns.rules`` in the platform it
+builds). A top must extract every revision with that copy, never with
+the kit's ten-level file: read against the seven-layer technology, the
+ten-level file takes 20 of the 35 over-under tables of an M1 to M7
+layout from other patterns and gives about 4% less wire capacitance
+(median over nets, run record "Extraction rules of the stack").
+
+Releases 1.0 and 1.1 were released with sign-off, SPEF and timing
+models on the kit's ten-level file, and were signed off again on their
+unchanged layouts with the copy in release 1.2 (run record "Releases
+1.0 and 1.1 with the seven-layer rules"). The views in ``views/`` and
+``views/eco1/`` are those written from the copy. The following table
+gives the figures of both readings.
+
+============================== =========== =========== =========== ===========
+Figure                         1.0, kit's  1.0, copy   1.1, kit's  1.1, copy
+                               file        file        file
+============================== =========== =========== =========== ===========
+Setup, ``func`` at SS (ps)     +7.9        +6.7        +10.7       +9.3
+Setup, ``shift`` at SS (ns)    +0.53       +0.53       +0.53       +0.53
+Hold at FF (ps)                +3.0        +3.4        +2.5        +3.3
+Hold at TT (ps)                +16.3       +16.4       +16.3       +16.4
+Hold at SS (ps)                +26.2       +26.1       +26.2       +26.1
+Clock slew, worst (ps)         35.1        35.8        52.1        52.9
+``clk`` insertion at SS (ps)   304.7       307.2       304.7       307.2
+Static drop, worst rail        2.18%       2.19%       2.18%       2.19%
+Power, TT workload (mW)        128.0       128.4       128.1       128.5
+Wire capacitance at SS (pF)    not kept    127.0       not kept    130.1
+============================== =========== =========== =========== ===========
 
 A driver written for 1.0 behaves differently on 1.1 in two ways. A
 write of ones to the unused bits of ``IRQ_ENABLE`` now sets bit 2, which
@@ -358,66 +385,67 @@ M7, and the SRAM clock pins join the register tree. ``reg_clk`` enters
 on the north edge and clocks the 71 registers of the register domain.
 It is asynchronous to ``clk``.
 
-The insertion delay and skew of ``clk`` are given in the following
-table, as ``make clock-check`` measured them on the hand-off layout
-from sign-off's extraction of it (``CHECK_SPEF_DIR`` set to sign-off's
-parasitics folder). Arrivals run from the ``clk`` pin, driven by
-``BUFx2_ASAP7_75t_R``, to every clock pin, without derate. The 80 SRAM
-clock pins belong to the 48 SRAMs.
+The insertion delay and skew of ``clk`` in releases 1.0 and 1.1 are
+given in the following table, as ``make clock-check`` measured them on
+release 1.0's layout in the clean ``make signoff`` at commit 4ac6f9b,
+extracting with the seven-layer rules that sign-off reads. Arrivals
+run from the ``clk`` pin, driven by ``BUFx2_ASAP7_75t_R``, to every
+clock pin, without derate. The 80 SRAM clock pins belong to the 48
+SRAMs. Release 1.1's ECO adds 22 registers and moves no clock buffer,
+and its figures differ by at most 0.6 ps; release 1.2's are given in
+section 10.2.
 
 ====== ================= ======= ========== ========= ======== ========
 Corner Sinks             Count   Earliest   Latest    Mean     Skew
                                  (ps)       (ps)      (ps)     (ps)
 ====== ================= ======= ========== ========= ======== ========
-SS     Registers         18,583  268.9      292.8     282.9    24.0
-SS     SRAM clock pins   80      278.3      304.7     289.4    26.3
-SS     All               18,663  268.9      304.7     282.9    35.8
-TT     Registers         18,583  202.7      230.3     218.9    27.6
-TT     SRAM clock pins   80      212.4      233.9     222.8    21.5
-TT     All               18,663  202.7      233.9     219.0    31.2
-FF     Registers         18,583  166.7      197.3     184.9    30.6
-FF     SRAM clock pins   80      175.7      196.9     186.9    21.2
-FF     All               18,663  166.7      197.3     184.9    30.6
+SS     Registers         18,583  271.4      295.8     285.9    24.4
+SS     SRAM clock pins   80      280.3      307.2     291.9    26.9
+SS     All               18,663  271.4      307.2     285.9    35.8
+TT     Registers         18,583  204.4      232.2     221.0    27.8
+TT     SRAM clock pins   80      214.2      235.9     224.6    21.7
+TT     All               18,663  204.4      235.9     221.0    31.5
+FF     Registers         18,583  168.0      198.8     186.5    30.9
+FF     SRAM clock pins   80      177.1      198.2     188.3    21.2
+FF     All               18,663  168.0      198.8     186.5    30.9
 ====== ================= ======= ========== ========= ======== ========
 
-The insertion delay, the latest arrival at any sink, is 304.7 ps at SS
-against the specification's limit of 380 ps.
+The insertion delay, the latest arrival at any sink, is 307.2 ps at SS
+against the specification's limit of 380 ps. With the kit's ten-level
+rules, as release 1.0 was first signed off, it read 304.7 ps, and the
+register mean 282.9 ps.
 
 The link layer and the crossbar hang on the same ``clk`` root, and
 their registers must be balanced to the block's register mean, which
-is 282.9 ps after the ``clk`` pin at SS, 218.9 ps at TT and 184.9 ps
+is 285.9 ps after the ``clk`` pin at SS, 221.0 ps at TT and 186.5 ps
 at FF. The port budgets of section 4 count from that mean, so with
 this balance they hold as stated. Any difference between the top's
 clock arrival and the mean is taken from the budget on one side of
 the boundary.
 
 The insertion delay and skew of ``reg_clk`` to its registers are
-given in the following table, from the same command and extraction on
-the hand-off layout of release 1.0 (commit c4c5012, 71 registers) and
-on the ECO layout of release 1.1 (commit 54b8f8a, 91 registers, from
-the project's checks that ``make signoff`` ran in a clean checkout). The specification sets no limit on
-them, so they are reported only. The 20 write-data flops that release
-1.1 adds hang on the leaf of their neighbours, whose heavier load
-delays it by about 12 ps at SS.
+given in the following table, from the same command and extraction in
+the clean ``make signoff`` at commit 4ac6f9b, on the layouts of release
+1.0 (71 registers), release 1.1 (91 registers) and release 1.2 (91
+registers). The specification sets no limit on them, so they are
+reported only. The 20 write-data flops that release 1.1 adds hang on
+the leaf of their neighbours, whose heavier load delays it by about
+12 ps at SS.
 
 ======== ====== ========== ========= ======== ========
 Revision Corner Earliest   Latest    Mean     Skew
                 (ps)       (ps)      (ps)     (ps)
 ======== ====== ========== ========= ======== ========
-1.0      SS     78.4       79.5      78.8     1.0
-1.0      TT     58.8       60.1      59.5     1.3
-1.0      FF     48.3       49.7      49.2     1.4
-1.1      SS     79.3       91.8      82.8     12.5
-1.1      TT     59.5       69.5      62.5     10.0
-1.1      FF     48.9       57.6      51.6     8.7
+1.0      SS     78.9       80.0      79.4     1.0
+1.0      TT     59.2       60.4      59.9     1.3
+1.0      FF     48.6       50.0      49.4     1.4
+1.1      SS     79.9       92.8      83.5     12.9
+1.1      TT     59.9       70.2      62.9     10.3
+1.1      FF     49.1       58.1      51.9     8.9
 1.2      SS     85.9       86.9      86.5     1.0
 1.2      TT     64.8       65.9      65.5     1.1
 1.2      FF     53.4       55.2      54.3     1.8
 ======== ====== ========== ========= ======== ========
-
-The 1.2 rows come from the same check on sign-off's extraction of the
-derivative's first routed layout (run record "Two-VC derivative, first
-full pass"), with the seven-layer rules.
 
 The register port's budgets count from the mean of these registers in
 the same way.
@@ -768,14 +796,16 @@ The known limits of the hand-off are the following.
   estimate. The drop was checked for the centred and the corner-aligned
   arrays only.
 * The three SPEF files are one extraction, because the kit ships one
-  set of extraction rules. They are extracted with the kit's rules, as
-  sign-off extracts (section 1.3).
+  set of extraction rules. Every revision's SPEF is extracted with the
+  seven-layer platform's copy of the rules, as its sign-off extracts
+  (section 1.4).
 * The abstract's supply pins are drawn for the centred bump array.
 * The insertion delay of ``reg_clk`` is reported (section 3) and held
   to no limit, since the specification sets none.
-* Hold at FF is met by 3.0 ps inside the block in 1.0 and by 2.5 ps in
-  1.1, on the grant inputs into the buffer SRAMs' read enables (section
-  4 gives their budgets).
+* Hold at FF is met by 3.4 ps inside the block in 1.0 and by 3.3 ps in
+  1.1 with the seven-layer rules (3.0 and 2.5 ps with the kit's
+  ten-level file), on the grant inputs into the buffer SRAMs' read
+  enables (section 4 gives their budgets).
   The block was not timed flat inside a top, so that margin is the
   only allowance for a top whose flat timing reads the block's hold
   paths worse than the block's own sign-off.
