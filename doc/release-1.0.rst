@@ -117,3 +117,19 @@ Reset                              no control output unknown after reset (four-s
 
 The integration notes, section 9, list the limits of the views in
 full.
+
+5 Sign-off with the seven-layer rules
+=====================================
+
+The figures above were read with the kit's ten-level extraction rules,
+which, read against the seven-layer technology, give the wires about
+4% less capacitance. In release 1.2 the level was signed off again on
+the same layout with the seven-layer platform's copy of the rules, and
+its timing models in ``views/`` were written again from it (run record
+"Releases 1.0 and 1.1 with the seven-layer rules"). That run, one
+``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit
+4ac6f9b, ended ``SIGNOFF PASS`` with 29 checks and nothing pending:
+setup +6.7 ps (``func``, SS), hold +3.4 ps (FF), power 128.4 mW,
+static drop 2.19% on the worst rail, ``clk`` insertion 307.2 ps at SS,
+and the timing models within 1.21 ps of flat timing with the top's
+derate. The final DEF and the GDS are those released.

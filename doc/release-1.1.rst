@@ -173,3 +173,22 @@ record "Release 1.1 layout ECO" gives the steps and the trials.
   edges before its reroute passes and gives no figure after them; the
   detailed route ended with 0 violations.
 * The flow's make must run without ``-j``.
+
+6 Sign-off with the seven-layer rules
+=====================================
+
+The figures above were read with the kit's ten-level extraction rules,
+which, read against the seven-layer technology, give the wires about
+4% less capacitance. In release 1.2 the level was signed off again on
+the same layout with the seven-layer platform's copy of the rules, and
+its timing models in ``views/eco1/`` were written again from it (run
+record "Releases 1.0 and 1.1 with the seven-layer rules"). That run,
+one ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of
+commit 4ac6f9b, ended ``SIGNOFF PASS`` with 30 checks and nothing
+pending, ``frozen`` and the ECO's bounds among them: setup +9.3 ps
+(``func``, SS), hold +3.3 ps (FF), clock slew 52.9 ps of the 60 ps
+limit, power 128.5 mW, static drop 2.19% on the worst rail, and the
+timing models within 1.21 ps of flat timing with the top's derate. The
+ECO still starts from 1.0's parasitics with the kit's file, as it was
+made, so that it rebuilds the released layout. The final DEF and the
+GDS are those released.
