@@ -7,11 +7,11 @@ palmas_rtr,core_area_um2,39662
 palmas_rtr,die_area_um2,40564.3
 palmas_rtr,excepted_endpoints,264
 palmas_rtr,exceptions,17
-palmas_rtr,hold_slack_ns,0.002969
+palmas_rtr,hold_slack_ns,0.003405
 palmas_rtr,max_delays_ns,0.74
 palmas_rtr,period_ns,0.7407
-palmas_rtr,power_mw,128.02
-palmas_rtr,setup_slack_ns,0.007938
+palmas_rtr,power_mw,128.431
+palmas_rtr,setup_slack_ns,0.006654
 palmas_rtr,synth_cells,66585
 palmas_rtr,timed_endpoints,104504
 palmas_rtr,wire_length_um,756778
@@ -23,11 +23,11 @@ palmas_rtr_eco1,core_area_um2,39662
 palmas_rtr_eco1,die_area_um2,40564.3
 palmas_rtr_eco1,excepted_endpoints,348
 palmas_rtr_eco1,exceptions,17
-palmas_rtr_eco1,hold_slack_ns,0.00254
+palmas_rtr_eco1,hold_slack_ns,0.003257
 palmas_rtr_eco1,max_delays_ns,0.74
 palmas_rtr_eco1,period_ns,0.7407
-palmas_rtr_eco1,power_mw,128.071
-palmas_rtr_eco1,setup_slack_ns,0.010728
+palmas_rtr_eco1,power_mw,128.485
+palmas_rtr_eco1,setup_slack_ns,0.00928
 palmas_rtr_eco1,synth_cells,66878
 palmas_rtr_eco1,timed_endpoints,104716
 palmas_rtr_eco1,wire_length_um,771562
