@@ -35,6 +35,9 @@ Run   Commit   VCS   Stage reached     WNS ps   TNS ns    Hold ps  Overflow  DRC
 16    df68457  2     routed, sign-off  +13.6    0         +5.2     0         0     78,762    11,242.4    17
 17    870ecb7  2     routed, sign-off  +13.6    0         +5.2     0         0     78,762    11,242.4    17
 18    2556ee7  2     clean, sign-off   +13.6    0         +5.2     0         0     78,762    11,242.4    17
+19    4ac6f9b  3     clean, sign-off   +6.7     0         +3.4     0         0     88,602    12,885.8    20, 21
+20    4ac6f9b  3     ECO, sign-off     +9.3     0         +3.3     \-        0     90,665    13,100.7    20, 21
+21    4ac6f9b  2     clean, sign-off   +13.6    0         +5.2     0         0     78,762    11,242.4    21
 ===== ======== ===== ================= ======== ========= ======== ========= ===== ========= =========== ========
 
 Runs 2 to 4 used the clock-tree hooks in development at that commit's
@@ -66,6 +69,12 @@ Run 15's figures are the flow's after its repair at
 global routing, and its overflow is the router's at the end of its
 iterations. The trials with wider macro gaps between runs 15 and 16 are
 compared in record 17 and are not in this table.
+Runs 19 to 21 are one clean ``make signoff`` of all three levels, with
+the seven-layer extraction rules at every level. Runs 19 and 20 are the
+released layouts of 1.0 and 1.1, rebuilt to the byte and signed off
+again with the corrected rules, and run 21 the derivative's frozen
+layout.
+
 Record 19 draws the first global route of run 16's layout and of the
 two macro-gap trials as congestion maps. ``vc2_congestion.png`` is the
 picture that ``make vc2-congestion-compared`` writes to

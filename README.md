@@ -15,12 +15,13 @@ with a metal stack that ends at M7, clocked at 1.35 GHz.
 ## Targets and results of release 1.2
 
 Release 1.2 is the level `palmas_rtr_vc2`: release 1.1's function at
-two VCs a port, laid out on its own outline. The figures below come from the
-derivative's recorded sign-off run at commit 870ecb7 (`SIGNOFF PASS`,
-29 checks) and the project's checks of that layout, whose final DEF a
-clean clone of 2556ee7 rebuilt to the byte and signed off again (run
-record "Two-VC derivative, first full pass"). The release run of 1.2
-has not been made yet.
+two VCs a port, laid out on its own outline, with its sources frozen at
+870ecb7. The figures below come from one `make signoff
+SIGNOFF_ARGS=--record` in a clean checkout of commit 4ac6f9b with an
+empty build folder, which ended `SIGNOFF PASS` at all three levels with
+`signoff/pending` empty and the project's own checks of every level
+passing (run record "Three levels in one make signoff"). The release
+run of 1.2 has not been made yet.
 
 | Target | Specification | Release 1.2 | Source |
 |---|---|---|---|
@@ -50,13 +51,15 @@ each and the run that signed it off.
 
 | Revision | Level | Commit | State | Sign-off run |
 |---|---|---|---|---|
-| 1.0 | `palmas_rtr` | c4c5012 | released, signed off with the kit's extraction rules; with the seven-layer copy: setup +6.7 ps, hold +3.4 ps (parasitics and slack only) | release run at c4c5012 (run record "Release 1.0 run") |
-| 1.1 | `palmas_rtr_eco1` | d283948 | released, signed off with the kit's extraction rules; with the seven-layer copy: setup +9.3 ps, hold +3.3 ps (parasitics and slack only) | release run at d283948 (run record "Release 1.1 sign-off run") |
-| 1.2 | `palmas_rtr_vc2` | sources frozen at 870ecb7 | signed off, not yet released | recorded run at 870ecb7, clean clone of 2556ee7 (run record "Two-VC derivative, first full pass") |
+| 1.0 | `palmas_rtr` | c4c5012 | released; signed off again with the seven-layer rules on the same layout: setup +6.7 ps, hold +3.4 ps | release run at c4c5012 (kit's rules); clean `make signoff` at 4ac6f9b |
+| 1.1 | `palmas_rtr_eco1` | d283948 | released; signed off again with the seven-layer rules on the same layout: setup +9.3 ps, hold +3.3 ps | release run at d283948 (kit's rules); clean `make signoff` at 4ac6f9b |
+| 1.2 | `palmas_rtr_vc2` | sources frozen at 870ecb7 | signed off, release run not yet made | clean `make signoff` at 4ac6f9b |
 
-Releases 1.0 and 1.1 have not yet had a whole sign-off run with the
-seven-layer rules; a clean `make signoff` of all three levels with the
-corrected extraction is the next run.
+The final DEFs and undated GDS digests of all three layouts rebuild to
+the byte (1.0 f3ada7c5 and 6b42513a, 1.1 0c357319 and 25308d79, 1.2
+21d77d5c and 12a73db6), and CI compares the final DEFs with their MD5.
+The CI rehearsal at 4ac6f9b, with an empty `HOME`, passed in 45
+minutes.
 
 ## Closed
 
@@ -84,15 +87,17 @@ corrected extraction is the next run.
 
 ## Open
 
-- The clean `make signoff SIGNOFF_ARGS=--record` of all three levels with
-  the corrected extraction, and the release run of 1.2.
-- Hold at FF is met by 5.2 ps in 1.2, 3.0 ps in 1.0 and 2.5 ps in 1.1
-  (kit's rules), on grant inputs into buffer SRAM read enables.
+- The release run of 1.2, `signoff run signoff/palmas_rtr_vc2.toml
+  --release` on the build of the clean `make signoff`.
+- Hold at FF is met by 5.2 ps in 1.2, 3.4 ps in 1.0 and 3.3 ps in 1.1,
+  on grant inputs into buffer SRAM read enables.
 - The store index assertions cannot fail at two VCs (64-entry stores);
   the laid-in store fault is caught by the bench's scoreboards.
 - The register port's mutant survivor `!csr_ack` stuck at 1 is answered
   by a proof that it is never seen at the ports (`make
-  csr-port-mutant-proof`), not by a test.
+  csr-port-mutant-proof`), not by a test. `!acknowledge_sync` stuck at
+  1 is caught at the pins by `make csr-port-pins` with the RTL's
+  assertions off, but not by the bench that sign-off runs.
 - The hand-off timing models carry no on-chip variation derate, cover
   `func` only and drop the exceptions between `clk` and `reg_clk`; the
   block was not timed flat inside a top.
