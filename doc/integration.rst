@@ -829,9 +829,9 @@ first full pass"). That layout was made with the flow files of commit
 bb86d7d, its final DEF has the MD5 21d77d5cf27a86929686ddad8a5fc3e7,
 and its checks ran with the content of commit 2556ee7. The clean
 ``make signoff`` at commit 4ac6f9b rebuilt the same final DEF, and its
-clock insertion, scan chain and timing model comparison outputs equal
-those of the first pass line for line (run record "Three levels in one
-make signoff").
+clock insertion tables, timing model comparison tables and scan chain
+verdict equal those of the first pass, file paths aside (run record
+"Three levels in one make signoff").
 
 10.1 Pins by interface
 ----------------------
