@@ -123,6 +123,22 @@ Resets              clk      setup  -0.10  -0.06  -0.05  -0.13  -0.07  -0.03
 Resets              reg_clk  setup  -0.06  -0.03  -0.02  -0.08  +0.00  +0.00
 =================== ======== ====== ====== ====== ====== ====== ====== ======
 
+The sign-off runs of the clean call printed, for 1.0 and then 1.1::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  rebuilt      4 of 4 items passed, 27 s
+    PASS  parasitics   3 of 3 items passed, 212 s
+    PASS  slack        36 of 36 items passed, 219 s
+    PASS  clocks       16 of 16 items passed, 3655 s
+    SIGNOFF PASS palmas_rtr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+    PASS  rebuilt      4 of 4 items passed, 53 s
+    PASS  parasitics   3 of 3 items passed, 266 s
+    PASS  slack        36 of 36 items passed, 286 s
+    PASS  frozen       7 of 7 items passed, 332 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS palmas_rtr_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
 4 Not checked
 =============
 
