@@ -71,7 +71,9 @@ its flow ran (run record "Three levels in one make signoff"). The
 sign-off command ended ``SIGNOFF PASS`` at ``palmas_rtr_vc2`` with
 29 checks passed and nothing pending, as at ``palmas_rtr`` and
 ``palmas_rtr_eco1``, and the project's own checks of all three levels
-passed in the same call. The derivative's final DEF equals that of its
+passed in the same call. The release run on the same build then ended
+``SIGNOFF PASS`` under the release bars with the same figures (run
+record "Release 1.2 run"). The derivative's final DEF equals that of its
 first whole sign-off runs to the byte (MD5 21d77d5c), and so do its
 figures.
 
@@ -175,9 +177,15 @@ The following were run for this release.
   derivative and its macro-gap trials (run record "Congestion map of
   the derivative").
 
-The following were not run. The release run of 1.2, ``signoff run
-signoff/palmas_rtr_vc2.toml --release`` on the same build, has not been
-made yet. The timing models were not compared with flat timing inside
+* The release run, ``signoff run signoff/palmas_rtr_vc2.toml
+  --release`` as a run of its own on the same build at commit 02b5ada,
+  which ended ``SIGNOFF PASS`` under the release bars with 30 checks
+  passed and nothing pending, its record check finding the 18 figures
+  of ``runs/signoff.csv`` unchanged (run record "Release 1.2 run").
+
+The following were not run. Releases 1.0 and 1.1 had no release run
+with the seven-layer rules, only the recorded runs of the clean call.
+The timing models were not compared with flat timing inside
 a top, and the drop was checked with the centred bump array only.
 
 7 Known limits and open items

@@ -38,6 +38,7 @@ Run   Commit   VCS   Stage reached     WNS ps   TNS ns    Hold ps  Overflow  DRC
 19    4ac6f9b  3     clean, sign-off   +6.7     0         +3.4     0         0     88,602    12,885.8    20, 21
 20    4ac6f9b  3     ECO, sign-off     +9.3     0         +3.3     \-        0     90,665    13,100.7    20, 21
 21    4ac6f9b  2     clean, sign-off   +13.6    0         +5.2     0         0     78,762    11,242.4    21
+22    02b5ada  2     routed, release   +13.6    0         +5.2     0         0     78,762    11,242.4    22
 ===== ======== ===== ================= ======== ========= ======== ========= ===== ========= =========== ========
 
 Runs 2 to 4 used the clock-tree hooks in development at that commit's
@@ -73,7 +74,7 @@ Runs 19 to 21 are one clean ``make signoff`` of all three levels, with
 the seven-layer extraction rules at every level. Runs 19 and 20 are the
 released layouts of 1.0 and 1.1, rebuilt to the byte and signed off
 again with the corrected rules, and run 21 the derivative's frozen
-layout.
+layout. Run 22 is the release run of 1.2 on the same build.
 
 Record 19 draws the first global route of run 16's layout and of the
 two macro-gap trials as congestion maps. ``vc2_congestion.png`` is the

@@ -20,8 +20,13 @@ two VCs a port, laid out on its own outline, with its sources frozen at
 SIGNOFF_ARGS=--record` in a clean checkout of commit 4ac6f9b with an
 empty build folder, which ended `SIGNOFF PASS` at all three levels with
 `signoff/pending` empty and the project's own checks of every level
-passing (run record "Three levels in one make signoff"). The release
-run of 1.2 has not been made yet.
+passing (run record "Three levels in one make signoff"). The release run of
+1.2, `signoff run signoff/palmas_rtr_vc2.toml --release` on the same
+build at commit 02b5ada, then ended `SIGNOFF PASS` under the release
+bars (30 checks), its record check finding the 18 recorded figures
+unchanged (run record "Release 1.2 run"). Release 1.2 is commit
+02b5ada's sources and layout; the commits after it add documents and
+records only.
 
 | Target | Specification | Release 1.2 | Source |
 |---|---|---|---|
@@ -53,7 +58,7 @@ each and the run that signed it off.
 |---|---|---|---|---|
 | 1.0 | `palmas_rtr` | c4c5012 | released; signed off again with the seven-layer rules on the same layout: setup +6.7 ps, hold +3.4 ps | release run at c4c5012 (kit's rules); clean `make signoff` at 4ac6f9b |
 | 1.1 | `palmas_rtr_eco1` | d283948 | released; signed off again with the seven-layer rules on the same layout: setup +9.3 ps, hold +3.3 ps | release run at d283948 (kit's rules); clean `make signoff` at 4ac6f9b |
-| 1.2 | `palmas_rtr_vc2` | sources frozen at 870ecb7 | signed off, release run not yet made | clean `make signoff` at 4ac6f9b |
+| 1.2 | `palmas_rtr_vc2` | 02b5ada (sources frozen at 870ecb7) | released | clean `make signoff` at 4ac6f9b; release run at 02b5ada |
 
 The final DEFs and undated GDS digests of all three layouts rebuild to
 the byte (1.0 f3ada7c5 and 6b42513a, 1.1 0c357319 and 25308d79, 1.2
@@ -87,8 +92,9 @@ minutes.
 
 ## Open
 
-- The release run of 1.2, `signoff run signoff/palmas_rtr_vc2.toml
-  --release` on the build of the clean `make signoff`.
+- Releases 1.0 and 1.1 had their release runs with the kit's
+  ten-level rules; with the seven-layer rules they have the recorded
+  runs of the clean `make signoff`, not release runs.
 - Hold at FF is met by 5.2 ps in 1.2, 3.4 ps in 1.0 and 3.3 ps in 1.1,
   on grant inputs into buffer SRAM read enables.
 - The store index assertions cannot fail at two VCs (64-entry stores);
