@@ -115,7 +115,7 @@ minutes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command; `.ci/run` calls it and runs beside it release 1.1's function checks and the derivative's chain (`make vc2-ci`) |
+| `make ci` | The test command; `.ci/run` calls it and runs beside it release 1.1's function checks and the derivative's chain (`make vc2-ci`), after making sure that the disk holds the 20 GB that a run fills (`PALMAS_CI_DISK_GB` sets another bar) |
 | `make signoff` | Builds all three levels to GDS with their hand-off views, runs the whole sign-off of `palmas_rtr`, `palmas_rtr_eco1` and `palmas_rtr_vc2` one after another, and the project's own checks and timing model comparisons of every level beside them (`SIGNOFF_ARGS=--record` or `--release`, never both) |
 | `make flow-final`, `make handoff` | Release 1.0's flow to GDS, and its hand-off views |
 | `make eco-layout`, `make eco-views` | Release 1.1's ECO on 1.0's layout, and its views |
