@@ -133,3 +133,11 @@ setup +6.7 ps (``func``, SS), hold +3.4 ps (FF), power 128.4 mW,
 static drop 2.19% on the worst rail, ``clk`` insertion 307.2 ps at SS,
 and the timing models within 1.21 ps of flat timing with the top's
 derate. The final DEF and the GDS are those released.
+
+A release run with the copy followed, ``signoff run
+signoff/palmas_rtr.toml --release`` as a run of its own at commit
+55f0e11 on a build whose final DEF equals the released one (run record
+"Release runs of 1.0 and 1.1 with the seven-layer rules"). It ended
+``SIGNOFF PASS`` under the release bars with 30 checks passed and
+nothing pending, its record check finding the 18 recorded figures
+unchanged, with the figures above.

@@ -192,3 +192,11 @@ timing models within 1.21 ps of flat timing with the top's derate. The
 ECO still starts from 1.0's parasitics with the kit's file, as it was
 made, so that it rebuilds the released layout. The final DEF and the
 GDS are those released.
+
+A release run with the copy followed, ``signoff run
+signoff/palmas_rtr_eco1.toml --release`` as a run of its own at
+commit 55f0e11 on a build whose final DEF equals the released one (run
+record "Release runs of 1.0 and 1.1 with the seven-layer rules"). It
+ended ``SIGNOFF PASS`` under the release bars with 31 checks passed
+and nothing pending, ``frozen`` among them, its record check finding
+the 18 recorded figures unchanged, with the figures above.

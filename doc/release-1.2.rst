@@ -183,10 +183,15 @@ The following were run for this release.
   passed and nothing pending, its record check finding the 18 figures
   of ``runs/signoff.csv`` unchanged (run record "Release 1.2 run").
 
-The following were not run. Releases 1.0 and 1.1 had no release run
-with the seven-layer rules, only the recorded runs of the clean call.
-The timing models were not compared with flat timing inside
-a top, and the drop was checked with the centred bump array only.
+Releases 1.0 and 1.1 had no release run with the seven-layer rules
+when 1.2 was released. Their release runs with the copy followed at
+commit 55f0e11, on a build whose final DEFs equal the released ones,
+and ended ``SIGNOFF PASS`` under the release bars (run record "Release
+runs of 1.0 and 1.1 with the seven-layer rules").
+
+The following were not run. The timing models were not compared with
+flat timing inside a top, and the drop was checked with the centred
+bump array only.
 
 7 Known limits and open items
 =============================

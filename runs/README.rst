@@ -39,6 +39,8 @@ Run   Commit   VCS   Stage reached     WNS ps   TNS ns    Hold ps  Overflow  DRC
 20    4ac6f9b  3     ECO, sign-off     +9.3     0         +3.3     \-        0     90,665    13,100.7    20, 21
 21    4ac6f9b  2     clean, sign-off   +13.6    0         +5.2     0         0     78,762    11,242.4    21
 22    02b5ada  2     routed, release   +13.6    0         +5.2     0         0     78,762    11,242.4    22
+23    55f0e11  3     routed, release   +6.7     0         +3.4     0         0     88,602    12,885.8    23
+24    55f0e11  3     ECO, release      +9.3     0         +3.3     \-        0     90,665    13,100.7    23
 ===== ======== ===== ================= ======== ========= ======== ========= ===== ========= =========== ========
 
 Runs 2 to 4 used the clock-tree hooks in development at that commit's
@@ -75,6 +77,9 @@ the seven-layer extraction rules at every level. Runs 19 and 20 are the
 released layouts of 1.0 and 1.1, rebuilt to the byte and signed off
 again with the corrected rules, and run 21 the derivative's frozen
 layout. Run 22 is the release run of 1.2 on the same build.
+Runs 23 and 24 are the release runs of 1.0 and 1.1 with the
+seven-layer rules, in the working build folder, whose final DEFs equal
+the released ones.
 
 Record 19 draws the first global route of run 16's layout and of the
 two macro-gap trials as congestion maps. ``vc2_congestion.png`` is the
@@ -87,6 +92,9 @@ A CI rehearsal (``.ci/run`` in a clean checkout of b7e838a, with an
 empty ``HOME``), which adds the ECO level's synthesis, layout,
 equivalence, early, layout and function checks, passed in 58 minutes
 while a whole sign-off run shared the machine (record 14).
+The latest rehearsal, in a clean checkout of 55f0e11 with ``HOME``
+unset, which runs the derivative's chain as well, passed in 56 minutes
+beside the 1.0 release run (record 23).
 
 Records:
 
@@ -108,3 +116,8 @@ Records:
 16. Register port mutant
 17. Two-VC derivative, first full pass
 18. Register port at the pins
+19. Congestion map of the derivative
+20. Releases 1.0 and 1.1 with the seven-layer rules
+21. Three levels in one make signoff
+22. Release 1.2 run
+23. Release runs of 1.0 and 1.1 with the seven-layer rules

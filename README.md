@@ -56,15 +56,20 @@ each and the run that signed it off.
 
 | Revision | Level | Commit | State | Sign-off run |
 |---|---|---|---|---|
-| 1.0 | `palmas_rtr` | c4c5012 | released; signed off again with the seven-layer rules on the same layout: setup +6.7 ps, hold +3.4 ps | release run at c4c5012 (kit's rules); clean `make signoff` at 4ac6f9b |
-| 1.1 | `palmas_rtr_eco1` | d283948 | released; signed off again with the seven-layer rules on the same layout: setup +9.3 ps, hold +3.3 ps | release run at d283948 (kit's rules); clean `make signoff` at 4ac6f9b |
+| 1.0 | `palmas_rtr` | c4c5012 | released; signed off again with the seven-layer rules on the same layout: setup +6.7 ps, hold +3.4 ps | release run at c4c5012 (kit's rules); clean `make signoff` at 4ac6f9b; release run at 55f0e11 |
+| 1.1 | `palmas_rtr_eco1` | d283948 | released; signed off again with the seven-layer rules on the same layout: setup +9.3 ps, hold +3.3 ps | release run at d283948 (kit's rules); clean `make signoff` at 4ac6f9b; release run at 55f0e11 |
 | 1.2 | `palmas_rtr_vc2` | 02b5ada (sources frozen at 870ecb7) | released | clean `make signoff` at 4ac6f9b; release run at 02b5ada |
 
 The final DEFs and undated GDS digests of all three layouts rebuild to
 the byte (1.0 f3ada7c5 and 6b42513a, 1.1 0c357319 and 25308d79, 1.2
 21d77d5c and 12a73db6), and CI compares the final DEFs with their MD5.
-The CI rehearsal at 4ac6f9b, with an empty `HOME`, passed in 45
-minutes.
+Releases 1.0 and 1.1 also passed their release runs with the
+seven-layer rules at 55f0e11, on a build whose final DEFs equal the
+released ones (run record "Release runs of 1.0 and 1.1 with the
+seven-layer rules"). The CI rehearsal at 55f0e11, in a clean checkout
+with `HOME` unset, passed in 56 minutes beside the 1.0 release run;
+CI stops at its start when the disk holds less than the 20 GB that a
+run fills.
 
 ## Closed
 
@@ -92,9 +97,6 @@ minutes.
 
 ## Open
 
-- Releases 1.0 and 1.1 had their release runs with the kit's
-  ten-level rules; with the seven-layer rules they have the recorded
-  runs of the clean `make signoff`, not release runs.
 - Hold at FF is met by 5.2 ps in 1.2, 3.4 ps in 1.0 and 3.3 ps in 1.1,
   on grant inputs into buffer SRAM read enables.
 - The store index assertions cannot fail at two VCs (64-entry stores);
