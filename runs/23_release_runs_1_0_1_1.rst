@@ -119,6 +119,10 @@ unset, passed in 56 minutes beside the 1.0 release run. It printed
     PASS released layouts: palmas_rtr_vc2 build/vc2/flow/final/palmas_rtr_vc2.def MD5 21d77d5cf27a86929686ddad8a5fc3e7
     CI rc=0 after 3348 s
 
+A second rehearsal, in a clean clone of e84a8a3 (documents only since
+55f0e11) with ``HOME`` unset and alone on the machine, passed in 52
+minutes (``CI rc=0 after 3130 s``).
+
 5 Not run
 =========
 
