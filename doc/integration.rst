@@ -808,7 +808,11 @@ The known limits of the hand-off are the following.
   enables (section 4 gives their budgets).
   The block was not timed flat inside a top, so that margin is the
   only allowance for a top whose flat timing reads the block's hold
-  paths worse than the block's own sign-off.
+  paths worse than the block's own sign-off. The sign-off command's
+  closing notes give 4 to 6 ps by which flat timing inside a top read
+  another ASAP7 block's hold worse than the block alone, so a top
+  should time the grant inputs flat at FF before it relies on the
+  models' hold arcs.
 * Data registers, ``xb{p}_data`` among them, are not reset (section
   6).
 
@@ -1067,7 +1071,8 @@ and data registers apply to release 1.2 as well, with the following.
 * Hold at FF is met by 5.2 ps inside the block, on ``sa7_gnt_vc[0]``
   into the read enable of port 7's first buffer SRAM. The block was not
   timed flat inside a top, so this margin is the only allowance for a
-  top whose flat timing reads the block's hold paths worse.
+  top whose flat timing reads the block's hold paths worse; it lies
+  within the 4 to 6 ps of section 9.
 * The store index assertions (``a_tail_store_index`` and
   ``a_route_store_index``) cannot fail at ``VCS`` = 2, because every
   tail and route store has 64 entries and its 6-bit slot index cannot

@@ -98,7 +98,10 @@ run fills.
 ## Open
 
 - Hold at FF is met by 5.2 ps in 1.2, 3.4 ps in 1.0 and 3.3 ps in 1.1,
-  on grant inputs into buffer SRAM read enables.
+  on grant inputs into buffer SRAM read enables. The sign-off
+  command's closing notes give 4 to 6 ps by which flat timing inside a
+  top read another ASAP7 block's hold worse than the block alone; these
+  margins are no larger, and the block was not timed inside a top.
 - The store index assertions cannot fail at two VCs (64-entry stores);
   the laid-in store fault is caught by the bench's scoreboards.
 - The register port's mutant survivor `!csr_ack` stuck at 1 is answered
