@@ -145,6 +145,7 @@ set reg_clk_registers {}
 set srams {}
 set sram_instances {}
 set unclocked {}
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set macro [$master isBlock]
@@ -152,6 +153,14 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
+
+    # Spare flops are left out by name: their clock pins are tied low
+    # and on no tree, so they see no clock. The island check holds them
+    # to being tied and unclocked.
+    if {[string match spare_* $name]} {
+        incr spares
+        continue
+    }
     foreach pin [get_pins -of_objects [get_cells $name] -filter "is_clock==1"] {
         set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
         if {[llength $clocks] == 0} {
@@ -208,6 +217,9 @@ set groups [list registers [spread $registers] "SRAM clock pins" [spread $sram_p
 set register_mean [lindex [dict get $groups registers] 3]
 
 puts ""
+if {$spares} {
+    puts "$spares spare flops left out"
+}
 puts "clk at $corner, wires $wires"
 puts [format "%-16s %6s %9s %9s %9s %9s" Sinks Count Earliest Latest Mean Skew]
 dict for {group figures} $groups {

@@ -434,9 +434,17 @@ proc chain_loads {net} {
     return $found
 }
 
+# Spare flops are left out by name, since they lie on no chain; the
+# island check holds them to that.
 set scan_flops 0
+set spares 0
 foreach inst [$block getInsts] {
-    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+    } else {
         incr scan_flops
     }
 }
@@ -489,6 +497,9 @@ if {$on_chains != $scan_flops} {
     fault "$on_chains of $scan_flops scan flops lie on a chain"
 } else {
     pass "every one of $scan_flops scan flops on a chain"
+}
+if {$spares} {
+    puts "info  $spares spare flops left out of the scan count"
 }
 
 # ------------------------------------------------------------------

@@ -10,10 +10,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# --level eco1 runs the checks on the release 1.1 ECO layout, whose
-# floorplan check reads the final layout, and --level vc2 on the
-# derivative's layout; the make words that follow name the level's
-# layout and settings.
+# --level eco1 runs the checks on the release 1.1 ECO layout and
+# --level eco2 on the release 1.3 one, whose floorplan checks read the
+# final layout, and --level vc2 on the derivative's layout; the make
+# words that follow name the level's layout and settings.
 floorplan=floorplan-check
 level_checks=()
 if [ "${1:-}" = "--level" ]; then
@@ -21,6 +21,11 @@ if [ "${1:-}" = "--level" ]; then
         eco1)
             floorplan=eco-floorplan-check
             level_checks=("store_index_bad   store-index-bad") ;;
+        eco2)
+            floorplan=eco2-floorplan-check
+            level_checks=("store_index_bad   store-index-bad"
+                          "island_check      island-check"
+                          "island_check_bad  island-check-bad") ;;
         vc2) ;;
         *)
             echo "unknown level ${2:-}"; exit 1 ;;

@@ -175,11 +175,19 @@ proc source_port {net through_gates} {
 # Scan flops, clocks and scan enable
 # ------------------------------------------------------------------
 
+# Spare flops are left out by name: their clock, scan enable and scan
+# input are tied low and they lie on no chain. The island check holds
+# them to that.
 set scan_flops {}
+set spares 0
 set clock_faults 0
 set enable_faults 0
 foreach inst [$block getInsts] {
     if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [plain $inst]]} {
+        incr spares
         continue
     }
     lappend scan_flops $inst
@@ -282,6 +290,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set broken "passes through [plain $inst] ([[$inst getMaster] getName])"
             break
         }
+        if {[string match spare_* [plain $inst]]} {
+            set broken "passes through the spare flop [plain $inst]"
+            break
+        }
         if {[info exists chain_of($inst)]} {
             set broken "reaches [plain $inst] again, already on chain $chain_of($inst)"
             break
@@ -345,6 +357,9 @@ if {$off_chains} {
 
 set figures [format "%d chains, %d of %d scan flops on them, %d synchronizers, %d clock gates" \
                  [llength $table] $on_chains [llength $scan_flops] [llength $synchronizers] $gates]
+if {$spares} {
+    append figures ", $spares spare flops left out"
+}
 if {[llength $faults] || [llength $table] != $chain_count} {
     puts "FAIL scan chains: [llength $faults] faults, first: [lindex $faults 0]; $figures"
     exit 1
