@@ -213,3 +213,35 @@ define tools_eco_finish
 	$(call tools_flow_make,$(ECO_WORK),$(ECO_NETLIST)) $(call tools_flow_keep,$(ECO_WORK)) do-finish
 	$(call tools_flow_make,$(ECO_WORK),$(ECO_NETLIST)) $(call tools_flow_keep,$(ECO_WORK)) do-gds
 endef
+
+# ------------------------------------------------------------------
+# Release 1.3 layout ECO
+# ------------------------------------------------------------------
+
+# The edits and the route of the changed nets run in the flow's
+# settings, each as a stage of its own; fill, the final views and the
+# GDS follow as in the flow.
+define tools_eco2_edits
+	PALMAS_ECO2_START=$(CURDIR)/$(ECO2_START) \
+	PALMAS_ECO2_ISLANDS=$(CURDIR)/$(ECO2_ISLANDS) \
+	PALMAS_ECO2_HOLD_TARGET=$(ECO2_HOLD_TARGET) \
+	PALMAS_ECO2_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) \
+	PALMAS_ECO2_HOLD_WATCH=$(ECO2_HOLD_WATCH) \
+	PALMAS_ECO2_SETUP_WATCH=$(ECO2_SETUP_WATCH) \
+	PALMAS_ECO2_BUFFER_SETUP_MARGIN=$(ECO2_BUFFER_SETUP_MARGIN) \
+	PALMAS_ECO2_BUFFER_HOLD_ALLOWANCE=$(ECO2_BUFFER_HOLD_ALLOWANCE) \
+	    $(call tools_flow_make,$(ECO2_WORK),$(ECO_NETLIST)) $(call tools_flow_keep,$(ECO2_WORK)) \
+	    run RUN_SCRIPT=$(CURDIR)/eco/eco2_layout.tcl RUN_LOG_NAME_STEM=5_2_eco_edits
+endef
+
+define tools_eco2_route
+	$(call tools_flow_make,$(ECO2_WORK),$(ECO_NETLIST)) $(call tools_flow_keep,$(ECO2_WORK)) \
+	    run RUN_SCRIPT=$(CURDIR)/eco/eco2_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+endef
+
+define tools_eco2_finish
+	$(call tools_flow_make,$(ECO2_WORK),$(ECO_NETLIST)) $(call tools_flow_keep,$(ECO2_WORK)) \
+	    do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call tools_flow_make,$(ECO2_WORK),$(ECO_NETLIST)) $(call tools_flow_keep,$(ECO2_WORK)) do-finish
+	$(call tools_flow_make,$(ECO2_WORK),$(ECO_NETLIST)) $(call tools_flow_keep,$(ECO2_WORK)) do-gds
+endef
