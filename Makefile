@@ -12,7 +12,9 @@ CI_OUT         = build/ci
 include tools/tools.mk flow/flow.mk flow/checks.mk flow/tests.mk tools/sim.mk
 -include flow/handoff.mk tools/handoff.mk
 -include formal/model.mk
--include eco/eco.mk eco/store_index.mk checks/timing_models.mk
+-include eco/eco.mk eco/eco2.mk eco/store_index.mk checks/timing_models.mk
+-include eco/eco2_views.mk
+-include checks/islands.mk
 -include vc2/vc2.mk
 -include formal/csr_port.mk
 -include tests/csr_port/csr_port.mk
@@ -28,6 +30,9 @@ help:
 	@echo "make own-checks       project checks on the final layout"
 	@echo "make signoff          every level: layouts, hand-off views, whole sign-off runs and project checks"
 	@echo "make eco-layout       release 1.1: patched sources, synthesis and the ECO on the 1.0 layout"
+	@echo "make eco2-layout      release 1.3: spare islands and hold margin on the 1.1 layout"
+	@echo "make eco2-views       release 1.3 hand-off, with the LEF and Liberty copied into views/eco2/"
+	@echo "make eco2-picture     release 1.3 layout with the islands and hold cells marked"
 	@echo "make handoff          layout to GDS and the hand-off views in build/handoff"
 	@echo "make views            hand-off views, with the LEF and Liberty copied into views/"
 	@echo "make vc2-TARGET       a flow, check or hand-off target on the two-VC derivative (release 1.2)"
@@ -120,11 +125,11 @@ layout-digests-bad: flow-final
 # SIGNOFF_ARGS may add --record, to renew runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# The three levels are built first: release 1.0, then its ECO,
-# release 1.1, then the two-VC derivative, release 1.2. The project
-# checks of every level read only the built layouts, so they run beside
-# the first sign-off run; the sign-off runs follow one another, 1.0
-# first, since each needs most of the memory.
+# The four levels are built first: release 1.0, then its ECO, release
+# 1.1, the two-VC derivative, release 1.2, and the ECO on 1.1, release
+# 1.3. The project checks of every level read only the built layouts,
+# so they run beside the first sign-off run; the sign-off runs follow
+# one another, 1.0 first, since each needs most of the memory.
 OWN_CHECKS_LOG = build/own_checks.log
 
 signoff: flow-final $(SRAM_VIEW_FILES)
@@ -132,16 +137,21 @@ signoff: flow-final $(SRAM_VIEW_FILES)
 	$(MAKE) --no-print-directory eco-handoff-views
 	$(MAKE) --no-print-directory eco-frozen-check
 	$(MAKE) --no-print-directory vc2-handoff
+	$(MAKE) --no-print-directory eco2-handoff-views
+	$(MAKE) --no-print-directory eco2-frozen-check
 	status=0; \
 	$(MAKE) --no-print-directory layout-digests layout-digests-bad || status=1; \
 	( checks/run_own_checks.sh; first=$$?; checks/run_own_checks.sh --level eco1 $(ECO_CHECKS); second=$$?; \
 	  $(MAKE) --no-print-directory vc2-own-checks; third=$$?; \
+	  $(MAKE) --no-print-directory eco2-own-checks; fourth=$$?; \
 	  $(MAKE) --no-print-directory timing-model-compare timing-model-compare-bad; models=$$?; \
 	  $(MAKE) --no-print-directory timing-model-compare HANDOFF_DIR=$(ECO_HANDOFF_DIR) CHECK_DIR=$(ECO_BUILD)/checks SIGNOFF_CONFIG=$(ECO_CONFIG); eco_models=$$?; \
+	  $(MAKE) --no-print-directory eco2-timing-model-compare; eco2_models=$$?; \
 	  $(MAKE) --no-print-directory vc2-timing-model-compare; \
-	  exit $$(( first | second | third | models | eco_models | $$? )) ) > $(OWN_CHECKS_LOG) 2>&1 & own_checks=$$!; \
+	  exit $$(( first | second | third | fourth | models | eco_models | eco2_models | $$? )) ) > $(OWN_CHECKS_LOG) 2>&1 & own_checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/palmas_rtr_eco2.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(VC2_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own_checks || status=1; \
 	grep -E "^(=== project checks|PASS     |PENDING  |FAIL     |PASS timing models|FAIL timing models|PASS timing model comparison)" $(OWN_CHECKS_LOG); \
@@ -152,7 +162,10 @@ signoff: flow-final $(SRAM_VIEW_FILES)
 # ------------------------------------------------------------------
 
 # The function checks of release 1.1 need only its sources, so CI runs
-# them beside these (.ci/run).
+# them beside these (.ci/run). Release 1.3 has 1.1's function, and its
+# chain starts from 1.1's layout.
 ci: model-test csr-port-mutant-proof csr-port-mutant-proof-bad csr-port-pins csr-port-pins-bad congestion-picture-bad signoff-function flow-place flow-timing signoff-early flow-final equivalence track-report \
-    signoff-layout own-checks eco-layout eco-equivalence eco-signoff-early eco-signoff-layout layout-digests-bad
+    signoff-layout own-checks eco-layout eco-equivalence eco-signoff-early eco-signoff-layout \
+    eco2-layout eco2-equivalence eco2-signoff-early eco2-signoff-layout eco2-frozen-check island-check island-check-bad \
+    layout-digests-bad
 	$(MAKE) --no-print-directory layout-digests LAYOUT_LEVELS="palmas_rtr palmas_rtr_eco1"

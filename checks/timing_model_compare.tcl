@@ -29,6 +29,16 @@ if {$side ni {flat model} || $corner ni {SS TT FF} || $mode ni {func shift}} {
     give_up "side $side, corner $corner, mode $mode not known"
 }
 
+# PALMAS_MODEL_MODE is the mode that the model was written in, func
+# unless given. A shift-mode model is compared in shift only.
+set model_mode func
+if {[info exists ::env(PALMAS_MODEL_MODE)] && $::env(PALMAS_MODEL_MODE) ne ""} {
+    set model_mode $::env(PALMAS_MODEL_MODE)
+}
+if {$model_mode ni [list func $mode]} {
+    give_up "a $model_mode model is not compared in $mode"
+}
+
 # With ramp, the default, each input pin gets an ideal edge with the
 # slew that the specification's driver gives it into the model's pin
 # capacitance, as the model was written. With driver, both sides keep
@@ -332,11 +342,12 @@ close $channel
 # Pairing
 # ------------------------------------------------------------------
 
-# The model is written from the functional constraints, so a port that
-# they hold constant has no arc in it. Shift times such ports (scan_en),
-# and the top must time them on the netlist.
+# A functional model has no arc for a port that the functional
+# constraints hold constant. Shift times such ports (scan_en), and a top
+# with only functional models must time them on the netlist. A shift
+# model must have them.
 set func_constants {}
-if {$mode eq "shift"} {
+if {$mode eq "shift" && $model_mode eq "func"} {
     require {PALMAS_FUNC_SDC}
     if {![file readable $::env(PALMAS_FUNC_SDC)]} {
         give_up "functional constraints $::env(PALMAS_FUNC_SDC) cannot be read"
@@ -452,8 +463,12 @@ foreach difference $differences {
     dict lappend rows [list [interface $port] $clock $check] $difference
 }
 
+set model_words ""
+if {$model_mode ne "func"} {
+    set model_words ", $model_mode model"
+}
 puts ""
-puts "Timing models against the routed block, $mode at $corner, $stimulus stimulus"
+puts "Timing models against the routed block, $mode at $corner, $stimulus stimulus$model_words"
 puts "Model minus flat in ps. Setup, hold and late below 0, and early above 0, are optimistic for the top."
 puts [format "%-17s %-8s %-6s %6s %17s %17s  %s" Interface Clock Arc Count "As written" "With derate" \
           "Worst with derate"]

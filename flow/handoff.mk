@@ -20,7 +20,8 @@ HANDOFF_DEF              = $(HANDOFF_DIR)/$(DESIGN_TOP).def
 HANDOFF_GDS              = $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 HANDOFF_LEF              = $(HANDOFF_DIR)/$(DESIGN_TOP).lef
 HANDOFF_CORNERS          = SS TT FF
-HANDOFF_LIBS             = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_LIBS             = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+                           $(HANDOFF_MODE_LIBS)
 HANDOFF_SPEFS            = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef)
 HANDOFF_SDCS             = $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
 HANDOFF_NETLIST          = $(HANDOFF_DIR)/$(DESIGN_TOP).v
@@ -30,10 +31,18 @@ HANDOFF_PINS             = $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.txt
 HANDOFF_TRACKS           = $(HANDOFF_DIR)/$(DESIGN_TOP)_tracks.txt
 HANDOFF_CHECKS           = $(HANDOFF_DIR)/checks.txt
 
+# Timing models are written for the functional mode, and for shift
+# too where HANDOFF_MODEL_MODES names it (palmas_rtr_shift_SS.lib).
+HANDOFF_MODEL_MODES ?= func
+HANDOFF_OTHER_MODES  = $(filter-out func,$(HANDOFF_MODEL_MODES))
+HANDOFF_MODE_LIBS    = $(foreach mode,$(HANDOFF_OTHER_MODES),\
+                           $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
+
 # Each check leaves its verdict lines here.
 HANDOFF_VERDICTS = $(addprefix $(HANDOFF_LOGS)/,top_layer.txt abstract.txt timing_models.txt \
                        constraints_func.txt constraints_shift.txt netlists.txt technology.txt \
-                       pin_order.txt pin_order_bad.txt tracks.txt)
+                       pin_order.txt pin_order_bad.txt tracks.txt) \
+                   $(foreach mode,$(HANDOFF_OTHER_MODES),$(HANDOFF_LOGS)/timing_models_$(mode).txt)
 
 HANDOFF_KIT = flow/handoff/kit.tcl
 
@@ -166,11 +175,29 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/$(DESIGN_TOP)_
 	    { tail -3 $(HANDOFF_LOGS)/timing_model_$*.log; exit 1; }
 	mv $(HANDOFF_STAGE)/$(notdir $@) $@
 
+# Shift-mode models, a session a corner as the functional ones, from
+# the hand-off's shift constraints
+$(HANDOFF_DIR)/$(DESIGN_TOP)_shift_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc \
+                                       flow/handoff/timing_model.tcl $(HANDOFF_KIT)
+	$(call tools_handoff_run,flow/handoff/timing_model.tcl,$(HANDOFF_LOGS)/timing_model_shift_$*.log,\
+	    PALMAS_PLATFORM=$(PLATFORM_7M) PALMAS_DB=$(HANDOFF_ODB) PALMAS_CORNER=$* PALMAS_MODE=shift \
+	    PALMAS_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$*.spef PALMAS_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc \
+	    PALMAS_LIBERTY=$(HANDOFF_STAGE)/$(notdir $@)) || \
+	    { tail -3 $(HANDOFF_LOGS)/timing_model_shift_$*.log; exit 1; }
+	mv $(HANDOFF_STAGE)/$(notdir $@) $@
+
 $(HANDOFF_LOGS)/timing_models.txt: $(HANDOFF_LIBS) $(HANDOFF_LEF) flow/handoff/liberty_check.tcl
 	PALMAS_LIBERTY_DIR=$(HANDOFF_DIR) PALMAS_LEF=$(HANDOFF_LEF) PALMAS_WORK=$(HANDOFF_STAGE) \
 	    $(HANDOFF_TOOL) flow/handoff/liberty_check.tcl > $(HANDOFF_LOGS)/timing_models.log 2>&1; \
 	    status=$$?; grep -E "^      (SS|TT|FF): " $(HANDOFF_LOGS)/timing_models.log; \
 	    grep -E "^(PASS|FAIL) " $(HANDOFF_LOGS)/timing_models.log | tail -1 > $@.new; \
+	    test $$status -eq 0 && grep -q "^PASS " $@.new && mv $@.new $@
+
+$(HANDOFF_LOGS)/timing_models_%.txt: $(HANDOFF_LIBS) $(HANDOFF_LEF) flow/handoff/liberty_check.tcl
+	PALMAS_LIBERTY_DIR=$(HANDOFF_DIR) PALMAS_LEF=$(HANDOFF_LEF) PALMAS_WORK=$(HANDOFF_STAGE) PALMAS_MODE=$* \
+	    $(HANDOFF_TOOL) flow/handoff/liberty_check.tcl > $(HANDOFF_LOGS)/timing_models_$*.log 2>&1; \
+	    status=$$?; grep -E "^      (SS|TT|FF): " $(HANDOFF_LOGS)/timing_models_$*.log; \
+	    grep -E "^(PASS|FAIL) " $(HANDOFF_LOGS)/timing_models_$*.log | tail -1 > $@.new; \
 	    test $$status -eq 0 && grep -q "^PASS " $@.new && mv $@.new $@
 
 # ------------------------------------------------------------------

@@ -3,8 +3,15 @@
 # Timing models read, complete and ordered by corner
 # ------------------------------------------------------------------
 
+# PALMAS_MODE=shift checks the shift-mode models instead.
+set mode func
+if {[info exists ::env(PALMAS_MODE)] && $::env(PALMAS_MODE) ne ""} {
+    set mode $::env(PALMAS_MODE)
+}
+set label [expr {$mode eq "func" ? "timing models" : "timing models $mode"}]
+
 proc give_up {text} {
-    puts "FAIL timing models: $text"
+    puts "FAIL $::label: $text"
     exit 1
 }
 
@@ -20,6 +27,7 @@ set handoff_top palmas_rtr
 if {[info exists ::env(PALMAS_TOP)] && $::env(PALMAS_TOP) ne ""} {
     set handoff_top $::env(PALMAS_TOP)
 }
+set model_name [expr {$mode eq "func" ? $handoff_top : "${handoff_top}_$mode"}]
 
 # Signal pins of the abstract, which the models must match
 set channel [open $::env(PALMAS_LEF) r]
@@ -41,7 +49,7 @@ if {![llength $ports]} {
 define_corners {*}$corners
 set arcs {}
 foreach corner $corners {
-    set path [file join $::env(PALMAS_LIBERTY_DIR) ${::handoff_top}_$corner.lib]
+    set path [file join $::env(PALMAS_LIBERTY_DIR) ${model_name}_$corner.lib]
     if {![file exists $path]} {
         give_up "no model at $path"
     }
@@ -51,7 +59,7 @@ foreach corner $corners {
     dict set arcs $corner [regexp -all {\mtiming\s*\(\s*\)} $text]
     set pins [regexp -all {\mpin\s*\(} $text]
     if {$pins != [llength $ports]} {
-        give_up "${::handoff_top}_$corner has $pins pins, the abstract [llength $ports]"
+        give_up "${model_name}_$corner has $pins pins, the abstract [llength $ports]"
     }
     if {[catch {read_liberty -corner $corner $path} message]} {
         give_up "$path could not be read: $message"
@@ -118,4 +126,4 @@ set ff [dict get $output FF]
 if {!($ss > $tt && $tt > $ff)} {
     give_up "clock to output is not slowest at SS and fastest at FF ($ss, $tt, $ff ps)"
 }
-puts "PASS timing models: [llength $ports] pins and [dict get $arcs SS] arcs at each corner, clock to output falls from SS to FF"
+puts "PASS $label: [llength $ports] pins and [dict get $arcs SS] arcs at each corner, clock to output falls from SS to FF"

@@ -7,6 +7,16 @@ source [file join [file dirname [info script]] kit.tcl]
 handoff_require {PALMAS_PLATFORM PALMAS_DB PALMAS_CORNER PALMAS_SPEF PALMAS_SDC PALMAS_LIBERTY}
 set corner $::env(PALMAS_CORNER)
 
+# PALMAS_MODE names the mode of the SDC, func unless given.
+set mode func
+if {[info exists ::env(PALMAS_MODE)] && $::env(PALMAS_MODE) ne ""} {
+    set mode $::env(PALMAS_MODE)
+}
+if {$mode ni {func shift}} {
+    utl::error FLW 993 "mode $mode is neither func nor shift"
+}
+set mode_name [dict get {func functional shift shift} $mode]
+
 # ------------------------------------------------------------------
 # Design at the corner
 # ------------------------------------------------------------------
@@ -51,11 +61,11 @@ regsub -line {^/\* generated-by:.*\*/\n} $body {} body
 set channel [open $::env(PALMAS_LIBERTY) w]
 puts $channel "/* ------------------------------------------------------------------"
 puts $channel "   $name"
-puts $channel "   Timing model of $::handoff_top, functional mode, $corner (generated)"
+puts $channel "   Timing model of $::handoff_top, $mode_name mode, $corner (generated)"
 puts $channel "   ------------------------------------------------------------------"
 puts $channel ""
 puts $channel "   Written by make handoff (flow/handoff/timing_model.tcl) from the"
-puts $channel "   routed database, its SPEF at $corner and the functional SDC of the"
+puts $channel "   routed database, its SPEF at $corner and the $mode_name SDC of the"
 puts $channel "   hand-off without its driving cells. Setup and hold arcs include"
 puts $channel "   the block's own on-chip variation derate; clock-to-output arcs"
 puts $channel "   carry none, so the top's own derates apply to them. */"

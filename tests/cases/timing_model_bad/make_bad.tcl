@@ -3,15 +3,18 @@
 # Timing model copy with one hold arc made optimistic
 # ------------------------------------------------------------------
 
-# tclsh make_bad.tcl MODEL COPY. The hold requirement of sa3_gnt
-# against clk is lowered by 25 ps in every table entry, so a top would
-# read the grant's hold 25 ps better than the block gives it.
-if {$argc != 2} {
-    puts stderr "usage: tclsh make_bad.tcl MODEL COPY"
+# tclsh make_bad.tcl MODEL COPY [PIN]. The first hold requirement of
+# PIN (sa3_gnt unless given) is lowered by 25 ps in every table entry,
+# so a top would read that input's hold 25 ps better than the block
+# gives it.
+if {$argc < 2 || $argc > 3} {
+    puts stderr "usage: tclsh make_bad.tcl MODEL COPY \[PIN\]"
     exit 2
 }
-lassign $argv source copy
-set pin      sa3_gnt
+lassign $argv source copy pin
+if {$pin eq ""} {
+    set pin sa3_gnt
+}
 set shift_ps 25.0
 
 set channel [open $source r]

@@ -1,0 +1,204 @@
+# ------------------------------------------------------------------
+# palmas_rtr_eco2.toml
+# Sign-off configuration of the release 1.3 ECO level
+# ------------------------------------------------------------------
+
+include = ["signoff/palmas_rtr_eco2.limits.toml", "signoff/palmas_rtr.sources.toml",
+           "signoff/palmas_rtr_eco2.frozen.toml"]
+design  = "eco/palmas_rtr_eco1.json"
+
+patience = 3
+
+[vars]
+eco1       = "build/eco1"
+eco2       = "build/eco2"
+sram_views = "build/sram_views"
+rules      = "build/flow/platform/asap7_7m/rcx_patterns.rules"
+
+# The function is release 1.1's, so its synthesized netlist stands.
+[files]
+synth = "$eco1/synth/palmas_rtr.v"
+def   = "$eco2/final/palmas_rtr.def"
+gds   = "$eco2/final/palmas_rtr.gds"
+
+# ------------------------------------------------------------------
+# ECO bounds
+# ------------------------------------------------------------------
+
+# The frozen table, with the spare islands and any cell moved for a
+# larger size, is generated into palmas_rtr_eco2.frozen.toml.
+
+# Every hold check of both modes at every corner, with the 8 ps hold
+# uncertainty, is given at least 6 ps, the most by which flat timing in
+# a top has read a block's hold worse than the block alone.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
+
+# 62 islands of 14 cells are 868 cells; the rest is hold buffers.
+[[goal]]
+figure = "cells_added"
+max    = 900
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+# Vt swaps on the hold and setup paths count as resizes.
+[[goal]]
+figure = "cells_resized"
+max    = 60
+
+# Spares go on sites freed by the fill and swaps keep their footprint.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# The 62 tie nets, the hold buffers' nets and the neighbours that the
+# router takes up
+[[goal]]
+figure = "nets_rerouted"
+max    = 200
+
+# ------------------------------------------------------------------
+# Seven-layer technology built from the kit's platform
+# ------------------------------------------------------------------
+
+[platform]
+lef = [
+    "build/flow/platform/asap7_7m/lef/asap7_tech_1x_201209.lef",
+    "build/flow/platform/asap7_7m/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "build/flow/platform/asap7_7m/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "build/flow/platform/asap7_7m/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+# ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+
+# Parasitics are extracted with the seven-layer platform's copy of the
+# kit's rules, at sign-off, in the hand-off and in the project checks.
+[[corner]]
+name = "SS"
+role = "slow"
+rcx  = "$rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx  = "$rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx  = "$rules"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/palmas_rtr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/palmas_rtr_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+lib   = "$sram_views/fakeregfile_128x64.lib"
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+lib   = "$sram_views/fakeram7_256x32.lib"
+
+# ------------------------------------------------------------------
+# Scan inserted after synthesis
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------
+# Inputs that no logic reads
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are word addressed"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "reg_rst_n"]
+reason = "asynchronous reset pins, each synchronized by two flops into both domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr_port.request"]
+reason = "request level of the four-phase register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.acknowledge", "u_csr.irq"]
+reason = "acknowledge level of the register handshake, and the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_port.request_we", "u_csr_port.request_addr", "u_csr_port.request_wdata"]
+reason = "held by the register side from before the request rises until the handshake closes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.response_rdata", "u_csr.response_err"]
+reason = "held by the core side from before the acknowledge rises until the request falls"
+
+# ------------------------------------------------------------------
+# Port budgets the specification leaves open
+# ------------------------------------------------------------------
+
+# Nothing samples the scan pins in the functional mode, so they take a
+# tenth of the period outside. The tester holds the functional pins in
+# shift and gives them half the shift period, as the scan pins, and
+# moves scan_en between shift and capture with the same budget.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name       = ["lnk*", "sa*", "xb*", "csr_*", "scan_en"]
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# ------------------------------------------------------------------
+# Hand-off views committed in views/eco2/
+# ------------------------------------------------------------------
+
+# make eco2-views builds them in build/eco2/handoff and copies them
+# into views/eco2/, apart from the other levels' views. The Liberty
+# files hold the models of both modes.
+[[rebuilt]]
+committed = "views/eco2/palmas_rtr.lef"
+built     = "build/eco2/handoff/palmas_rtr.lef"
+
+[[rebuilt]]
+committed = "views/eco2/palmas_rtr_*.lib"
+built     = "build/eco2/handoff/palmas_rtr_*.lib"
