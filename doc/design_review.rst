@@ -206,3 +206,63 @@ P5   ``!acknowledge_sync`` stuck at 1 in the       Serious  A register port benc
      were off.                                              settings and checks every response and the    on the mutation with the assertions off.
                                                             cycle counts of the interface specification.
 ==== ============================================= ======== ============================================= ==============================================
+
+5 Release 1.3 hold margin and spare cells
+=========================================
+
+The plan of release 1.3 (specification, section 13) was reviewed in
+the same way before its scripts were written, for faults in ordinary
+operation, at the limits and against the budgets of the new section.
+Rows H1 to H3 are its serious findings and H4 to H6 its minor ones.
+Each is listed with its fix and cover in the following table. The run
+record "Release 1.3 ECO rounds" gives the runs that cover them.
+
+==== ============================================= ======== ============================================= ==============================================
+Row  Failing case                                  Severity Fix                                           Cover
+==== ============================================= ======== ============================================= ==============================================
+H1   A grant-to-SRAM pin with +3.3 ps of hold at   Serious  The specification works out each pin class's  The run record's table of setup at SS and hold
+     FF and +9.3 ps of setup at SS needs at least           window from the kit's steps and release 1.1's at FF for each grant-to-SRAM pin class before
+     2.8 ps more delay at FF and allows at most             slacks (specification, section 13). Each      and after, and sign-off's ``hold_slack_ns``
+     8.9 ps more at SS. A new ``BUFx2`` and every           pin's slack is predicted from sign-off's      goal of ``palmas_rtr_eco2`` (at least 6 ps)
+     single Vt swap miss that window, and the               slack of release 1.1 plus the change of the   with setup met at every corner.
+     draft's 1.5 to 2 ps at SS for each ps at FF            ECO's own timing. Vt steps on the hold path
+     does not hold for a swap (about 2.9). In               come first, nearest the pin, each kept only
+     release 1.1 the case arises on shared nets,            while every watched pin keeps 6.8 ps of hold
+     such as port 7's read enables.                         and 6 ps of setup; a buffer at the pin
+                                                            follows where they fall short, and further
+                                                            steps on the shared path win back the hold
+                                                            that its siblings lose.
+H2   Destroying the changed nets' wires and        Serious  Planned: only the changed nets are routed, in For each ECO round, the run record gives the
+     routing all 90,665 cells in detail lets the            a scratch session that holds every unchanged  slack that the prediction chose and the slack
+     router move neighbouring nets and the clock            net's wiring as special wiring, and their     that sign-off read, and the count of nets
+     trunks, which shifts slack by several ps,              wiring is spliced into the patched DEF.       whose wiring changed (sign-off's
+     more than the 2.7 ps being bought. The                 Tried, it did not work with this router       ``nets_rerouted``, within its goal).
+     estimate and sign-off then disagree, and each          (95,977 violations on the special copies, 118
+     retry drifts again.                                    real ones after the splice), so the router's
+                                                            own mode is used, which keeps routed wires
+                                                            and moves only those in its way; the route
+                                                            stage lists every net that moved. Each round
+                                                            is judged by sign-off's extraction of its
+                                                            routed result.
+H3   58 islands hold 116 spare scan flops with     Serious  The project's scripts leave out ``spare_*``   The island check, seen failing on a layout
+     clock, scan enable and scan input tied low.            by name, with the reason written in each. The with one island removed, the scan and clock
+     The insertion delay and skew script finds no           island check holds the spare flops to being   insertion checks passing at
+     arrival at them, the scan check fails because          tied, unclocked and on no chain instead. The  ``palmas_rtr_eco2``, and sign-off's
+     not every flop is on a chain, and CI's                 unconstrained-endpoint check is the sign-off  ``constrained`` check of the level.
+     unconstrained endpoint check sees their data           command's own and cannot be changed; it
+     pins.                                                  passed with the spare flops in place, whose
+                                                            clock pins are held at a constant.
+H4   "No cell moved" with every cell locked        Minor    Vt swaps keep their footprint and pin shapes. Sign-off ``frozen`` of ``palmas_rtr_eco2``
+     contradicts resizing a hold cell to a size             A cell moved for a larger size is listed      (placement and logic), with its
+     that needs another site.                               among the frozen exceptions with its reason   ``cells_resized`` and ``cells_moved`` figures
+                                                            and counted against the ``cells_moved`` goal. in the run record.
+H5   The leaf buffer nearest a spare flop can be   Minor    The island list names, for each spare flop,   The island list of the hand-off views under
+     on ``reg_clk`` or behind a clock gate, so a            the nearest ungated leaf of ``clk`` and of    ``views/eco2/``, written from the final
+     later fix could clock the flop from the wrong          ``reg_clk``, with its insertion delay and     layout.
+     domain or a gated branch.                              free load.
+H6   CI time with a third ECO chain was estimated  Minor    The specification states the project's own    The time of a clean-checkout CI rehearsal with
+     from another design's figures at about 140             rehearsals (52 to 56 minutes with three       the new chain, in the run record.
+     minutes, above the 120-minute bound.                   chains) and the bound, and the new ECO
+                                                            extends the 1.1 chain through its detailed
+                                                            route.
+==== ============================================= ======== ============================================= ==============================================

@@ -501,3 +501,310 @@ specification's limits hold it at 38,450 um2 at most. A later change
 needs a reason from a report, a review finding or a failing test, goes
 into the derivative's patch folder as a patch of its own, and is listed
 here with that reason. None has been made.
+
+13 Release 1.3: hold margin and spare cells
+===========================================
+
+13.1 Scope
+----------
+
+Release 1.3 is a physical ECO on the routed layout of release 1.1,
+signed off as the level ``palmas_rtr_eco2`` under the limits of
+``palmas_rtr``. The patched sources, netlist and benches of release 1.1
+are used unchanged, and ``ID`` reads as in release 1.1. The ECO adds
+hold margin on the grant paths into the buffer SRAMs and places spare
+cells for later fixes in metal and via layers only, so that the layout
+can serve as the chip's base layers.
+
+Release 1.1's figures below are read per endpoint from its release run
+with the seven-layer rules (run record "Release runs of 1.0 and 1.1
+with the seven-layer rules"). The SRAMs have typical views only and
+are timed with twice the derate and with checks 10% longer (50 ps taken
+as 55 ps), so every slack at an SRAM pin is an estimate.
+
+13.2 Hold target
+----------------
+
+Every hold check of both modes at every corner must have at least 6 ps
+of slack, with the 8 ps of hold uncertainty of section 3.1 still
+applied, and setup must be met at every corner. The sign-off command's
+closing notes report that flat timing in a top read the hold paths of
+another ASAP7 block 4 to 6 ps worse than that block alone. This block
+has not been timed inside a top, so it keeps that margin itself. The
+margin is never bought with a smaller uncertainty, a changed port
+budget or a changed SRAM derate.
+
+In release 1.1 the worst hold is +26.1 ps at SS, +16.4 ps at TT and
++3.3 ps at FF, and the worst setup +9.3 ps at SS. At FF 14 endpoints
+lie below 6.0 ps, 25 below 7.5 ps and 65 below 10 ps, with the same
+slack in both modes, so one set of changes serves both. Of the 65, 62
+are read pins of buffer SRAMs and the other three have 8.5 ps or more.
+
+13.3 Grant-to-SRAM pins
+-----------------------
+
+A grant selects the read address and read enable of its port's four
+buffer SRAMs (``fakeregfile_128x64``) in the cycle it arrives (section
+4.3), so these pins see the grant inputs both early at FF and late at
+SS. They form the two classes given in the following table.
+
+================= ===== =========== =========== ========== ===============
+Pin class         Pins  Worst hold  Worst setup Pins below Their own setup
+                        at FF (ps)  at SS (ps)  6 ps at FF at SS (ps)
+================= ===== =========== =========== ========== ===============
+``raddr_in[6:0]`` 224   +3.3        +9.3        11         +20.2 to +46.2
+``ren_in``        32    +3.5        +9.3        3          +19.8 to +45.8
+================= ===== =========== =========== ========== ===============
+
+The worst setup of each class belongs to other pins (read address bit 4
+of port 3's third SRAM, read enable of port 2's first), which have 14.2
+and 17.8 ps of hold at FF, so no pin is short of hold and tight in
+setup at once. No other SRAM pin is driven from a grant. The route
+table SRAMs (``fakeram7_256x32``) take their inputs from the input
+register and the coordinate engine, and they and the buffer SRAMs'
+write pins have 11.6 ps of hold or more.
+
+13.4 Steps of the kit
+---------------------
+
+With 5% OCV a delay added to a path gains 0.95 of its FF delay in hold
+and costs 1.05 of its SS delay in setup. The following table gives the
+steps of the kit's ``BUFx2`` from the NLDM tables of the three threshold
+voltages (mean of rise and fall, 12.5 ps of input slew), at 1.5 fF and
+at 5 fF, the input capacitance of an SRAM read pin. Over input slews of
+10 to 15 ps the delays move by less than 10%.
+
+================== ============= ============= ======= ======= ========
+Step               Delay at FF   Delay at SS   Hold    Setup   Setup
+                   1.5 / 5 fF    1.5 / 5 fF    gained  lost    lost per
+                   (ps)          (ps)          at 5 fF at 5 fF ps held
+================== ============= ============= ======= ======= ========
+New BUFx2, SLVT    11.4 / 15.3   18.6 / 26.1   14.6    27.5    1.9
+New BUFx2, LVT     13.0 / 17.4   22.4 / 31.4   16.5    32.9    2.0
+New BUFx2, RVT     15.5 / 20.6   28.9 / 40.1   19.6    42.1    2.1
+Swap SLVT to LVT   1.6 / 2.1     3.8 / 5.2     2.0     5.5     2.8
+Swap SLVT to RVT   4.1 / 5.3     10.3 / 14.0   5.0     14.7    2.9
+Swap LVT to RVT    2.5 / 3.2     6.5 / 8.8     3.0     9.2     3.0
+================== ============= ============= ======= ======= ========
+
+A swap keeps the footprint and pin shapes (the kit's threshold voltages
+differ only in implant layers) and costs the most setup for each ps of
+hold, but in small steps. The fastest new buffer adds far more hold
+than a pin needs. Input slews at SS exceed 12.5 ps, so the setup costs
+above are the least to expect.
+
+13.5 Windows and order of changes
+---------------------------------
+
+A pin needs (6.0 - hold) / 0.95 of added delay at FF, and its own setup
+allows setup / 1.05 at SS. Of the pins below 6 ps, a read address needs
+up to 2.9 ps at FF and allows 19.3 to 44.0 ps at SS, and a read enable
+needs 1.2 to 2.7 ps and allows 18.8 to 43.7 ps. A swap of a pin's own
+SLVT driver to LVT thus suffices above about 4 ps of hold, and to RVT
+for every such pin. A new SLVT buffer fits only where the setup exceeds
+27.5 ps with room for the estimate's error, which leaves out the pins
+at 19.8 and 20.2 ps.
+
+The ECO's own timing reads sign-off's extraction of release 1.1 for
+every net that it does not change, but it times both corners in one
+session and takes another reference register for the port budgets, so
+its hold differs from sign-off's by up to 1.3 ps a pin. That is as much
+as the margin being bought. The ECO therefore predicts each pin's slack
+as sign-off's slack of release 1.1 plus the change of its own slack,
+on every endpoint with less than 12 ps of hold at FF (156) or 25 ps of
+setup at SS (174), and on every hold-watched pin for setup too. Changes
+are chosen on that prediction in the following order.
+
+#. A cell on the short pin's hold path takes the next slower threshold
+   voltage, starting from the pin and working back to the path's start
+   (the pin's own driver first, such as the ``BUFx2`` cells
+   ``sram_hold_*`` of release 1.0's route ECO). A step is kept only if
+   the pin gains hold and no watched pin falls below 6.8 ps of hold or
+   6 ps of setup, or further below where it already was. The steps
+   repeat until the pin reaches 6.8 ps or no cell can step.
+#. Where the steps fall short, a new ``BUFx2`` (SLVT, then LVT, then
+   RVT) drives the short pin alone, standing at the pin, and the
+   smallest that reaches 6.8 ps is kept if its own pin keeps 4 ps of
+   setup. Moving the pin's load behind the buffer speeds the shared
+   driver, and so its siblings, which may lose up to 6 ps of hold here.
+#. The steps of item 1 then run again, and win that hold back on the
+   shared path, whose setup the lighter load has raised. Items 1 to 3
+   repeat up to three times.
+
+The drivers of the 14 pins below 6 ps and the first step for each are
+given in the following table.
+
+========================================= ==== ==================================
+Driver of the short pin                   Pins First step
+========================================= ==== ==================================
+``BUFx2`` or ``INVx2`` SLVT of fanout 1   7    Swap to LVT or RVT
+``BUFx2`` RVT of fanout 1                 1    New SLVT ``BUFx2`` at its input
+``BUFx12f``, ``BUFx6f`` or ``INVx8`` SLVT 6    Swap on the hold path's own branch,
+of fanout 4 (the four slices)                  else a new ``BUFx2`` at the pin
+========================================= ==== ==================================
+
+The worst pin is read address bit 1 of port 7's fourth SRAM
+(``u_port7.u_buffer.u_slice3.u_macro/raddr_in[1]``), with +3.3 ps of
+hold at FF and +37.3 ps of its own setup at SS. It needs 2.9 ps of
+delay at FF and allows 35.5 ps at SS. Its driver
+``sram_hold_15431594``, a ``BUFx2`` SLVT, drives only this pin (5.2 fF,
+13.6 ps of input slew in sign-off's hold report). An LVT swap gains
+2.0 ps and leaves 5.3 ps, which is not enough. An RVT swap gains 5.0 ps
+and costs 14.7 ps, for about 8.3 ps of hold and 22.6 ps of setup. A new
+SLVT buffer would fit too (17.9 and 9.8 ps) but spends setup for
+nothing, so the RVT swap is taken. The net has no other pin.
+
+Port 7's read enables show the narrow case. One ``BUFx12f`` SLVT drives
+all four, the second SRAM's enable with 4.3 ps of hold and 19.8 ps of
+setup, the others with 12.1 to 13.8 ps of setup. A buffer at the short pin
+would cost 27.5 ps, and an LVT swap of the shared buffer (about +1.7 and
+-4.6 ps at its 22 fF) barely reaches 6 ps. In sign-off's hold report
+the hold path comes from ``sa7_gnt_vc[1]`` through a branch of fanout 1
+(``sram_hold_15131591``, a ``BUFx2`` SLVT, and an ``HB1xp67``) into the
+``OA21x2`` ahead of the shared buffer. A swap there gives all four pins
+hold and costs setup only on paths through that branch, whose room the
+estimate must show.
+
+13.6 Spare cells
+----------------
+
+Spare cells are placed in islands of 14 RVT cells, each named
+``spare_K_ROLE`` with ``K`` the island's index from 0. The roles are
+``tie`` (TIELOx1), ``inv0`` and ``inv1`` (INVx2), ``buf0`` and ``buf1``
+(BUFx2), ``nand0`` and ``nand1`` (NAND2x1), ``nor0`` and ``nor1``
+(NOR2x1), ``aoi`` (AOI21x1), ``oai`` (OAI21x1), ``xor`` (XOR2x1), and
+``flop0`` and ``flop1`` (SDFHx1), all ``*_ASAP7_75t_R``, in 6.64 um of
+row (1.79 um2). Every input of an island, the flops' clock, data, scan
+input and scan enable included, is on the net ``spare_K_lo`` of its own
+tie cell, 28 pins and 24.6 fF at SS against the tie cell's limit of
+46.1 fF. Every output is left open, and the spare flops are on no scan
+chain and no clock tree.
+
+The islands lie on the centre line of each standard-cell region of
+section 8.3, ceil(length / 30 um) to a region, at the centres of equal
+segments. Every point of a region then lies within half its width plus
+half the pitch of an island (Manhattan distance), as the following
+table gives.
+
+=================== ===== ============= ======= ===== =================
+Region              Count Size (um)     Islands Pitch Distance bound
+                                        each    (um)  (um)
+=================== ===== ============= ======= ===== =================
+Slot channel        8     12.0 x 113.2  4       28.3  6.0 + 14.2 = 20.2
+West and east strip 2     12 x 113.2    4       28.3  6.0 + 14.2 = 20.2
+Clock spine         1     4.0 x 113.2   4       28.3  2.0 + 14.2 = 16.2
+South strip         1     267.08 x 20.0 9       29.7  10.0 + 14.8 = 24.8
+North strip         1     267.08 x 15.3 9       29.7  7.7 + 14.8 = 22.5
+=================== ===== ============= ======= ===== =================
+
+That makes 62 islands and 868 cells, 1.0% of release 1.1's 90,665
+standard cells (sign-off's placed count, without taps, fill and
+decap). The spine between slots 3 and 4 holds port buffers, which lay
+29.6 um from the nearest island without islands of its own. The
+island plan takes the regions from the layout's macro edges, which
+give the same counts, and leaves out only the 1.5 um gaps under
+placement blockages. The islands are legalized among locked cells into
+the sites of the removed fill and decap (7,349 um2, of which they take
+111 um2), so an island can spread or shift. The check's bound is
+therefore 30 um from every standard cell's centre to the nearest
+island's centre (the mean of its cells' centres), 5.2 um above the
+worst planned figure.
+
+For a later fix, the island list gives each island's place and cells
+and names, for each spare flop, the nearest leaf buffer of ``clk`` and
+of ``reg_clk`` with no clock-gating cell ahead of it, with its
+insertion delay at SS and free load (Liberty capacitance limit less
+its load). A fix then never takes the wrong clock or a gated leaf.
+
+13.7 ECO stages
+---------------
+
+The ECO runs the following stages on a copy of release 1.1's final
+database.
+
+#. Read sign-off's extraction and slack of release 1.1 with the
+   seven-layer rules, from a run of its slack check, and remove the
+   fill and decap.
+#. Make the Vt steps of section 13.5. A Vt swap changes no pin and no
+   wire, so it needs no routing.
+#. Start incremental global routing, which would otherwise take the
+   swapped cells' nets as changed and route them anew.
+#. Add the buffers of section 13.5, and place and tie the islands in
+   free sites with every other cell locked.
+#. End incremental global routing and destroy the wires of every
+   changed net.
+#. Route the changed nets in detail in a stage of its own. The router
+   loads the routed wires as they stand and routes only the nets
+   without wires, but may move a wire in its way. The stage compares
+   every net's wires before and after, lists those that moved, and
+   stops if an unchanged net has lost its wires.
+#. Insert fill, connect the supplies and write the GDS.
+
+The route that the plan preferred, with every unchanged net held as
+special wiring in a scratch session from the DEF and the new wiring
+spliced into the patched DEF, was tried and did not work with this
+router. Special copies of 96,000 nets' wires left 95,977 violations of
+minimum area, end of line and corner spacing on the copies themselves,
+the router moved 370 of the nets left free near the new cells while
+it tried to clear them, and the spliced layout kept 118 real
+violations and unrouted nets. The router's own mode moves only wires in
+its way (124 nets, 4 of them clock leaf nets, in the released round),
+and each round is judged by sign-off's extraction of its routed result,
+never by the prediction that chose its changes.
+
+13.8 Frozen layout and ECO targets
+----------------------------------
+
+The frozen table starts from release 1.1's final DEF and keeps the
+ports, pins, pin order, outline, placement, clock tree and logic. Its
+exceptions name the ``spare_*`` cells and their tie cells, which are
+new logic, and any cell moved because its new size needs another site,
+each with its reason. Vt swaps keep their footprint and need no entry.
+The ECO's own targets are given in the following table. The bounds on
+cells and nets are provisional and may be changed once, with the
+reason, when the first ECO round has been read.
+
+================= ========= ================================================
+Sign-off figure   Target    Derivation
+================= ========= ================================================
+``hold_slack_ns`` >= 0.006  Section 13.2, both modes at every corner
+``cells_added``   <= 900    868 island cells and up to 32 hold buffers
+``cells_removed`` 0         No cell of release 1.1 is removed
+``cells_resized`` <= 60     Vt swaps, about two for each of the 25
+                            endpoints below 7.5 ps
+``cells_moved``   0         Every cell of release 1.1 is locked
+``nets_rerouted`` <= 200    62 tie nets, two for each hold buffer and the
+                            nets that the router moves out of its way
+================= ========= ================================================
+
+13.9 Checks
+-----------
+
+Every check of ``palmas_rtr_eco1`` runs on the new level with release
+1.1's patched sources and benches. These are the bench runs, coverage
+and mutants, both equivalence checks, both modes at every corner,
+drop, DRC, LVS, the scan shift simulation through release 1.1's chains,
+the four-state reset simulation, and the slew, insertion delay, SLVT,
+track, floorplan and timing model scripts. The spares drive nothing and
+must change no compared point. Where a check reads them (as unclocked
+registers, say), that item is listed with its reason and the spares
+stay in.
+
+The project's scripts that count flops (insertion delay and skew, scan
+chains and the floorplan check's scan count) leave out ``spare_*`` by name, with the
+reason in each script. The island check lists every island with its
+place and cells, and fails unless each spare input is on its island's
+tie net, each spare output is open, each spare flop is unclocked and on
+no chain, and every standard cell lies within 30 um of an island. It is
+seen to fail on a layout with one island removed.
+
+Power at TT is reported beside release 1.1's 128.5 mW (0.20 mW of
+leakage), to which the spares add about 0.1 uW by the kit's mean
+leakage at TT (an estimate). The hand-off views go under
+``views/eco2/`` with the island list for the integration notes, and
+their timing models cover ``shift`` as well as ``func`` at SS, TT and
+FF, each compared with flat timing of the routed block.
+
+CI extends release 1.1's chain through the new ECO's detailed route
+and must stay under 120 minutes on a clean checkout, against the 52 to
+56 minutes rehearsed with three chains.
