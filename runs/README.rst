@@ -41,6 +41,7 @@ Run   Commit   VCS   Stage reached     WNS ps   TNS ns    Hold ps  Overflow  DRC
 22    02b5ada  2     routed, release   +13.6    0         +5.2     0         0     78,762    11,242.4    22
 23    55f0e11  3     routed, release   +6.7     0         +3.4     0         0     88,602    12,885.8    23
 24    55f0e11  3     ECO, release      +9.3     0         +3.3     \-        0     90,665    13,100.7    23
+25    02b2839  3     ECO, sign-off     +4.8     0         +7.5     \-        0     91,538    13,212.3    24
 ===== ======== ===== ================= ======== ========= ======== ========= ===== ========= =========== ========
 
 Runs 2 to 4 used the clock-tree hooks in development at that commit's
@@ -80,6 +81,12 @@ layout. Run 22 is the release run of 1.2 on the same build.
 Runs 23 and 24 are the release runs of 1.0 and 1.1 with the
 seven-layer rules, in the working build folder, whose final DEFs equal
 the released ones.
+Run 25 is the recorded whole sign-off run of release 1.3's ECO on
+1.1's layout (level ``palmas_rtr_eco2``), the sixth round of record 24,
+in the working build folder. The rounds before it were judged by
+sign-off's slack check alone and are compared in record 24, not in this
+table. ``eco2_final.png`` is the picture that ``make eco2-picture``
+writes to ``build/eco2/reports/eco2_final.png``.
 
 Record 19 draws the first global route of run 16's layout and of the
 two macro-gap trials as congestion maps. ``vc2_congestion.png`` is the
@@ -121,3 +128,4 @@ Records:
 21. Three levels in one make signoff
 22. Release 1.2 run
 23. Release runs of 1.0 and 1.1 with the seven-layer rules
+24. Release 1.3 ECO rounds

@@ -31,6 +31,22 @@ palmas_rtr_eco1,setup_slack_ns,0.00928
 palmas_rtr_eco1,synth_cells,66878
 palmas_rtr_eco1,timed_endpoints,104716
 palmas_rtr_eco1,wire_length_um,771562
+palmas_rtr_eco2,bench_port_gbps,345.6
+palmas_rtr_eco2,bench_pressure_port_gbps,343.8
+palmas_rtr_eco2,bench_route_latency_cycles,4
+palmas_rtr_eco2,cell_area_um2,13212.3
+palmas_rtr_eco2,core_area_um2,39662
+palmas_rtr_eco2,die_area_um2,40564.3
+palmas_rtr_eco2,excepted_endpoints,348
+palmas_rtr_eco2,exceptions,17
+palmas_rtr_eco2,hold_slack_ns,0.007532
+palmas_rtr_eco2,max_delays_ns,0.74
+palmas_rtr_eco2,period_ns,0.7407
+palmas_rtr_eco2,power_mw,128.484
+palmas_rtr_eco2,setup_slack_ns,0.00483
+palmas_rtr_eco2,synth_cells,66878
+palmas_rtr_eco2,timed_endpoints,104716
+palmas_rtr_eco2,wire_length_um,772140
 palmas_rtr_vc2,bench_port_gbps,345.6
 palmas_rtr_vc2,bench_pressure_port_gbps,339.6
 palmas_rtr_vc2,bench_route_latency_cycles,4
