@@ -245,11 +245,14 @@ therefore drives the pins with the ideal edge.
 1.4 Revisions
 -------------
 
-Three revisions of the block are kept. Release 1.0 is the level
+Four revisions of the block are kept. Release 1.0 is the level
 ``palmas_rtr`` and release 1.1 the level ``palmas_rtr_eco1``, an ECO on
-1.0's routed layout that changes the register file only. Both view sets
-name the cell ``palmas_rtr`` and have the same pins, outline, power
-pins and port budgets, so a top takes one or the other, never both.
+1.0's routed layout that changes the register file only. Release 1.3
+is the level ``palmas_rtr_eco2``, a physical ECO on 1.1's routed layout
+with 1.1's function, more hold margin and spare cells (section 11).
+Their view sets name the cell ``palmas_rtr`` and have the same pins,
+outline, power pins and port budgets, so a top takes one of them,
+never two.
 Release 1.2 is the level ``palmas_rtr_vc2``, release 1.1's function at
 two VCs a port, laid out anew on a die of 262.062 x 146.610 um. Its
 cell is ``palmas_rtr_vc2``, with narrower VC ports (interface
@@ -264,6 +267,8 @@ Revision   Committed views            Built views                           ``ID
                                       (``make eco-views``)
 1.2        ``views/vc2/``             ``build/vc2/handoff``                 0x12
                                       (``make vc2-views``)
+1.3        ``views/eco2/``            ``build/eco2/handoff``                0x13
+                                      (``make eco2-views``)
 ========== ========================== ===================================== =============
 
 A top that extracts the block's wires itself must use the rules that
@@ -1084,3 +1089,130 @@ and data registers apply to release 1.2 as well, with the following.
   estimate. Only the centred bump array was analysed, and the
   abstract's supply pins are drawn for it. The drop with the
   corner-aligned array of section 5.3 was not measured.
+
+11 Release 1.3
+==============
+
+Release 1.3 is the hard macro ``palmas_rtr`` of level
+``palmas_rtr_eco2``: release 1.1's function, pins, outline, pin order,
+placement and clock tree, with hold margin on the grant inputs into
+the buffer SRAMs and 62 islands of spare cells for later fixes in
+metal and via layers only (Palmas-RTR specification, section 13).
+``ID`` reads 0x13 as in release 1.1, since the register file is 1.1's.
+The views are in ``views/eco2/`` and ``build/eco2/handoff``
+(``make eco2-views``), with the files and checks of section 1.2, timing
+models of mode ``shift`` as well as ``func`` at each corner, and the
+island list ``palmas_rtr_islands.txt``.
+
+11.1 Changes from release 1.1
+-----------------------------
+
+The layout differs from release 1.1's in the following.
+
+* 25 cells on the grant paths into the buffer SRAMs take a slower
+  threshold voltage of the same footprint (20 to LVT, 5 to RVT), among
+  them 8 of release 1.0's SRAM hold buffers. No cell moves.
+* Five ``BUFx2`` SLVT hold buffers (``eco2_hold_*``) drive the read
+  enables of port 0's first, second and fourth SRAMs and read address
+  bit 2 of its first and third.
+* 868 spare cells in 62 islands, with their 62 tie nets.
+* 69 nets are routed anew, and the router moved the wires of 124 other
+  nets out of its way, four of them clock leaf nets behind clock gates
+  and none on the worst hold or setup path of a watched endpoint.
+
+Pins, abstract outline, pin shapes and the clock tree's cells are
+release 1.1's (sign-off's frozen check).
+
+11.2 Hold margin by interface
+-----------------------------
+
+The following table gives the worst hold slack in ps over both modes
+for each interface at each corner, from sign-off's slack check of
+release 1.1 and of release 1.3, with the 8 ps hold uncertainty applied.
+
+=================== ====== ====== ====== ====== ====== ======
+Interface           1.1 SS 1.1 TT 1.1 FF 1.3 SS 1.3 TT 1.3 FF
+=================== ====== ====== ====== ====== ====== ======
+Grants              +43.5  +18.6  +3.3   +42.4  +23.5  +7.5
+Link flits, state   +30.7  +21.4  +12.4  +29.5  +21.2  +13.1
+Register port       +38.1  +20.3  +8.5   +38.1  +20.3  +8.5
+Scan inputs         +52.1  +31.5  +11.7  +52.1  +31.5  +12.4
+Outputs             +110.0 +71.9  +48.8  +110.0 +72.1  +48.1
+Inside the block    +26.1  +16.4  +9.6   +26.1  +16.4  +9.6
+=================== ====== ====== ====== ====== ====== ======
+
+Every hold check is now at least 7.5 ps, above the 4 to 6 ps by which
+flat timing inside a top read another ASAP7 block's hold paths worse
+(section 9). The worst grant hold is on ``sa6_gnt_vc[0]`` into read
+address bit 5 of port 6's second SRAM. Setup at SS fell from +9.3 to
++4.8 ps, on ``sa4_gnt_vc[1]`` into read address bit 0 of port 4's third
+SRAM, since the hold paths share their gates with the setup paths of
+sibling pins.
+
+11.3 Spare islands and metal-only fixes
+---------------------------------------
+
+Each island holds two ``INVx2``, two ``BUFx2``, two ``NAND2x1``, two
+``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``XOR2x1`` and two
+``SDFHx1``, all RVT, named ``spare_K_ROLE``, and a ``TIELOx1``
+(``spare_K_tie``) whose net ``spare_K_lo`` holds every input of the
+island low. Every output is open. The islands stand on the centre lines
+of the channels, the edge strips, the clock spine and the south and
+north strips, and every standard cell lies within 25.5 um of an
+island's centre. ``palmas_rtr_islands.txt`` gives each island's centre
+and cells.
+
+A fix in metal and via layers cuts a spare input from ``spare_K_lo``
+and wires it to the fix's nets, and wires the spare's output to its
+loads. Unused inputs stay on the tie net. A spare flop also needs a
+clock: the list names, for each spare flop, the nearest leaf buffer of
+``clk`` and of ``reg_clk`` with no clock gate ahead of it, its place,
+distance, latency at SS and FF and free load (its Liberty capacitance
+limit less its load at SS). The nearest ungated ``clk`` leaf lies 0.4
+to 45 um from a spare flop, with 274 to 293 ps of latency at SS, inside
+the registers' spread of 271 to 296 ps (section 3). ``reg_clk`` has 11
+ungated leaves, all in the north strip, so a ``reg_clk`` flop in the
+south half of the die is 86 to 240 um from its leaf. A flop taken into
+a fix is put on no scan chain unless the fix also rewires the chain,
+and the fix is then checked by the flows of this block: equivalence,
+timing at every corner, the island check and sign-off.
+
+11.4 Timing model accuracy
+--------------------------
+
+The models of release 1.3 are compared with flat timing of the routed
+block as section 1.3 describes, in both modes, each mode against its
+own models (``make eco2-timing-model-compare``). Each model has 4,555
+pins and 9,106 arcs, and 9,098 arcs pair at each corner. With the
+top's 5% derate the most optimistic arc reads as follows (bound 2 ps).
+
+====== ======= ======= =======
+Mode   SS (ps) TT (ps) FF (ps)
+====== ======= ======= =======
+func   1.18    1.21    1.10
+shift  1.77    1.21    1.10
+====== ======= ======= =======
+
+The shift models time ``scan_en``, which the functional models leave
+out, and hold the reset pins. A shift model with the hold of
+``scan_en`` lowered is seen to fail the comparison (24.96 ps).
+
+11.5 Known limits of release 1.3
+--------------------------------
+
+The limits of section 9 apply, with the following changes.
+
+* Hold at FF is met by 7.5 ps inside the block, more than the 4 to 6 ps
+  of section 9, but the block was still not timed flat inside a top.
+* Setup at SS is met by 4.8 ps, against 9.3 ps in release 1.1.
+* The timing models cover ``shift`` as well as ``func``.
+* Power at TT is 128.48 mW, as in release 1.1 (128.49 mW): the spares'
+  leakage and the 25 cells that took a slower threshold voltage change
+  the leakage of 0.20 mW by less than 0.2 uW. No fix has yet been made
+  with the spares.
+* Four clock leaf nets behind clock gates had their wires moved by the
+  router. Clock insertion at SS stays 307.2 ps with 35.8 ps of skew, as
+  in release 1.1.
+* Release 1.3 is signed off by a whole run in the working build folder;
+  its clean ``make signoff`` with the other levels and its release run
+  have not been made (README).

@@ -50,7 +50,7 @@ records only.
 
 ## Revisions
 
-Three revisions are kept, each with its own sign-off configuration in
+Four revisions are kept, each with its own sign-off configuration in
 `signoff/` and its views in `views/`. The table gives the state of
 each and the run that signed it off.
 
@@ -59,10 +59,14 @@ each and the run that signed it off.
 | 1.0 | `palmas_rtr` | c4c5012 | released; signed off again with the seven-layer rules on the same layout: setup +6.7 ps, hold +3.4 ps | release run at c4c5012 (kit's rules); clean `make signoff` at 4ac6f9b; release run at 55f0e11 |
 | 1.1 | `palmas_rtr_eco1` | d283948 | released; signed off again with the seven-layer rules on the same layout: setup +9.3 ps, hold +3.3 ps | release run at d283948 (kit's rules); clean `make signoff` at 4ac6f9b; release run at 55f0e11 |
 | 1.2 | `palmas_rtr_vc2` | 02b5ada (sources frozen at 870ecb7) | released | clean `make signoff` at 4ac6f9b; release run at 02b5ada |
+| 1.3 | `palmas_rtr_eco2` | 02b2839 | signed off, not released: setup +4.8 ps, hold +7.5 ps at FF; its clean `make signoff` with the other levels and its release run are still to be made | recorded whole run at 02b2839 in the working build |
 
-The final DEFs and undated GDS digests of all three layouts rebuild to
-the byte (1.0 f3ada7c5 and 6b42513a, 1.1 0c357319 and 25308d79, 1.2
-21d77d5c and 12a73db6), and CI compares the final DEFs with their MD5.
+The final DEFs and undated GDS digests of the three released layouts
+rebuild to the byte (1.0 f3ada7c5 and 6b42513a, 1.1 0c357319 and
+25308d79, 1.2 21d77d5c and 12a73db6), and CI compares the final DEFs
+with their MD5. Release 1.3's layout (DEF 35bd5838, GDS f186f73e) came
+out equal to the byte in a second build of its ECO in the working build
+folder.
 Releases 1.0 and 1.1 also passed their release runs with the
 seven-layer rules at 55f0e11, on a build whose final DEFs equal the
 released ones (run record "Release runs of 1.0 and 1.1 with the
@@ -89,6 +93,15 @@ run fills.
   models, with the seven-layer platform's copy of the kit's rules; the
   project's checks read the file that the level's sign-off configuration
   names and print it (specification, section 12.5).
+- Release 1.3: a physical ECO on 1.1's routed layout (specification,
+  section 13) with 25 Vt swaps and five hold buffers that take every
+  hold check to at least +7.5 ps, and 62 islands of spare cells within
+  25.5 um of every standard cell; its frozen table, goals, island check
+  and list, and views in `views/eco2/` with timing models of both
+  modes. Its whole sign-off run at 02b2839 ended `SIGNOFF PASS` (run
+  record "Release 1.3 ECO rounds").
+- Review findings H1 to H6 of the release 1.3 plan are covered (design
+  review, section 5).
 - Review findings P1 to P5 of the first 1.2 pass are covered (design
   review, section 4), among them the register port bench at the pins
   (`make csr-port-pins`) and the derivative's congestion map
@@ -97,11 +110,17 @@ run fills.
 
 ## Open
 
+- Release 1.3 is not released: one `make signoff
+  SIGNOFF_ARGS=--record` of all four levels from a clean checkout with
+  an empty build folder, and then its release run, are still to be
+  made. Its targets table here stays release 1.2's until then.
 - Hold at FF is met by 5.2 ps in 1.2, 3.4 ps in 1.0 and 3.3 ps in 1.1,
   on grant inputs into buffer SRAM read enables. The sign-off
   command's closing notes give 4 to 6 ps by which flat timing inside a
   top read another ASAP7 block's hold worse than the block alone; these
   margins are no larger, and the block was not timed inside a top.
+  Release 1.3 takes 1.1's layout to +7.5 ps, at the cost of setup
+  (+9.3 to +4.8 ps).
 - The store index assertions cannot fail at two VCs (64-entry stores);
   the laid-in store fault is caught by the bench's scoreboards.
 - The register port's mutant survivor `!csr_ack` stuck at 1 is answered
@@ -109,9 +128,14 @@ run fills.
   csr-port-mutant-proof`), not by a test. `!acknowledge_sync` stuck at
   1 is caught at the pins by `make csr-port-pins` with the RTL's
   assertions off, but not by the bench that sign-off runs.
-- The hand-off timing models carry no on-chip variation derate, cover
-  `func` only and drop the exceptions between `clk` and `reg_clk`; the
-  block was not timed flat inside a top.
+- The hand-off timing models carry no on-chip variation derate and
+  drop the exceptions between `clk` and `reg_clk`, and those of 1.0,
+  1.1 and 1.2 cover `func` only (1.3's cover `shift` too); the block
+  was not timed flat inside a top.
+- The route of release 1.3's changed nets moves 124 other nets out of
+  its way, four of them clock leaf nets; the held-wire route of the
+  plan did not work with the router (run record "Release 1.3 ECO
+  rounds").
 - The SRAMs are the kit's fake macros with typical views, and every
   drop figure rests on the specification's SRAM powers.
 - `signoff/pending` is empty.
@@ -120,10 +144,11 @@ run fills.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command; `.ci/run` calls it and runs beside it release 1.1's function checks and the derivative's chain (`make vc2-ci`), after making sure that the disk holds the 20 GB that a run fills (`PALMAS_CI_DISK_GB` sets another bar) |
-| `make signoff` | Builds all three levels to GDS with their hand-off views, runs the whole sign-off of `palmas_rtr`, `palmas_rtr_eco1` and `palmas_rtr_vc2` one after another, and the project's own checks and timing model comparisons of every level beside them (`SIGNOFF_ARGS=--record` or `--release`, never both) |
+| `make ci` | The test command; `.ci/run` calls it and runs beside it release 1.1's function checks and the derivative's chain (`make vc2-ci`), after making sure that the disk holds the 25 GB that a run fills (`PALMAS_CI_DISK_GB` sets another bar); it runs release 1.3's chain after release 1.1's |
+| `make signoff` | Builds all four levels to GDS with their hand-off views, runs the whole sign-off of `palmas_rtr`, `palmas_rtr_eco1`, `palmas_rtr_eco2` and `palmas_rtr_vc2` one after another, and the project's own checks and timing model comparisons of every level beside them (`SIGNOFF_ARGS=--record` or `--release`, never both) |
 | `make flow-final`, `make handoff` | Release 1.0's flow to GDS, and its hand-off views |
 | `make eco-layout`, `make eco-views` | Release 1.1's ECO on 1.0's layout, and its views |
+| `make eco2-layout`, `make eco2-views`, `make eco2-own-checks`, `make eco2-picture` | Release 1.3's ECO on 1.1's layout, its views with the island list, its project checks with the island check, and its layout picture |
 | `make vc2-TARGET` | Any flow, check or hand-off target on the derivative (`vc2-flow-final`, `vc2-handoff`, `vc2-own-checks`, `vc2-views`) |
 | `make own-checks` | The project's own checks on the final layout, each with its laid-in faults |
 | `make timing-model-compare` | Each hand-off timing model against flat timing of the routed block |
@@ -148,7 +173,7 @@ layout, simulation and equivalence tools that
 | doc/plan.rst | The specification: structure, pipeline, clocking, budgets, physical plan, RTL freezes |
 | doc/interface.rst | Ports, protocols, registers and collision outcomes, by revision |
 | doc/integration.rst | Integration notes: views, pins, clocks, port budgets, bumps, resets, scan, model accuracy, known limits |
-| doc/release-1.0.rst, doc/release-1.1.rst, doc/release-1.2.rst | Release notes, with each release's full figures |
+| doc/release-1.0.rst, doc/release-1.1.rst, doc/release-1.2.rst, doc/release-1.3.rst | Release notes, with each release's full figures |
 | doc/design_review.rst | Review findings and the tests or runs that cover them |
 | doc/protocol_models.rst | The protocol models and what they found |
 | runs/ | Run table and run records |
