@@ -1206,10 +1206,11 @@ The limits of section 9 apply, with the following changes.
   of section 9, but the block was still not timed flat inside a top.
 * Setup at SS is met by 4.8 ps, against 9.3 ps in release 1.1.
 * The timing models cover ``shift`` as well as ``func``.
-* Power at TT is 128.48 mW, as in release 1.1 (128.49 mW): the spares'
-  leakage and the 25 cells that took a slower threshold voltage change
-  the leakage of 0.20 mW by less than 0.2 uW. No fix has yet been made
-  with the spares.
+* Power at TT is 128.48 mW, as in release 1.1 (128.49 mW). The spares
+  leak 0.06 uW at TT by the kit's mean leakage of each cell, and the 25
+  cells that took a slower threshold voltage leak less, so the
+  leakage of 0.20 mW fell by 0.2 uW. No fix has yet been made with the
+  spares.
 * Four clock leaf nets behind clock gates had their wires moved by the
   router. Clock insertion at SS stays 307.2 ps with 35.8 ps of skew, as
   in release 1.1.

@@ -799,7 +799,7 @@ no chain, and every standard cell lies within 30 um of an island. It is
 seen to fail on a layout with one island removed.
 
 Power at TT is reported beside release 1.1's 128.5 mW (0.20 mW of
-leakage), to which the spares add about 0.1 uW by the kit's mean
+leakage), to which the spares add 0.06 uW by the kit's mean
 leakage at TT (an estimate). The hand-off views go under
 ``views/eco2/`` with the island list for the integration notes, and
 their timing models cover ``shift`` as well as ``func`` at SS, TT and

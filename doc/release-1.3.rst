@@ -110,7 +110,9 @@ gates with the setup paths of sibling pins. The ECO added 873 cells
 (868 spares and five hold buffers), resized 25 and moved none. It
 routed 69 nets anew, and the router moved the wires of 124 others out
 of its way, four of them clock leaf nets behind clock gates. Power and
-drop did not change at the figures' precision.
+drop did not change at the figures' precision. The spares leak 0.06 uW
+at TT by the kit's mean leakage of each cell, and the swapped cells
+leak less, so the leakage fell by 0.2 uW.
 
 5 Known limits
 ==============

@@ -219,8 +219,9 @@ ECO figures                       \-               873 added, 0 removed,
                                                    193 nets rerouted
 ================================= ================ ================
 
-The spares add their leakage, and the 25 cells that took a slower
-threshold voltage lose some; the sum is within 0.2 uW. The project's
+The spares leak 0.06 uW at TT by the kit's mean leakage of each cell,
+and the 25 cells that took a slower threshold voltage leak less; the
+level's leakage fell by 0.2 uW. The project's
 own checks at the level (``make eco2-own-checks``) passed, each with
 its laid-in faults: clock insertion 307.2 ps at SS with 35.8 ps of
 skew, SLVT share 19.3%, grid tracks 18.7% and 23.1%, 32 scan chains
