@@ -791,16 +791,16 @@ registers, say), that item is listed with its reason and the spares
 stay in.
 
 The project's scripts that count flops (insertion delay and skew, scan
-chains and the floorplan check's scan count) leave out ``spare_*`` by name, with the
-reason in each script. The island check lists every island with its
+chains and the floorplan check's scan count) leave out ``spare_*`` by
+name, with the reason in each script. The island check lists every island with its
 place and cells, and fails unless each spare input is on its island's
 tie net, each spare output is open, each spare flop is unclocked and on
 no chain, and every standard cell lies within 30 um of an island. It is
 seen to fail on a layout with one island removed.
 
 Power at TT is reported beside release 1.1's 128.5 mW (0.20 mW of
-leakage), to which the spares add 0.06 uW by the kit's mean
-leakage at TT (an estimate). The hand-off views go under
+leakage), to which the spares add 0.06 uW by the kit's mean leakage
+at TT (an estimate). The hand-off views go under
 ``views/eco2/`` with the island list for the integration notes, and
 their timing models cover ``shift`` as well as ``func`` at SS, TT and
 FF, each compared with flat timing of the routed block.
