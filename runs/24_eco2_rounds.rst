@@ -166,7 +166,7 @@ and north strips. The spine's four islands were added after the first
 island check found port buffers in the spine 29.6 um from the nearest
 island. ``make island-check`` on round 6 passed with the worst standard
 cell, ``rebuffer33437``, 25.49 um from island 58, and fails on the
-layout with island 40 removed (40.8 um). The island list gives each of
+layout with island 44 removed (40.8 um). The island list gives each of
 the 124 spare flops a leaf of ``clk`` and of ``reg_clk``; 171 leaves of
 ``clk`` and 11 of ``reg_clk`` are ungated, and 290 lie behind clock
 gates and are left out.
@@ -235,7 +235,22 @@ step had dated release 1.1's inputs anew, and the final DEF came out
 equal to the byte (MD5 35bd58386afe14a329a4cac18d2c2d7f, undated GDS
 digest f186f73ed9d04b0d2e0a1ca4234034e5).
 
-6 What was not run
+6 CI rehearsal
+==============
+
+``.ci/run`` in a clean clone of commit 02b2839 with ``HOME`` unset and
+an empty build folder passed in 68 minutes, beside the release run of
+this level, against 52 to 56 minutes with three chains and the bound
+of 120 minutes. Its release 1.3 chain rebuilt the layout with the same
+final DEF (35bd58386afe14a329a4cac18d2c2d7f), found it equivalent,
+passed sign-off's early check (4 checks) and its layout, frozen, slack
+and electrical checks (9 checks), the frozen list and the island check,
+whose laid-in fault (island 44 removed) failed as it must. The digest
+check found the final DEFs of releases 1.0, 1.1 and 1.2 equal to the
+released ones. The commits after 02b2839 change documents, run records
+and ``runs/signoff.csv`` only.
+
+7 What was not run
 ==================
 
 The rounds were judged by sign-off's slack check only, and the

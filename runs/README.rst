@@ -99,9 +99,11 @@ A CI rehearsal (``.ci/run`` in a clean checkout of b7e838a, with an
 empty ``HOME``), which adds the ECO level's synthesis, layout,
 equivalence, early, layout and function checks, passed in 58 minutes
 while a whole sign-off run shared the machine (record 14).
-The latest rehearsal, in a clean checkout of 55f0e11 with ``HOME``
-unset, which runs the derivative's chain as well, passed in 56 minutes
-beside the 1.0 release run (record 23).
+A rehearsal in a clean checkout of 55f0e11 with ``HOME`` unset, which
+runs the derivative's chain as well, passed in 56 minutes beside the
+1.0 release run (record 23). The latest, in a clean checkout of
+02b2839 with release 1.3's chain added, passed in 68 minutes beside
+the level's release run (record 24).
 
 Records:
 

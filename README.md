@@ -70,10 +70,11 @@ folder.
 Releases 1.0 and 1.1 also passed their release runs with the
 seven-layer rules at 55f0e11, on a build whose final DEFs equal the
 released ones (run record "Release runs of 1.0 and 1.1 with the
-seven-layer rules"). The CI rehearsal at 55f0e11, in a clean checkout
-with `HOME` unset, passed in 56 minutes beside the 1.0 release run;
-CI stops at its start when the disk holds less than the 20 GB that a
-run fills.
+seven-layer rules"). The CI rehearsal at 02b2839, in a clean checkout
+with `HOME` unset and release 1.3's chain added, passed in 68 minutes
+beside a sign-off run of 1.3, and rebuilt 1.3's layout to the same
+final DEF; CI stops at its start when the disk holds less than the 25
+GB that a run fills.
 
 ## Closed
 
