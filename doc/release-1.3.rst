@@ -118,8 +118,10 @@ leak less, so the leakage fell by 0.2 uW.
 ==============
 
 * Release 1.3 is signed off by a recorded run in the working build
-  folder only. Its clean ``make signoff`` with the other three levels
-  and its release run have not been made, so it is not released.
+  folder, and a release run there at commit 7b52f97 passed the release
+  bars (31 checks, record 18/18). Its clean ``make signoff`` with the
+  other three levels and the release run on that build have not been
+  made, so it is not released.
 * The block was not timed flat inside a top. Hold at FF is met by
   7.5 ps, above the 4 to 6 ps by which the sign-off command's closing
   notes saw a top read another block's hold worse.

@@ -235,6 +235,14 @@ step had dated release 1.1's inputs anew, and the final DEF came out
 equal to the byte (MD5 35bd58386afe14a329a4cac18d2c2d7f, undated GDS
 digest f186f73ed9d04b0d2e0a1ca4234034e5).
 
+A release run followed on the same layout, ``signoff run
+signoff/palmas_rtr_eco2.toml --release`` at commit 7b52f97 (documents
+only since 02b2839) in the working build folder, in 66 minutes. It
+ended ``SIGNOFF PASS`` under the release bars with 31 checks passed and
+nothing pending, its record check finding the 18 figures of
+``runs/signoff.csv`` unchanged. It is not the release run that the
+release needs, which runs on the build of a clean ``make signoff``.
+
 6 CI rehearsal
 ==============
 
@@ -253,9 +261,10 @@ and ``runs/signoff.csv`` only.
 7 What was not run
 ==================
 
-The rounds were judged by sign-off's slack check only, and the
-released round by the whole run above, in the working build folder,
+The rounds were judged by sign-off's slack check only, and round 6 by
+the whole run and the release run above, in the working build folder,
 not in a clean checkout with an empty build folder. The clean ``make
-signoff`` of all four levels and the release run of 1.3 were not run.
+signoff`` of all four levels, and the release run on its build, were
+not run.
 The held-wire route was tried on the edits of the first rounds and not
 again.
