@@ -118,7 +118,7 @@ leak less, so the leakage fell by 0.2 uW.
 ==============
 
 * Release 1.3 is signed off by a recorded run in the working build
-  folder, and a release run there at commit 7b52f97 passed the release
+  folder, and a release run there at commit fa72cdd passed the release
   bars (31 checks, record 18/18). Its clean ``make signoff`` with the
   other three levels and the release run on that build have not been
   made, so it is not released.

@@ -236,7 +236,7 @@ equal to the byte (MD5 35bd58386afe14a329a4cac18d2c2d7f, undated GDS
 digest f186f73ed9d04b0d2e0a1ca4234034e5).
 
 A release run followed on the same layout, ``signoff run
-signoff/palmas_rtr_eco2.toml --release`` at commit 7b52f97 (documents
+signoff/palmas_rtr_eco2.toml --release`` at commit fa72cdd (documents
 only since 02b2839) in the working build folder, in 66 minutes. It
 ended ``SIGNOFF PASS`` under the release bars with 31 checks passed and
 nothing pending, its record check finding the 18 figures of

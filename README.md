@@ -59,7 +59,7 @@ each and the run that signed it off.
 | 1.0 | `palmas_rtr` | c4c5012 | released; signed off again with the seven-layer rules on the same layout: setup +6.7 ps, hold +3.4 ps | release run at c4c5012 (kit's rules); clean `make signoff` at 4ac6f9b; release run at 55f0e11 |
 | 1.1 | `palmas_rtr_eco1` | d283948 | released; signed off again with the seven-layer rules on the same layout: setup +9.3 ps, hold +3.3 ps | release run at d283948 (kit's rules); clean `make signoff` at 4ac6f9b; release run at 55f0e11 |
 | 1.2 | `palmas_rtr_vc2` | 02b5ada (sources frozen at 870ecb7) | released | clean `make signoff` at 4ac6f9b; release run at 02b5ada |
-| 1.3 | `palmas_rtr_eco2` | 02b2839 | signed off, not released: setup +4.8 ps, hold +7.5 ps at FF; its clean `make signoff` with the other levels and the release run on that build are still to be made | recorded whole run at 02b2839 and release run at 7b52f97, both in the working build |
+| 1.3 | `palmas_rtr_eco2` | 02b2839 | signed off, not released: setup +4.8 ps, hold +7.5 ps at FF; its clean `make signoff` with the other levels and the release run on that build are still to be made | recorded whole run at 02b2839 and release run at fa72cdd, both in the working build |
 
 The final DEFs and undated GDS digests of the three released layouts
 rebuild to the byte (1.0 f3ada7c5 and 6b42513a, 1.1 0c357319 and
@@ -114,7 +114,7 @@ GB that a run fills.
 - Release 1.3 is not released: one `make signoff
   SIGNOFF_ARGS=--record` of all four levels from a clean checkout with
   an empty build folder, and then its release run on that build, are
-  still to be made. A release run in the working build at 7b52f97
+  still to be made. A release run in the working build at fa72cdd
   ended `SIGNOFF PASS` under the release bars (31 checks, record
   18/18). Its targets table here stays release 1.2's until then.
 - Hold at FF is met by 5.2 ps in 1.2, 3.4 ps in 1.0 and 3.3 ps in 1.1,
