@@ -42,6 +42,7 @@ Run   Commit   VCS   Stage reached     WNS ps   TNS ns    Hold ps  Overflow  DRC
 23    55f0e11  3     routed, release   +6.7     0         +3.4     0         0     88,602    12,885.8    23
 24    55f0e11  3     ECO, release      +9.3     0         +3.3     \-        0     90,665    13,100.7    23
 25    02b2839  3     ECO, sign-off     +4.8     0         +7.5     \-        0     91,538    13,212.3    24
+26    fa72cdd  3     ECO, release      +4.8     0         +7.5     \-        0     91,538    13,212.3    24
 ===== ======== ===== ================= ======== ========= ======== ========= ===== ========= =========== ========
 
 Runs 2 to 4 used the clock-tree hooks in development at that commit's
@@ -83,7 +84,9 @@ seven-layer rules, in the working build folder, whose final DEFs equal
 the released ones.
 Run 25 is the recorded whole sign-off run of release 1.3's ECO on
 1.1's layout (level ``palmas_rtr_eco2``), the sixth round of record 24,
-in the working build folder. The rounds before it were judged by
+in the working build folder, and run 26 its release run in the same
+folder, which is not the clean build that the release needs. The
+rounds before them were judged by
 sign-off's slack check alone and are compared in record 24, not in this
 table. ``eco2_final.png`` is the picture that ``make eco2-picture``
 writes to ``build/eco2/reports/eco2_final.png``.
