@@ -95,7 +95,12 @@ Credits are returned as follows.
 * After the core reset ends, and after ``lnk{p}_idle`` falls, the
   partner holds no credit. The port then pulses ``lnk{p}_credit[v]``
   once for each free slot of VC v, at most once a cycle for each VC,
-  so 32 credits of one VC take 32 consecutive cycles.
+  so 32 credits of one VC take 32 consecutive cycles. After the core
+  reset the first pulses are in cycle 4, with cycle 0 the cycle that
+  ends at the first ``clk`` edge to sample ``rst_n`` at 1, provided
+  that ``lnk{p}_idle`` is 0 in cycle 3. After ``lnk{p}_idle`` falls,
+  every VC with a free slot pulses in the cycle after the first cycle
+  in which ``lnk{p}_idle`` is 0.
 * While the port runs, a slot is freed when its flit is loaded into
   the crossbar output register, and a credit pulse for that VC
   follows within three cycles.
@@ -114,9 +119,11 @@ it, so no flit is accepted while the logic behind the port is in
 reset.
 
 Every valid head flit on the link is looked up, even one that is then
-dropped as a link error. A body or tail flit on a VC whose last flit
-was a tail breaks the link protocol, and its route and head flag are
-undefined.
+dropped as a link error. A dropped head is looked up but not routed.
+It is counted in ``ERR_SHADOW`` when it carries the shadow's epoch
+during a rebuild (section 5.2), and never in ``ERR_ROUTE``. A body or
+tail flit on a VC whose last flit was a tail breaks the link protocol,
+and its route and head flag are undefined.
 
 ``lnk{p}_idle`` is driven by the link layer of the same chip. It must
 rise only between packets of every VC of the link, and must stay at 1
@@ -222,9 +229,11 @@ is 1. ``csr_ack`` is 1 for exactly one cycle. ``csr_rdata`` is 0
 after a write and after a failed access. The requester may keep
 ``csr_req`` at 1 in the cycle after ``csr_ack`` to start the next
 access, which the port takes once the previous handshake has closed.
-With ``clk`` running, ``csr_ack`` comes in the fourth reg_clk cycle
-of an access, and the next access is taken three cycles after
-``csr_ack``, so back-to-back accesses take six cycles each.
+With ``clk`` running, ``csr_ack`` is 1 in the fourth reg_clk cycle
+after the first cycle in which ``csr_req`` is 1 (``csr_req`` rising in
+cycle 0 gives ``csr_ack`` in cycle 4). The next access is taken three
+cycles after ``csr_ack``, so back-to-back accesses take six cycles
+each.
 
 ``csr_rdata`` and ``csr_err`` are 0 outside the acknowledge cycle.
 ``csr_err`` is 1 with the acknowledge when the address is not mapped,
@@ -320,6 +329,12 @@ Address   Name             Access Fields
                                   counts; a write of any value clears all four
 ========= ================ ====== ===========================================================
 
+``STATUS[2]`` (unit empty) is 1 when no port holds a flit in its
+input register or in a VC buffer. A packet whose head has left and
+whose tail has not yet arrived does not clear it. A flit in an input
+register clears it while the flit is there, even one that is then
+dropped.
+
 Fields that the table does not list read as 0 and ignore writes.
 Address bits 15 to 2 are fully decoded, so no register has an alias.
 ``COMMAND`` reads as 0, and a write of 0 to it does nothing. Writes to
@@ -333,8 +348,8 @@ must not be written, and the tables built from them are undefined.
   rebuild or drain runs (``STATUS`` bits 0 to 2 read 0, 0, 1).
   Otherwise the write is refused with ``csr_err``.
 * ``DIM``, ``COORD``, ``TWIST``, ``PATCH`` and ``DATELINE`` are read
-  by the coordinate engine during a rebuild, and ``COORD``, ``DIM``
-  and ``TWIST`` by route compute for every head. Software must not
+  by the coordinate engine during a rebuild, and ``COORD`` and ``DIM``
+  by route compute for every head. Software must not
   change them during a rebuild, and changes take effect for heads
   that arrive two cycles after the write.
 * A write of 1 to ``COMMAND`` bit 0 starts a rebuild of the shadow
@@ -346,9 +361,9 @@ must not be written, and the tables built from them are undefined.
   the links either. A head of that epoch arriving during the rebuild is
   counted in ``ERR_SHADOW``.
 * A rebuild is also refused for 7 cycles after a swap or an accepted
-  ``EPOCH`` write, while ``OLD_PACKETS`` settles. An accepted
-  ``EPOCH`` write cancels a completed rebuild, because it changes which
-  table is the shadow.
+  ``EPOCH`` write, while ``OLD_PACKETS`` settles. Every accepted
+  ``EPOCH`` write, even of the value it holds, cancels a completed
+  rebuild, because a write can change which table is the shadow.
 * A write of 1 to ``COMMAND`` bit 1 starts a drain. It is refused
   with ``csr_err`` while a rebuild or drain runs, or when no rebuild
   has completed since the last swap.
@@ -410,6 +425,9 @@ its epoch bit names, with ``COORD`` (own coordinates m) and ``DIM``
 (ring sizes k) from the registers. Arithmetic on a coordinate is mod
 the ring size, and ``ring(a, k) = min(a mod k, k - a mod k)`` is the
 distance around a ring. The dimension order is X, then Y, then Z.
+The coordinates of the entry and of ``COORD`` are taken mod the ring
+size before they are compared (``x != m.x`` compares ``x mod kx``
+with ``m.x mod kx``, and likewise in Y and Z).
 
 * If ``valid`` is 0, the packet goes to port 6 with class 0 and
   ``ERR_ROUTE`` is incremented.
@@ -447,13 +465,15 @@ core reset). The drain ends when every port that ``REPATCH`` names is
 quiesced. In that cycle the epoch of all eight ports changes, the
 drain ends and ``STATUS`` bit 9 is set. A drain with ``REPATCH`` = 0
 swaps in the cycle after it starts. ``REPATCH`` is read in every cycle
-of the drain. ``QUIESCED`` follows ``lnk{p}_idle`` by two cycles. Complete packets still buffered
+of the drain. A change of ``lnk{p}_idle`` at the pins in cycle c shows
+in ``QUIESCED`` from cycle c+3. Complete packets still buffered
 are forwarded as usual and keep their routes.
 
 ``OLD_PACKETS`` counts packets in the unit whose epoch bit differs
 from the current epoch, from the arrival of the head to the departure
-of the tail. It counts a head about two cycles after it arrives and a
-tail in the cycle in which it is on the crossbar outputs.
+of the tail. A head on the link pins in cycle h is counted from cycle
+h+8, and a packet whose tail is on the crossbar outputs in cycle t is
+no longer counted from cycle t+6.
 
 7 Collisions
 ============

@@ -340,6 +340,11 @@ design.
    the input register holds a head of that table's epoch.
 
 6 Runs
+======
+
+The runs of the two models and of their variants are listed in the
+following table.
+
 ===================================== ======================================== ===========
 Run                                   Outcome                                  Time
 ===================================== ======================================== ===========
@@ -351,14 +356,4 @@ Without links clear before a rebuild  Lookup of a table being written          u
 Route latency bound 4                 No error                                 36 s
 Route latency bound 3                 Request later than the bound             under 1 s
 Three slots a VC                      Stopped at 19 million states             400 s
-===================================== ======================================== ===========
-``link_drain``                        No error, 3,252,427 states               163 s
-``port_pipeline``                     No error, 673,072 states                 31 s
-Without the credit drop rule          Flit on a link while idle is 1
-under 1 s Without idle held until the swap      The drain completes:
-violated            334 s Without links clear before a rebuild  Lookup
-of a table being written          under 1 s Route latency bound 4
-No error                                 36 s Route latency bound 3
-Request later than the bound             under 1 s Three slots a VC
-Stopped at 19 million states             400 s
 ===================================== ======================================== ===========

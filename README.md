@@ -131,10 +131,10 @@ GB that a run fills.
   csr-port-mutant-proof`), not by a test. `!acknowledge_sync` stuck at
   1 is caught at the pins by `make csr-port-pins` with the RTL's
   assertions off, but not by the bench that sign-off runs.
-- The hand-off timing models carry no on-chip variation derate and
-  drop the exceptions between `clk` and `reg_clk`, and those of 1.0,
-  1.1 and 1.2 cover `func` only (1.3's cover `shift` too); the block
-  was not timed flat inside a top.
+- The clock-to-output arcs of the hand-off timing models carry no
+  on-chip variation derate, the models drop the exceptions between
+  `clk` and `reg_clk`, and those of 1.0, 1.1 and 1.2 cover `func` only
+  (1.3's cover `shift` too); the block was not timed flat inside a top.
 - The route of release 1.3's changed nets moves 124 other nets out of
   its way, four of them clock leaf nets; the held-wire route of the
   plan did not work with the router (run record "Release 1.3 ECO
