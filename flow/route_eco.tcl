@@ -17,6 +17,50 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
 # ------------------------------------------------------------------
+# Violations left by detailed routing
+# ------------------------------------------------------------------
+
+# The router can end with a few violations at an SRAM pin beside the
+# macro's supply shapes, which extraction refuses as shorts. The
+# signal nets named in its report are routed again alone, with every
+# other wire in place. A second report with any violation stops here.
+proc palmas_violation_nets {report} {
+    if {![file exists $report]} {
+        utl::error FLW 964 "Route ECO: no router report $report"
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set count [regexp -all {violation type:} $text]
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni {VDD VSS} && $name ni $nets} {
+            lappend nets $name
+        }
+    }
+    return [list $count $nets]
+}
+
+lassign [palmas_violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt] violations nets
+if {$violations} {
+    if {![llength $nets]} {
+        utl::error FLW 965 "Route ECO: $violations router violations name no signal net"
+    }
+    foreach name $nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    utl::report "Route ECO: $violations router violations, nets routed again: [join $nets]"
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_again_drc.rpt -verbose 1
+    lassign [palmas_violation_nets $::env(REPORTS_DIR)/5_route_again_drc.rpt] violations nets
+    if {$violations} {
+        utl::error FLW 966 "Route ECO: $violations router violations remain after routing [join $nets] again"
+    }
+}
+
+# ------------------------------------------------------------------
 # Extraction
 # ------------------------------------------------------------------
 
