@@ -12,8 +12,10 @@ cd "$(dirname "$0")/.."
 
 # --level eco1 runs the checks on the release 1.1 ECO layout and
 # --level eco2 on the release 1.3 one, whose floorplan checks read the
-# final layout, and --level vc2 on the derivative's layout; the make
-# words that follow name the level's layout and settings.
+# final layout, and --level vc2 on the derivative's layout. The
+# repaired levels, --level eco3 and --level vc2_eco1, are new layouts
+# and take the checks of release 1.0. The make words that follow name
+# the level's layout and settings.
 floorplan=floorplan-check
 level_checks=()
 if [ "${1:-}" = "--level" ]; then
@@ -26,7 +28,7 @@ if [ "${1:-}" = "--level" ]; then
             level_checks=("store_index_bad   store-index-bad"
                           "island_check      island-check"
                           "island_check_bad  island-check-bad") ;;
-        vc2) ;;
+        vc2|eco3|vc2_eco1) ;;
         *)
             echo "unknown level ${2:-}"; exit 1 ;;
     esac
