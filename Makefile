@@ -16,10 +16,11 @@ include tools/tools.mk flow/flow.mk flow/checks.mk flow/tests.mk tools/sim.mk
 -include eco/eco2_views.mk
 -include checks/islands.mk
 -include vc2/vc2.mk
+-include eco3/eco3.mk
 -include formal/csr_port.mk
 -include tests/csr_port/csr_port.mk
 
-.PHONY: help ci model-test signoff-function signoff-early signoff-layout own-checks signoff sram-views sram-views-bad
+.PHONY: help ci ci-released model-test signoff-function signoff-early signoff-layout own-checks signoff signoff-released sram-views sram-views-bad
 
 help:
 	@echo "make ci               tests that every landing runs"
@@ -125,14 +126,38 @@ layout-digests-bad: flow-final
 # SIGNOFF_ARGS may add --record, to renew runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# The four levels are built first: release 1.0, then its ECO, release
+# The levels of the repaired route compute, three VCs and two, are
+# built first with their hand-off views. The project checks of both
+# read only the built layouts, so they run beside the first sign-off
+# run; the sign-off runs follow one another, since each needs most of
+# the memory.
+OWN_CHECKS_LOG = build/own_checks.log
+
+signoff: $(SRAM_VIEW_FILES)
+	$(MAKE) --no-print-directory eco3-handoff
+	$(MAKE) --no-print-directory vc2-eco1-handoff
+	status=0; \
+	( $(MAKE) --no-print-directory eco3-own-checks; first=$$?; \
+	  $(MAKE) --no-print-directory vc2-eco1-own-checks; second=$$?; \
+	  $(MAKE) --no-print-directory eco3-timing-model-compare eco3-timing-model-compare-bad; models=$$?; \
+	  $(MAKE) --no-print-directory vc2-eco1-timing-model-compare; \
+	  exit $$(( first | second | models | $$? )) ) > $(OWN_CHECKS_LOG) 2>&1 & own_checks=$$!; \
+	signoff run $(ECO3_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(VC2E_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	wait $$own_checks || status=1; \
+	grep -E "^(=== project checks|PASS     |PENDING  |FAIL     |PASS timing models|FAIL timing models|PASS timing model comparison)" $(OWN_CHECKS_LOG); \
+	exit $$status
+
+# Releases 1.0 to 1.3, which make signoff-released builds and signs off
+# as make signoff did before the repaired levels replaced them. The four
+# levels are built first: release 1.0, then its ECO, release
 # 1.1, the two-VC derivative, release 1.2, and the ECO on 1.1, release
 # 1.3. The project checks of every level read only the built layouts,
 # so they run beside the first sign-off run; the sign-off runs follow
 # one another, 1.0 first, since each needs most of the memory.
-OWN_CHECKS_LOG = build/own_checks.log
+RELEASED_CHECKS_LOG = build/own_checks_released.log
 
-signoff: flow-final $(SRAM_VIEW_FILES)
+signoff-released: flow-final $(SRAM_VIEW_FILES)
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory eco-handoff-views
 	$(MAKE) --no-print-directory eco-frozen-check
@@ -148,23 +173,30 @@ signoff: flow-final $(SRAM_VIEW_FILES)
 	  $(MAKE) --no-print-directory timing-model-compare HANDOFF_DIR=$(ECO_HANDOFF_DIR) CHECK_DIR=$(ECO_BUILD)/checks SIGNOFF_CONFIG=$(ECO_CONFIG); eco_models=$$?; \
 	  $(MAKE) --no-print-directory eco2-timing-model-compare; eco2_models=$$?; \
 	  $(MAKE) --no-print-directory vc2-timing-model-compare; \
-	  exit $$(( first | second | third | fourth | models | eco_models | eco2_models | $$? )) ) > $(OWN_CHECKS_LOG) 2>&1 & own_checks=$$!; \
+	  exit $$(( first | second | third | fourth | models | eco_models | eco2_models | $$? )) ) > $(RELEASED_CHECKS_LOG) 2>&1 & own_checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/palmas_rtr_eco2.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(VC2_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own_checks || status=1; \
-	grep -E "^(=== project checks|PASS     |PENDING  |FAIL     |PASS timing models|FAIL timing models|PASS timing model comparison)" $(OWN_CHECKS_LOG); \
+	grep -E "^(=== project checks|PASS     |PENDING  |FAIL     |PASS timing models|FAIL timing models|PASS timing model comparison)" $(RELEASED_CHECKS_LOG); \
 	exit $$status
 
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
-# The function checks of release 1.1 need only its sources, so CI runs
-# them beside these (.ci/run). Release 1.3 has 1.1's function, and its
-# chain starts from 1.1's layout.
-ci: model-test csr-port-mutant-proof csr-port-mutant-proof-bad csr-port-pins csr-port-pins-bad congestion-picture-bad signoff-function flow-place flow-timing signoff-early flow-final equivalence track-report \
+# CI runs the chain of the repaired three-VC level, and .ci/run the
+# two-VC level's beside it. The register port's proofs and pin bench
+# cover the port of every release, which the repair leaves unchanged.
+ci: model-test csr-port-mutant-proof csr-port-mutant-proof-bad csr-port-pins csr-port-pins-bad congestion-picture-bad \
+    store-index-bad repatch-bad eco3-ci
+
+# The chains of releases 1.0 to 1.3, which CI ran before the repaired
+# levels replaced them. Release 1.1's function checks and the
+# derivative's chain ran beside them. Release 1.3 has 1.1's function,
+# and its chain starts from 1.1's layout.
+ci-released: model-test csr-port-mutant-proof csr-port-mutant-proof-bad csr-port-pins csr-port-pins-bad congestion-picture-bad signoff-function flow-place flow-timing signoff-early flow-final equivalence track-report \
     signoff-layout own-checks eco-layout eco-equivalence eco-signoff-early eco-signoff-layout \
     eco2-layout eco2-equivalence eco2-signoff-early eco2-signoff-layout eco2-frozen-check island-check island-check-bad \
     layout-digests-bad
