@@ -263,7 +263,8 @@ Event                   Core domain                                   Register d
 ======================= ============================================= ==========================================
 ``rst_n`` alone         Every control register cleared. Buffers       The open access ends with ``csr_err``.
                         emptied, epoch 0, configuration registers 0,  New accesses wait until the core domain
-                        errors 0. Route tables, buffer SRAM and data  has left reset. ``csr_irq`` falls.
+                        errors 0. Route tables and their              has left reset. ``csr_irq`` falls.
+                        configuration copies, buffer SRAM and data
                         registers keep their contents. Credits
                         returned again after reset.
 ``reg_rst_n`` alone     The request flag and held access are cleared  Every register cleared. The open access
@@ -284,7 +285,11 @@ reset leaves them as they were, and ``xb{p}_data`` keeps the last flit
 that it showed until the next flit with ``xb{p}_valid`` = 1. A
 receiver reads ``xb{p}_data`` only with ``xb{p}_valid`` = 1. The
 four-state reset simulation of the final netlist checks that no
-control output is unknown after the resets.
+control output is unknown after the resets. The configuration
+copies of the route tables and the configuration that the coordinate
+engine holds for a rebuild (section 4.2) are not reset either. The
+copies belong to the tables, and the held values are loaded at every
+rebuild start before they are used.
 
 After a register reset alone, ``csr_irq`` rises again within a few
 cycles if a selected ``STATUS`` bit is still set. A write that had
@@ -293,8 +298,15 @@ effect.
 
 After a core reset alone the current epoch is 0 while the pod may be
 at epoch 1, so software must restore ``EPOCH`` before traffic
-resumes (section 4). The route tables are not reset, so software must
-rebuild both tables after power-up.
+resumes (section 4). The route tables and their configuration copies
+are kept, so heads are then routed as before the reset. ``DIM``,
+``COORD``, ``TWIST``, ``PATCH`` and ``DATELINE`` read 0 after the
+reset and must be written again before the next rebuild. A rebuild
+cut short by a core reset leaves the shadow table and its copy
+undefined until a rebuild of that table completes. The tables and
+their copies are undefined after power-up and after a scan test, so
+software must then rebuild both tables: it rebuilds the shadow, writes
+``EPOCH`` to make the other table the shadow, and rebuilds again.
 
 4 Registers
 ===========
@@ -347,11 +359,21 @@ must not be written, and the tables built from them are undefined.
 * ``EPOCH`` may be written only while the unit is empty and no
   rebuild or drain runs (``STATUS`` bits 0 to 2 read 0, 0, 1).
   Otherwise the write is refused with ``csr_err``.
-* ``DIM``, ``COORD``, ``TWIST``, ``PATCH`` and ``DATELINE`` are read
-  by the coordinate engine during a rebuild, and ``COORD`` and ``DIM``
-  by route compute for every head. Software must not
-  change them during a rebuild, and changes take effect for heads
-  that arrive two cycles after the write.
+* Route compute reads no register. Each route table has its own copy
+  of ``DIM`` and ``COORD``. The copy of table t is loaded in the cycle
+  in which a rebuild starts while ``EPOCH`` is not t, that is, a
+  rebuild of table t, and every head is routed with the copy of the
+  table that its epoch bit names (section 5.3). In the same cycle the
+  coordinate engine takes ``TWIST``, ``PATCH`` and ``DATELINE``, and
+  it builds the whole table from these values and the copy of
+  ``DIM``.
+* A write of ``DIM``, ``COORD``, ``TWIST``, ``PATCH`` or ``DATELINE``
+  changes the register at once, and a read returns the new value.
+  Whether it comes during a rebuild or outside one, it takes effect at
+  the next rebuild, for the heads of that table's epoch. Heads of the
+  current epoch keep the routes of the active table. An ``EPOCH``
+  write or a swap leaves the copies as they are, and software cannot
+  read them.
 * A write of 1 to ``COMMAND`` bit 0 starts a rebuild of the shadow
   tables. It is refused with ``csr_err`` while a rebuild or drain
   runs or while ``OLD_PACKETS`` is not 0, because the shadow table is
@@ -398,7 +420,8 @@ Bits        Field       Meaning
 
 A rebuild writes entry g of the shadow table of all eight ports in
 one cycle, for g from 0 to 255 in order, and takes 256 cycles when no
-lookup collides. With ``bx``, ``by`` and ``bz`` the three ``DIM``
+lookup collides. It uses the configuration of its start (section
+4.2). With ``bx``, ``by`` and ``bz`` the three ``DIM``
 fields and ``kx = 2**bx`` (and so on), entry g is computed as follows.
 
 * The group's place in the slice is ``lx = g[bx-1:0]``, ``ly`` the
@@ -415,14 +438,16 @@ head flit of the shadow's epoch reaches the table of its port during a
 rebuild, its lookup takes the cycle, the rebuild writes nothing and
 repeats the entry in the next cycle, and the port's ``ERR_SHADOW``
 count is incremented. That head is routed from whatever the shadow
-entry holds.
+entry holds, with the copy that the running rebuild loaded, so its
+route is undefined. It still leaves on exactly one port.
 
 5.3 Route compute
 -----------------
 
 Each head flit is routed by the entry of its group in the table that
-its epoch bit names, with ``COORD`` (own coordinates m) and ``DIM``
-(ring sizes k) from the registers. Arithmetic on a coordinate is mod
+its epoch bit names, with that table's copy of ``COORD`` (own
+coordinates m) and ``DIM`` (ring sizes k), loaded when the latest
+rebuild of that table started (section 4.2). Arithmetic on a coordinate is mod
 the ring size, and ``ring(a, k) = min(a mod k, k - a mod k)`` is the
 distance around a ring. The dimension order is X, then Y, then Z.
 The coordinates of the entry and of ``COORD`` are taken mod the ring
@@ -455,7 +480,10 @@ with ``m.x mod kx``, and likewise in Y and Z).
 
 A re-patch runs in this order. Software writes ``DIM``, ``COORD``,
 ``TWIST``, ``PATCH`` and ``DATELINE``, starts a rebuild and waits for
-``STATUS`` bit 8. It then writes ``REPATCH`` and starts a drain. The
+``STATUS`` bit 8. Heads of the current epoch that arrive meanwhile
+keep their routes, since the active table and its copy of ``DIM`` and
+``COORD`` do not change. Software then writes ``REPATCH`` and starts
+a drain. The
 link layer of each re-patched link stops its partner at a packet
 boundary and raises ``lnk{p}_idle``.
 
@@ -494,8 +522,11 @@ Lookup and rebuild write on one table       The lookup wins, the write repeats i
                                             ``ERR_SHADOW`` counts it (section 5.2).
 Swap and a lookup in one cycle              The lookup uses the epoch bit of its own head, so the swap
                                             does not change it.
-Register write during a rebuild             Configuration writes take effect (software must avoid them,
-                                            section 4.2). ``COMMAND`` is refused.
+Configuration write during a rebuild        A write of ``DIM``, ``COORD``, ``TWIST``, ``PATCH`` or
+                                            ``DATELINE`` changes the register and not the running
+                                            rebuild, and takes effect at the next rebuild (section
+                                            4.2). ``EPOCH`` and ``COMMAND`` writes are refused (section
+                                            4.2), and other registers behave as outside a rebuild.
 ``ERRORS{p}`` write, error in one cycle     The clear wins, and the error in that cycle is lost.
 ``STATUS`` write, done event in one cycle   The new done bit is set.
 Two resets                                  Any order and overlap. The effects add (section 3).
@@ -692,3 +723,46 @@ Grant of VC 2 to 7           A grant with ``sa{p}_gnt_vc`` from 2 to 7 is unserv
                              ignored, ``ERR_GRANT`` of port p is incremented, and no flit
                              leaves. It counts as a grant for the grant rule (section 2.3).
 ============================ ==================================================================
+
+10 Revision 2
+=============
+
+Revision 2 routes every head with the configuration copy of its own
+table, as sections 3 to 7 describe, so that a re-patch leaves the
+routes of the current epoch as they were. It is built with three VCs
+(top module ``palmas_rtr``) and with two (``palmas_rtr_vc2``), and
+otherwise has the function of revision 1.1 or 1.2. Where this section
+differs from sections 8 and 9, it applies to revision 2.
+
+10.1 Identification
+-------------------
+
+``ID[7:4]`` reads 2 in revision 2, and ``ID[3:0]`` gives ``VCS``. The
+fields of every revision are listed in the following table.
+
+========== ================== ============= ==============
+Revision   Top module         ``ID[7:4]``   ``ID[3:0]``
+========== ================== ============= ==============
+1.0        ``palmas_rtr``     0             3
+1.1        ``palmas_rtr``     1             3
+1.2        ``palmas_rtr_vc2`` 1             2
+2, 3 VCs   ``palmas_rtr``     2             3
+2, 2 VCs   ``palmas_rtr_vc2`` 2             2
+========== ================== ============= ==============
+
+10.2 Earlier revisions
+----------------------
+
+Revisions 1.0, 1.1 and 1.2 keep no configuration copy. Route compute
+reads ``DIM`` and ``COORD`` from the registers for every head, and a
+write takes effect for heads that arrive two cycles after it,
+whatever their epoch. The coordinate engine reads ``DIM``, ``TWIST``,
+``PATCH`` and ``DATELINE`` in every cycle of a rebuild. In these
+revisions a write of ``DIM`` or ``COORD`` in the re-patch order of
+section 6 therefore changes the routes of heads of the current epoch
+on the links that are not re-patched, and a configuration write
+during a rebuild takes effect in the middle of it. No order of writes
+avoids this while heads of the current epoch still arrive. A core
+reset clears ``DIM`` and ``COORD`` as well, so after a core reset
+alone software must write back the values that the active table was
+built with, together with ``EPOCH``, before traffic resumes.

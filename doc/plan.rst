@@ -161,10 +161,14 @@ Cycle Work
       result
 ===== ==================================================================
 
-The configuration that route compute reads (ring masks and own
-coordinates) is registered ahead of the stages and sampled once, at the
-end of cycle 1. A head that reaches the front of its VC while its
-route store write is still pending takes the route from the copy.
+Route compute reads the configuration copy of the head's own table,
+which the coordinate engine loads when a rebuild of that table starts
+(interface specification, section 4.2). In cycle 1 the head's epoch
+bit selects one of the two copies, and its ring masks and own
+coordinates are registered at the end of the cycle beside the table
+select, so both route stages of a head see the values of its table. A head that reaches the front of its VC while its
+route store write is still pending takes the route from the copy of
+the stage 2 result.
 
 Every head is looked up as it arrives, whether its VC is empty or
 not, so each table has one reader, at most one lookup a cycle and no
@@ -208,6 +212,8 @@ engine writes entry g of the eight shadow tables in one cycle and
 withholds the write in any cycle in which a port looks up its shadow
 table. The drain controller holds the epoch register, which feeds all
 eight ports, so the swap changes every port's epoch in one cycle.
+The coordinate engine also holds the two configuration copies of the
+tables, 21 bits each, and sends both to every port.
 
 6 Register port and crossing
 ============================
@@ -808,3 +814,61 @@ FF, each compared with flat timing of the routed block.
 CI extends release 1.1's chain through the new ECO's detailed route
 and must stay under 120 minutes on a clean checkout, against the 52 to
 56 minutes rehearsed with three chains.
+
+14 Repaired route compute
+=========================
+
+14.1 Scope
+----------
+
+Releases 1.0 to 1.3 route every head with the live ``DIM`` and
+``COORD``, so the re-patch order of the interface specification
+(section 6) reroutes heads of the current epoch once software writes
+the new slice's ring sizes and coordinates. Revision 2 gives each
+route table a copy of both, loaded when its rebuild starts, and routes
+each head with the copy of its own table (interface specification,
+sections 4.2 and 5.3). The coordinate engine holds ``TWIST``,
+``PATCH`` and ``DATELINE`` from the start of a rebuild as well, so
+that a register write during a rebuild takes effect at the next one.
+``ID[7:4]`` reads 2. Nothing else changes.
+
+The repair is laid out at both sizes, as the levels in the following
+table. Each is a new layout of its patched sources with the flow of
+release 1.0 or of the derivative, not an ECO on a released layout, so
+the scripts of the release 1.1 and 1.3 ECOs serve neither. The levels
+have the specification's limits of ``palmas_rtr`` and
+``palmas_rtr_vc2``, with hold at 0 ps or more. Release 1.3's hold goal
+of 6 ps and its spare islands (section 13) are not carried over, since
+the flows are unchanged, so a top must allow for the hold that flat
+timing can lose (section 13.2).
+
+======================= ==================== ===== ==========================
+Level                   Top module           VCS   Sources
+======================= ==================== ===== ==========================
+``palmas_rtr_eco3``     ``palmas_rtr``       3     release 1.1 and the repair
+``palmas_rtr_vc2_eco1`` ``palmas_rtr_vc2``   2     release 1.2 and the repair
+======================= ==================== ===== ==========================
+
+14.2 Sources
+------------
+
+The repair is a set of patches in ``eco3/`` on a copy of release 1.0's
+sources, applied after release 1.1's patches and, for two VCs, after
+the derivative's. One patch changes the coordinate engine, the port,
+route compute and the ``ID`` field. The top module's wiring differs
+between the two tops and has a patch for each. The bench patch adds
+the runs that check routes across a re-patch. Releases 1.0 to 1.3 build
+from the same files as before.
+
+14.3 Logic
+----------
+
+The copies and the held configuration are 65 flops in the coordinate
+engine, without reset, behind three clock gates. The copy of table t
+loads on a rebuild start while the epoch is not t, and the held
+``TWIST``, ``PATCH`` and ``DATELINE`` on every rebuild start. The
+routed layouts hold 18,761 flops at three VCs and 16,385 at two, 65
+more than releases 1.1 and 1.2 (run record "Repaired route compute
+layouts"). The selection is a 2:1 multiplexer ahead of the existing
+decode in cycle 1, selected by the input register's epoch bit, and the
+route request stays 4 cycles after the head.
