@@ -266,3 +266,66 @@ H6   CI time with a third ECO chain was estimated  Minor    The specification st
                                                             extends the 1.1 chain through its detailed
                                                             route.
 ==== ============================================= ======== ============================================= ==============================================
+
+6 Revision 2 route compute
+==========================
+
+The repair of route compute (specification, section 14, and interface
+specification, section 10) was reviewed in the same way from the
+specification and the interface specification alone, before its
+layouts were judged. C1 and C2 are its high findings, C3 to C6 and C9
+its medium ones, and C7, C8 and C10 its low ones. Each is listed with
+its fix and cover in the following table. C5, C6 and C9 are left as
+they are and stay open.
+
+==== ============================================= ======== ============================================= ==============================================
+Row  Failing case                                  Severity Fix                                           Cover
+==== ============================================= ======== ============================================= ==============================================
+C1   After a core reset alone in revision 1.1 at   High     Revision 2 keeps each table's copy over a     ``repatch_routes``: a core reset in
+     epoch 1, software restores ``EPOCH`` only, as          core reset. For revisions 1.0 to 1.2 the      mid-traffic, ``EPOCH`` restored alone with
+     section 3 of the interface specification               interface specification (section 10.2) now    ``DIM`` and ``COORD`` left at 0, and the heads
+     asked. Route compute reads the cleared                 says that software must write back ``DIM``    of both tables compared with their routes
+     ``DIM`` and ``COORD``, so every valid head             and ``COORD`` with ``EPOCH``. The released    before the reset. No bench run checks the
+     goes to port 6 or 7.                                   revisions are not changed.                    stated outcome on revisions 1.0 to 1.2.
+C2   The plan's draft loaded the copies on every   High     The specification (section 14.3) and the      ``repatch_routes`` compares the active table's
+     rebuild start. Loading the active table's              interface specification (section 4.2) say     heads after the writes, during the rebuild and
+     copy too reroutes its heads as before the              that the copy of table t loads on a rebuild   after it, and the engine's assertion
+     repair.                                                start while ``EPOCH`` is not t.               ``copy_of_shadow_only`` holds the active copy
+                                                                                                          during a rebuild.
+C3   A head of the shadow's epoch during a rebuild Medium   Section 5.2 says that such a head is routed   The bench's shadow lookup cases count
+     was said to use the copy of the last rebuild,          from the entry as it stands with the copy of  ``ERR_SHADOW`` and the rebuild's length. The
+     while the copy loads at the start of the               the running rebuild, so its route is          route of such a head is undefined and not
+     running one. A model cannot be written from            undefined, and that it leaves on one port.    checked.
+     that.                                                  Section 5.3 names the latest rebuild's start.
+C4   The collision row "Register write during a    Medium   The row is limited to ``DIM``, ``COORD``,     ``repatch_routes`` writes ``DIM`` and
+     rebuild" said that every write takes effect            ``TWIST``, ``PATCH`` and ``DATELINE``, and    ``PATCH`` during a rebuild and compares both
+     at the next rebuild, against the refused               names the refused writes and the other        tables. The registers and epoch runs cover the
+     ``EPOCH`` and ``COMMAND`` writes and the               registers.                                    refused writes.
+     registers that act at once.
+C5   ``STATUS[8]`` stays set from an earlier       Medium   None in revision 2. The behaviour is that of  None.
+     rebuild, so software that waits for it in the          every release and outside the repair. The
+     re-patch order can start a drain while the             re-patch order assumes that software clears
+     next rebuild runs, and the drain is refused.           bit 8 before it starts a rebuild. Listed as
+                                                            open.
+C6   After a core reset, credits return from cycle Medium   None in revision 2, for the same reason as    None.
+     4 while the ``EPOCH`` restore needs an empty           C5. The link layer must hold its link idle
+     unit, so traffic can arrive before software            until software has restored ``EPOCH``. Listed
+     restores ``EPOCH`` and hold the write off.             as open.
+C7   The power-up order that builds both tables    Low      Section 3 of the interface specification      ``repatch_head`` and ``repatch_routes`` build
+     was not given, and two rebuilds in a row both          gives the order: rebuild, ``EPOCH`` write,    both tables after power-up before any checked
+     build table 1.                                         rebuild.                                      head.
+C8   The held ``TWIST``, ``PATCH`` and             Low      Section 3 names the held configuration with   The four-state reset simulation of the final
+     ``DATELINE`` have no reset although section 3          the copies as unreset, and asks for both      netlist at both levels (project check
+     called configuration registers control                 tables to be rebuilt after a scan test.       ``reset_unknown``).
+     registers, and a scan test overwrites the
+     copies.
+C9   The levels drop release 1.3's hold goal of 6  Medium   None. The specification (section 14.1) says   Sign-off slack of each level (run record
+     ps and its spare islands, so a grant-to-SRAM           that the levels carry the limits of           "Repaired route compute layouts").
+     pin near +3 ps of hold can pass the block and          ``palmas_rtr`` and ``palmas_rtr_vc2`` and
+     miss in a top.                                         that a top must allow for the hold that flat
+                                                            timing loses. Listed as open.
+C10  The plan put the selection "in the cycle of   Low      Section 14.3 says cycle 1, selected by the    Sign-off slack of each level and the route
+     the table lookup", which spans cycles 1 and            input register's epoch bit, and section 4.1   latency of 4 cycles in the workload run.
+     2, and "the copy" in section 4.1 read as the           names the copy of the stage 2 result.
+     configuration copy.
+==== ============================================= ======== ============================================= ==============================================
