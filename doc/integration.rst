@@ -660,7 +660,10 @@ and after the core reset.
 
 The SRAMs are not reset, so software rebuilds both route tables after
 power-up. After a core reset alone software restores ``EPOCH`` to the
-pod's epoch before traffic resumes.
+pod's epoch before traffic resumes. Revisions 1.0 to 1.2 route with the
+live ``DIM`` and ``COORD``, which the reset clears, so there software
+also writes back the values that the active table was built with
+(interface specification, section 10.2).
 
 In scan mode (``scan_mode`` = 1) the reset pins drive the registers
 directly, without the synchronizers, so that the tester controls them.

@@ -1,0 +1,96 @@
+..
+   ------------------------------------------------------------------
+   26_repaired_layouts.rst
+   First layouts of the repaired route compute
+   ------------------------------------------------------------------
+
+===============================
+Repaired route compute layouts
+===============================
+
+The repair of route compute (specification, section 14) was laid out
+at both sizes with the unchanged flows of release 1.0 and of the
+derivative, as ``make eco3-flow-final`` and ``make vc2-eco1-flow-final``
+in the working build folder at eight threads, with the RTL patches of
+commit d550d12. Each layout was judged by
+``signoff run CONFIG --only slack`` on its routed result. No whole
+sign-off run of either level has been made yet.
+
+1 Results
+=========
+
+The following table gives each layout beside the release it repairs.
+Slack is the worst over both modes, setup at SS and hold at FF, in ps.
+Cells exclude macros, taps and fill. The figures of 1.0 and 1.2 are
+those of the clean build of commit 423f5cf; release 1.1 and 1.3 are
+ECOs on 1.0's layout and have other counts.
+
+======================= ======= ======= ======== ========= ======== =========
+Level                   Setup   Hold    Cells    Cell um2  Flops    Route ECO
+                                                                    cells
+======================= ======= ======= ======== ========= ======== =========
+``palmas_rtr`` (1.0)    +6.7    +3.4    88,602   12,885.8  18,654   \-
+``palmas_rtr_eco3``     +1.4    +3.7    90,520   13,092.9  18,761   1,283
+``palmas_rtr_vc2``      +13.6   +5.2    78,762   11,242.4  16,320   \-
+``palmas_rtr_vc2_eco1`` +9.0    +4.1    79,040   11,294.1  16,385   791
+======================= ======= ======= ======== ========= ======== =========
+
+Both levels meet setup and hold in both modes at every corner. The
+worst paths are those of the released layouts, grant inputs into the
+buffer SRAMs' read ports: ``sa3_gnt_vc[0]`` to
+``u_port3.u_buffer.u_slice0.u_macro/raddr_in[6]`` for setup and
+``sa0_gnt_vc[1]`` to ``u_port0.u_buffer.u_slice3.u_macro/ren_in`` for
+hold at three VCs. No path through the new copies or their selection
+is near the worst.
+
+The flop counts are 65 above releases 1.1 and 1.2, the 42 copy flops
+and 23 held configuration flops of the coordinate engine. A trial
+layout at three VCs before ``ID[7:4]`` was set to 2 read +6.0 ps of
+setup and +4.6 ps of hold. The constant alone moved synthesis, the
+outline (714 feed points a rail against 680) and the grant paths by
+some ps, which is the spread to expect from any netlist change on
+these paths.
+
+2 Router violations at two SRAM pins
+====================================
+
+The first two-VC layout stopped in the route ECO hook, whose extraction
+refused two shorts::
+
+    [WARNING RCX-0572] Net net8959 touches metal of another net.
+    [WARNING RCX-0572] Net net18589 touches metal of another net.
+    [ERROR RCX-0577] 2 faults of the layout; no parasitics are kept.
+
+Detailed routing had ended with six violations instead of none: an
+end-of-line spacing, a metal spacing and a short to ``VSS`` or ``VDD``
+on M4 at each of ``u_port0.u_buffer.u_slice3.u_macro/waddr_in[2]`` and
+``u_port4.u_buffer.u_slice2.u_macro/wdata_in[27]``, beside the macros'
+supply shapes. In a scratch session on the hook's saved database, the
+wires of the two nets were taken up and routed again with every other
+wire in place, and the report came back empty after 83 s.
+
+The hook now does the same (commit 682466b): the signal nets that the
+router's report names are routed again alone before extraction, and a
+second report with any violation stops the flow. The two-VC layout then
+routed with the two nets again and no violation left. The reports of
+1.0, 1.2 and the three-VC repair are empty, so their layouts are
+unchanged; the three-VC final DEF came out the same with the changed
+hook (MD5 f31cd398).
+
+3 Hand-off
+==========
+
+``make eco3-handoff`` and ``make vc2-eco1-handoff`` built the views of
+both levels, with timing models of ``func`` and ``shift``. Every
+hand-off check passed at three VCs: top layer in the database, DEF and
+GDS, abstract, both SDCs, netlists, technology, pin order and its
+fault, grid track share (M6 18.6%, M7 23.3%), and timing models in both
+modes (4,555 pins, 9,106 arcs a corner). The views are committed in
+``views/eco3/`` and ``views/vc2_eco1/``.
+
+4 Not run
+=========
+
+The whole sign-off run of each level, the project checks on the final
+layouts, the timing model comparisons and the CI rehearsal with the new
+chains were not run when this record was written.
