@@ -168,7 +168,8 @@ vc2-eco1-ci: $(VC2E_SRC)/applied
 
 # Release 1.1's sources with the repaired level's bench and without the
 # repair must fail both re-patch runs, each first on a head whose route
-# changed. The bench expects release 1.1's ID revision here, or every
+# changed. The bench ends a failed run with BENCH FAIL and exit status
+# 0. It expects release 1.1's ID revision here, or every
 # run would stop on the ID read first. It is built as the sign-off
 # bench builds it.
 REPATCH_BAD_DIR  = $(ECO3_BUILD)/repatch_bad
@@ -200,8 +201,8 @@ repatch-bad:
 	    status=$$?; \
 	    first=$$(grep -m1 -E "%Error|^ERROR|BENCH FAIL" $(REPATCH_BAD_DIR)/$$run.log); \
 	    echo "$$run, first error: $$first"; \
-	    if [ $$status -eq 0 ] || grep -q "^BENCH PASS" $(REPATCH_BAD_DIR)/$$run.log \
-	        || ! echo "$$first" | grep -q "requested port"; then \
+	    if grep -q "^BENCH PASS" $(REPATCH_BAD_DIR)/$$run.log || ! grep -q "^BENCH FAIL" $(REPATCH_BAD_DIR)/$$run.log \
+	        || ! echo "$$first" | grep -qE "request(ed)? port .*expected port"; then \
 	        echo "repatch_bad: $$run did not fail on a changed route (exit $$status), see $(REPATCH_BAD_DIR)/$$run.log"; \
 	        exit 1; \
 	    fi; \
