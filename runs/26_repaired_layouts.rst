@@ -43,6 +43,12 @@ buffer SRAMs' read ports: ``sa3_gnt_vc[0]`` to
 hold at three VCs. No path through the new copies or their selection
 is near the worst.
 
+Global routing of the three-VC layout ended with 5 gcell edges over
+capacity (4 on M2 and 1 on M3, the tightest area at 17.1 to 19.4 um by
+47.9 to 50.2 um, beside the port 0 SRAM column), where release 1.0 and
+the two-VC repair end with none. Detailed routing cleared them and
+ended with no violation.
+
 The flop counts are 65 above releases 1.1 and 1.2, the 42 copy flops
 and 23 held configuration flops of the coordinate engine. A trial
 layout at three VCs before ``ID[7:4]`` was set to 2 read +6.0 ps of
@@ -85,8 +91,9 @@ both levels, with timing models of ``func`` and ``shift``. Every
 hand-off check passed at three VCs: top layer in the database, DEF and
 GDS, abstract, both SDCs, netlists, technology, pin order and its
 fault, grid track share (M6 18.6%, M7 23.3%), and timing models in both
-modes (4,555 pins, 9,106 arcs a corner). The views are committed in
-``views/eco3/`` and ``views/vc2_eco1/``.
+modes (4,555 pins, 9,106 arcs a corner), and every check passed at two
+VCs too (4,499 pins, 8,994 arcs a corner; M6 18.4%, M7 23.2%). The
+views are committed in ``views/eco3/`` and ``views/vc2_eco1/``.
 
 4 Not run
 =========

@@ -50,9 +50,13 @@ records only.
 
 ## Revisions
 
-Four revisions are kept, each with its own sign-off configuration in
-`signoff/` and its views in `views/`. The table gives the state of
-each and the run that signed it off.
+Six levels are kept, each with its own sign-off configuration in
+`signoff/` and its views in `views/`. Revision 2 is release 1.1's and
+1.2's function with route compute repaired, so that a re-patch no
+longer reroutes packets of the current epoch (interface
+specification, section 10); its two levels are new layouts of their
+patched sources. The table gives the state of each level and the run
+that signed it off.
 
 | Revision | Level | Commit | State | Sign-off run |
 |---|---|---|---|---|
@@ -60,6 +64,8 @@ each and the run that signed it off.
 | 1.1 | `palmas_rtr_eco1` | d283948 | released; signed off again with the seven-layer rules on the same layout: setup +9.3 ps, hold +3.3 ps | release run at d283948 (kit's rules); clean `make signoff` at 4ac6f9b; release run at 55f0e11 |
 | 1.2 | `palmas_rtr_vc2` | 02b5ada (sources frozen at 870ecb7) | released | clean `make signoff` at 4ac6f9b; release run at 02b5ada |
 | 1.3 | `palmas_rtr_eco2` | 02b2839 | signed off, not released: setup +4.8 ps, hold +7.5 ps at FF; its clean `make signoff` with the other levels and the release run on that build are still to be made | recorded whole run at 02b2839 and release run at fa72cdd, both in the working build |
+| 2, three VCs | `palmas_rtr_eco3` | a5c58f4 | laid out, not signed off: setup +1.4 ps, hold +3.7 ps at FF | sign-off's slack check alone, working build (run record "Repaired route compute layouts") |
+| 2, two VCs | `palmas_rtr_vc2_eco1` | a5c58f4 | laid out, not signed off: setup +9.0 ps, hold +4.1 ps at FF | sign-off's slack check alone, working build (same record) |
 
 The final DEFs and undated GDS digests of the three released layouts
 rebuild to the byte (1.0 f3ada7c5 and 6b42513a, 1.1 0c357319 and
@@ -103,6 +109,18 @@ GB that a run fills.
   record "Release 1.3 ECO rounds").
 - Review findings H1 to H6 of the release 1.3 plan are covered (design
   review, section 5).
+- Revision 2, route compute by each table's own copy of `DIM` and
+  `COORD` (specification, section 14; interface specification,
+  sections 4.2, 5.3 and 10): the patches in `eco3/`, the bench runs
+  `repatch_head` and `repatch_routes`, which fail on release 1.1's
+  sources (`make repatch-bad`) and pass at both sizes with every other
+  run, the levels `palmas_rtr_eco3` and `palmas_rtr_vc2_eco1` laid out
+  to GDS with their hand-off views, and review findings C1 to C10
+  (design review, section 6).
+- The interface specification gives the register port's acknowledge
+  cycle, the first credits after a reset, `STATUS[2]`, the latencies of
+  `QUIESCED` and `OLD_PACKETS`, and the other rules that the RTL
+  followed and the documents did not state.
 - Review findings P1 to P5 of the first 1.2 pass are covered (design
   review, section 4), among them the register port bench at the pins
   (`make csr-port-pins`) and the derivative's congestion map
@@ -141,14 +159,32 @@ GB that a run fills.
   rounds").
 - The SRAMs are the kit's fake macros with typical views, and every
   drop figure rests on the specification's SRAM powers.
+- The levels of revision 2 are not signed off: their whole sign-off
+  runs, project checks on the final layouts and timing model
+  comparisons (`make signoff` at the current commit) are still to be
+  made. They carry the limits of `palmas_rtr` and `palmas_rtr_vc2`,
+  with hold met by 3.7 and 4.1 ps at FF; release 1.3's 6 ps hold goal
+  and spare islands are not carried over (review finding C9).
+- Releases 1.0 to 1.3 keep the route compute fault that revision 2
+  repairs, and after a core reset alone their software must write back
+  `DIM` and `COORD` (interface specification, section 10.2).
+- Review findings C5 and C6 stay open: `STATUS[8]` is not cleared by a
+  new rebuild, and after a core reset traffic can arrive before
+  software has restored `EPOCH`.
+- The release notes of 1.0, 1.1 and 1.2 still say that the timing
+  models carry no derate at all; only their clock-to-output arcs lack
+  one.
 - `signoff/pending` is empty.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command; `.ci/run` calls it and runs beside it release 1.1's function checks and the derivative's chain (`make vc2-ci`), after making sure that the disk holds the 25 GB that a run fills (`PALMAS_CI_DISK_GB` sets another bar); it runs release 1.3's chain after release 1.1's |
-| `make signoff` | Builds all four levels to GDS with their hand-off views, runs the whole sign-off of `palmas_rtr`, `palmas_rtr_eco1`, `palmas_rtr_eco2` and `palmas_rtr_vc2` one after another, and the project's own checks and timing model comparisons of every level beside them (`SIGNOFF_ARGS=--record` or `--release`, never both) |
+| `make ci` | The test command; `.ci/run` calls it and runs beside it the two-VC level's chain (`make vc2-eco1-ci`), after making sure that the disk holds the 25 GB that a run fills (`PALMAS_CI_DISK_GB` sets another bar); `make ci` runs the three-VC level's chain (`make eco3-ci`) with the register port's proofs and the fault cases |
+| `make signoff` | Builds both levels of revision 2 to GDS with their hand-off views, runs the whole sign-off of `palmas_rtr_eco3` and `palmas_rtr_vc2_eco1` one after the other, and their project checks and timing model comparisons beside them (`SIGNOFF_ARGS=--record` or `--release`, never both) |
+| `make signoff-released`, `make ci-released` | The same for releases 1.0 to 1.3, as `make signoff` and `make ci` ran them up to commit 423f5cf |
+| `make eco3-TARGET`, `make vc2-eco1-TARGET` | Any flow, check or hand-off target on a level of revision 2 (`eco3-flow-final`, `eco3-handoff`, `eco3-own-checks`, `eco3-views`, `eco3-picture`) |
+| `make repatch-bad` | The re-patch runs on release 1.1's sources without the repair, which must fail |
 | `make flow-final`, `make handoff` | Release 1.0's flow to GDS, and its hand-off views |
 | `make eco-layout`, `make eco-views` | Release 1.1's ECO on 1.0's layout, and its views |
 | `make eco2-layout`, `make eco2-views`, `make eco2-own-checks`, `make eco2-picture` | Release 1.3's ECO on 1.1's layout, its views with the island list, its project checks with the island check, and its layout picture |
