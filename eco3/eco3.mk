@@ -132,11 +132,13 @@ vc2-eco1-own-checks: $(VC2E_SRC)/applied
 # Cells grey and SRAMs green at four pixels a micrometre
 eco3-picture: $(ECO3_SRC)/applied
 	$(ECO3_MAKE) flow-final
+	mkdir -p $(ECO3_BUILD)/flow/reports
 	python3 eco/eco_picture.py $(ECO3_BUILD)/flow/final/$(ECO3_TOP).def $(ECO3_BUILD)/flow/platform/asap7_7m/lef - \
 	    $(ECO3_BUILD)/flow/reports/eco3_layout.png
 
 vc2-eco1-picture: $(VC2E_SRC)/applied
 	$(VC2E_MAKE) flow-final
+	mkdir -p $(VC2E_BUILD)/flow/reports
 	python3 eco/eco_picture.py $(VC2E_BUILD)/flow/final/$(VC2E_TOP).def $(VC2E_BUILD)/flow/platform/asap7_7m/lef - \
 	    $(VC2E_BUILD)/flow/reports/vc2_eco1_layout.png
 

@@ -95,6 +95,11 @@ modes (4,555 pins, 9,106 arcs a corner), and every check passed at two
 VCs too (4,499 pins, 8,994 arcs a corner; M6 18.4%, M7 23.2%). The
 views are committed in ``views/eco3/`` and ``views/vc2_eco1/``.
 
+``runs/eco3_layout.png`` and ``runs/vc2_eco1_layout.png`` are the
+pictures that ``make eco3-picture`` and ``make vc2-eco1-picture`` write
+(cells grey, SRAMs green). Both floorplans are those of the released
+layouts at the same size.
+
 4 Not run
 =========
 
