@@ -97,8 +97,9 @@ views are committed in ``views/eco3/`` and ``views/vc2_eco1/``.
 
 ``runs/eco3_layout.png`` and ``runs/vc2_eco1_layout.png`` are the
 pictures that ``make eco3-picture`` and ``make vc2-eco1-picture`` write
-(cells grey, SRAMs green). Both floorplans are those of the released
-layouts at the same size.
+(cells grey, SRAMs green). Both floorplans come from the scripts of the
+released layouts at the same size, on outlines sized from the new
+netlists.
 
 4 Not run
 =========

@@ -43,6 +43,8 @@ Run   Commit   VCS   Stage reached     WNS ps   TNS ns    Hold ps  Overflow  DRC
 24    55f0e11  3     ECO, release      +9.3     0         +3.3     \-        0     90,665    13,100.7    23
 25    02b2839  3     ECO, sign-off     +4.8     0         +7.5     \-        0     91,538    13,212.3    24
 26    fa72cdd  3     ECO, release      +4.8     0         +7.5     \-        0     91,538    13,212.3    24
+27    d550d12  3     routed, slack     +1.4     0         +3.7     5         0     90,520    13,092.9    26
+28    682466b  2     routed, slack     +9.0     0         +4.1     0         0     79,040    11,294.1    26
 ===== ======== ===== ================= ======== ========= ======== ========= ===== ========= =========== ========
 
 Runs 2 to 4 used the clock-tree hooks in development at that commit's
@@ -90,6 +92,12 @@ rounds before them were judged by
 sign-off's slack check alone and are compared in record 24, not in this
 table. ``eco2_final.png`` is the picture that ``make eco2-picture``
 writes to ``build/eco2/reports/eco2_final.png``.
+Runs 27 and 28 are the first layouts of revision 2, the repaired route
+compute, at three VCs (``palmas_rtr_eco3``) and two
+(``palmas_rtr_vc2_eco1``), judged by sign-off's slack check alone in
+the working build folder (record 26). Run 27's overflow is that of the
+global router's final congestion report, which detailed routing
+cleared.
 
 Record 19 draws the first global route of run 16's layout and of the
 two macro-gap trials as congestion maps. ``vc2_congestion.png`` is the
@@ -134,3 +142,5 @@ Records:
 22. Release 1.2 run
 23. Release runs of 1.0 and 1.1 with the seven-layer rules
 24. Release 1.3 ECO rounds
+25. Four levels in one make signoff
+26. Repaired route compute layouts
