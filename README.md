@@ -63,7 +63,7 @@ that signed it off.
 | 1.0 | `palmas_rtr` | c4c5012 | released; signed off again with the seven-layer rules on the same layout: setup +6.7 ps, hold +3.4 ps | release run at c4c5012 (kit's rules); clean `make signoff` at 4ac6f9b; release run at 55f0e11 |
 | 1.1 | `palmas_rtr_eco1` | d283948 | released; signed off again with the seven-layer rules on the same layout: setup +9.3 ps, hold +3.3 ps | release run at d283948 (kit's rules); clean `make signoff` at 4ac6f9b; release run at 55f0e11 |
 | 1.2 | `palmas_rtr_vc2` | 02b5ada (sources frozen at 870ecb7) | released | clean `make signoff` at 4ac6f9b; release run at 02b5ada |
-| 1.3 | `palmas_rtr_eco2` | 02b2839 | signed off, not released: setup +4.8 ps, hold +7.5 ps at FF; its clean `make signoff` with the other levels and the release run on that build are still to be made | recorded whole run at 02b2839 and release run at fa72cdd, both in the working build |
+| 1.3 | `palmas_rtr_eco2` | 02b2839 | signed off, not released: setup +4.8 ps, hold +7.5 ps at FF; its clean `make signoff-released` with the other levels and the release run on that build are still to be made (the call at 423f5cf rebuilt its layout to the byte and was stopped before its run) | recorded whole run at 02b2839 and release run at fa72cdd, both in the working build |
 | 2, three VCs | `palmas_rtr_eco3` | a5c58f4 | laid out, not signed off: setup +1.4 ps, hold +3.7 ps at FF | sign-off's slack check alone, working build (run record "Repaired route compute layouts") |
 | 2, two VCs | `palmas_rtr_vc2_eco1` | a5c58f4 | laid out, not signed off: setup +9.0 ps, hold +4.1 ps at FF | sign-off's slack check alone, working build (same record) |
 
@@ -129,12 +129,16 @@ GB that a run fills.
 
 ## Open
 
-- Release 1.3 is not released: one `make signoff
-  SIGNOFF_ARGS=--record` of all four levels from a clean checkout with
-  an empty build folder, and then its release run on that build, are
-  still to be made. A release run in the working build at fa72cdd
-  ended `SIGNOFF PASS` under the release bars (31 checks, record
-  18/18). Its targets table here stays release 1.2's until then.
+- Release 1.3 is not released: one clean `make signoff-released
+  SIGNOFF_ARGS=--record` of all four levels, and then its release run
+  on that build, are still to be made. The call at 423f5cf rebuilt all
+  four layouts to the byte and passed `palmas_rtr` (28 checks), and
+  was stopped in its second sign-off run, since at about 97 minutes a
+  run the four runs and the release run did not fit in the working
+  session (run record "Four levels in one make signoff"). A release
+  run in the working build at fa72cdd ended `SIGNOFF PASS` under the
+  release bars (31 checks, record 18/18). Its targets table here
+  stays release 1.2's until then.
 - Hold at FF is met by 5.2 ps in 1.2, 3.4 ps in 1.0 and 3.3 ps in 1.1,
   on grant inputs into buffer SRAM read enables. The sign-off
   command's closing notes give 4 to 6 ps by which flat timing inside a
