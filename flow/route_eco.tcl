@@ -23,7 +23,8 @@ set tech  [ord::get_db_tech]
 # The router can end with a few violations at an SRAM pin beside the
 # macro's supply shapes, which extraction refuses as shorts. The
 # signal nets named in its report are routed again alone, with every
-# other wire in place. A second report with any violation stops here.
+# other wire in place, here and after the ECO's own route. A second
+# report with any violation stops the flow.
 proc palmas_violation_nets {report} {
     if {![file exists $report]} {
         utl::error FLW 964 "Route ECO: no router report $report"
@@ -41,8 +42,12 @@ proc palmas_violation_nets {report} {
     return [list $count $nets]
 }
 
-lassign [palmas_violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt] violations nets
-if {$violations} {
+proc palmas_route_again {report again} {
+    set block [ord::get_db_block]
+    lassign [palmas_violation_nets $report] violations nets
+    if {!$violations} {
+        return
+    }
     if {![llength $nets]} {
         utl::error FLW 965 "Route ECO: $violations router violations name no signal net"
     }
@@ -53,12 +58,14 @@ if {$violations} {
         }
     }
     utl::report "Route ECO: $violations router violations, nets routed again: [join $nets]"
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_again_drc.rpt -verbose 1
-    lassign [palmas_violation_nets $::env(REPORTS_DIR)/5_route_again_drc.rpt] violations nets
+    detailed_route -output_drc $again -verbose 1
+    lassign [palmas_violation_nets $again] violations nets
     if {$violations} {
         utl::error FLW 966 "Route ECO: $violations router violations remain after routing [join $nets] again"
     }
 }
+
+palmas_route_again $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_route_again_drc.rpt
 
 # ------------------------------------------------------------------
 # Extraction
@@ -281,4 +288,5 @@ utl::report "Route ECO: [dict size $touched] nets routed again"
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+palmas_route_again $::env(REPORTS_DIR)/5_route_eco_drc.rpt $::env(REPORTS_DIR)/5_route_eco_again_drc.rpt
 file delete $spef

@@ -83,6 +83,18 @@ routed with the two nets again and no violation left. The reports of
 unchanged; the three-VC final DEF came out the same with the changed
 hook (MD5 f31cd398).
 
+That layout then failed sign-off's routing check in the CI rehearsal
+at 771ac13, on one SRAM pin::
+
+    fail rules/Lef58SpacingEndOfLine/M4: 1 in .../routing/violations.txt: inst:u_port4.u_buffer.u_slice3.u_macro and net25563 at 153.812 67.932 um
+    fail rules/Metal_Spacing/M4: 2 in .../routing/violations.txt: VSS and net25563 at 153.786 67.956 um, ...
+
+The hook's own detailed route, after its hold buffers, had left these
+three violations in its report, and nothing read that report. The
+hook now routes the nets of that report again in the same way and
+stops on any violation left. The route ECO reports of 1.0, 1.2 and the
+three-VC repair are empty, so only the two-VC layout changes.
+
 3 Hand-off
 ==========
 
