@@ -113,9 +113,53 @@ pictures that ``make eco3-picture`` and ``make vc2-eco1-picture`` write
 released layouts at the same size, on outlines sized from the new
 netlists.
 
-4 Not run
+4 Whole sign-off runs
+=====================
+
+``signoff run signoff/palmas_rtr_eco3.toml --record`` ran on the
+three-VC layout in the working build folder at commit 8519a2a (the
+layout is that of d550d12 and 682466b, unchanged since) and took 105
+minutes. Every check but one passed::
+
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 40865 (at most 40600)
+    SIGNOFF FAIL palmas_rtr_eco3 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, levels, faults, record
+
+The specification's outline limit was set from release 1.0's frozen RTL
+at 62% starting utilization. The flow sizes the outline from the
+synthesized netlist, and the repaired netlist has 68,278 cells against
+release 1.0's 66,585, so the die came out at 268.11 x 149.04 um of core
+(40,865 um2 with its margin) against release 1.0's 267.08 x 148.50 um
+(40,564 um2). The next layout must keep release 1.0's outline, at a
+starting utilization of about 63%; ``signoff/pending`` lists the miss
+until then. The two-VC level's die (38,523 um2 against 38,450) has the
+same cause.
+
+The run's other figures, with release 1.0's from run record 25 for
+comparison, are given in the following table.
+
+========================= ================= =================
+Figure                    ``palmas_rtr``    ``palmas_rtr_eco3``
+========================= ================= =================
+Setup, hold (ps)          +6.7, +3.4        +1.4, +3.7
+Power at TT (mW)          128.43            128.98
+Worst drop                2.19%             1.92%
+Coverage, lines, branches 100%, 100%        100%, 100%
+Mutants, all, control     100%, 95%         100%, 95%
+Port throughput (Gb/s)    345.6             345.6 (343.8 under pressure)
+Route latency (cycles)    4                 4
+Router violations         0                 0
+========================= ================= =================
+
+The timing models of both modes at three VCs are within 1.37 ps of
+flat timing at every corner, and the comparison fails on its laid-in
+fault. At two VCs the shift model at SS has three grant setup arcs up
+to 2.51 ps optimistic (``sa3_gnt`` falling), over the 2.0 ps bound;
+its functional models and the other corners are within 1.13 ps.
+``signoff/pending`` lists it.
+
+5 Not run
 =========
 
-The whole sign-off run of each level, the project checks on the final
-layouts, the timing model comparisons and the CI rehearsal with the new
-chains were not run when this record was written.
+The project checks of both levels on their final layouts ran in the CI
+rehearsal only (section 6). No release run was made.

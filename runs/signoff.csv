@@ -47,6 +47,22 @@ palmas_rtr_eco2,setup_slack_ns,0.00483
 palmas_rtr_eco2,synth_cells,66878
 palmas_rtr_eco2,timed_endpoints,104716
 palmas_rtr_eco2,wire_length_um,772140
+palmas_rtr_eco3,bench_port_gbps,345.6
+palmas_rtr_eco3,bench_pressure_port_gbps,343.8
+palmas_rtr_eco3,bench_route_latency_cycles,4
+palmas_rtr_eco3,cell_area_um2,13092.9
+palmas_rtr_eco3,core_area_um2,39959.1
+palmas_rtr_eco3,die_area_um2,40864.8
+palmas_rtr_eco3,excepted_endpoints,346
+palmas_rtr_eco3,exceptions,17
+palmas_rtr_eco3,hold_slack_ns,0.003735
+palmas_rtr_eco3,max_delays_ns,0.74
+palmas_rtr_eco3,period_ns,0.7407
+palmas_rtr_eco3,power_mw,128.978
+palmas_rtr_eco3,setup_slack_ns,0.001435
+palmas_rtr_eco3,synth_cells,68278
+palmas_rtr_eco3,timed_endpoints,105049
+palmas_rtr_eco3,wire_length_um,769117
 palmas_rtr_vc2,bench_port_gbps,345.6
 palmas_rtr_vc2,bench_pressure_port_gbps,339.6
 palmas_rtr_vc2,bench_route_latency_cycles,4

@@ -64,8 +64,8 @@ that signed it off.
 | 1.1 | `palmas_rtr_eco1` | d283948 | released; signed off again with the seven-layer rules on the same layout: setup +9.3 ps, hold +3.3 ps | release run at d283948 (kit's rules); clean `make signoff` at 4ac6f9b; release run at 55f0e11 |
 | 1.2 | `palmas_rtr_vc2` | 02b5ada (sources frozen at 870ecb7) | released | clean `make signoff` at 4ac6f9b; release run at 02b5ada |
 | 1.3 | `palmas_rtr_eco2` | 02b2839 | signed off, not released: setup +4.8 ps, hold +7.5 ps at FF; its clean `make signoff-released` with the other levels and the release run on that build are still to be made (the call at 423f5cf rebuilt its layout to the byte and was stopped before its run) | recorded whole run at 02b2839 and release run at fa72cdd, both in the working build |
-| 2, three VCs | `palmas_rtr_eco3` | a5c58f4 | laid out, not signed off: setup +1.4 ps, hold +3.7 ps at FF | sign-off's slack check alone, working build (run record "Repaired route compute layouts") |
-| 2, two VCs | `palmas_rtr_vc2_eco1` | a5c58f4 | laid out, not signed off: setup +9.0 ps, hold +4.1 ps at FF | sign-off's slack check alone, working build (same record) |
+| 2, three VCs | `palmas_rtr_eco3` | 8519a2a | not signed off: the whole run passed 28 checks and failed the die area goal (40,865 um2 against 40,600); setup +1.4 ps, hold +3.7 ps at FF | recorded whole run at 8519a2a, working build (run record "Repaired route compute layouts") |
+| 2, two VCs | `palmas_rtr_vc2_eco1` | 8519a2a | not signed off: die 38,523 um2 against 38,450; setup +9.0 ps, hold +4.1 ps at FF from the slack check of the layout before its last SRAM pin was routed again | whole run at 8519a2a in the working build, see the record |
 
 The final DEFs and undated GDS digests of the three released layouts
 rebuild to the byte (1.0 f3ada7c5 and 6b42513a, 1.1 0c357319 and
@@ -163,10 +163,13 @@ GB that a run fills.
   rounds").
 - The SRAMs are the kit's fake macros with typical views, and every
   drop figure rests on the specification's SRAM powers.
-- The levels of revision 2 are not signed off: their whole sign-off
-  runs, project checks on the final layouts and timing model
-  comparisons (`make signoff` at the current commit) are still to be
-  made. They carry the limits of `palmas_rtr` and `palmas_rtr_vc2`,
+- The levels of revision 2 are not signed off. Their outlines are sized
+  from the repaired netlists at 62% utilization and exceed the
+  specification's die limits (40,865 um2 against 40,600, and 38,523
+  against 38,450); the next layouts must keep the released outlines.
+  The three-VC level's recorded whole run passed every other check.
+  One clean `make signoff` of both levels is still to be made. They
+  carry the limits of `palmas_rtr` and `palmas_rtr_vc2`,
   with hold met by 3.7 and 4.1 ps at FF; release 1.3's 6 ps hold goal
   and spare islands are not carried over (review finding C9).
 - Releases 1.0 to 1.3 keep the route compute fault that revision 2
@@ -178,7 +181,12 @@ GB that a run fills.
 - The release notes of 1.0, 1.1 and 1.2 still say that the timing
   models carry no derate at all; only their clock-to-output arcs lack
   one.
-- `signoff/pending` is empty.
+- `signoff/pending` lists one miss of the project's own checks: the
+  two-VC level's shift-mode timing model at SS has three grant setup
+  arcs up to 2.51 ps optimistic against flat timing, over the 2.0 ps
+  bound (key `timing_models_vc2_eco1`). Its functional models, the
+  other corners and every model of the three-VC level are within
+  1.37 ps.
 
 ## Using it
 
