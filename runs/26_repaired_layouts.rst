@@ -158,8 +158,22 @@ to 2.51 ps optimistic (``sa3_gnt`` falling), over the 2.0 ps bound;
 its functional models and the other corners are within 1.13 ps.
 ``signoff/pending`` lists it.
 
-5 Not run
+5 CI rehearsal
+==============
+
+``.ci/run`` in a clean clone of ff93d55 with ``HOME`` unset, which
+runs the chains of both repaired levels, passed in 99 minutes beside
+the two whole sign-off runs and filled 13 GB of the build folder. Both
+levels rebuilt to the final DEFs of the working build (three VCs
+f31cd398 and two VCs a3c3b777, the latter with the SRAM write pin
+routed again). Their function checks (bench, coverage, mutants), early
+and layout groups passed, and so did every project check of both
+levels with its laid-in fault, as well as ``repatch_bad`` and
+``store_index_bad``. The rehearsal before it, at 771ac13, failed the
+two-VC layout's routing check (section 2).
+
+6 Not run
 =========
 
-The project checks of both levels on their final layouts ran in the CI
-rehearsal only (section 6). No release run was made.
+No release run of either level was made, and no clean ``make signoff``
+of both.

@@ -69,18 +69,16 @@ that signed it off.
 
 The final DEFs and undated GDS digests of the three released layouts
 rebuild to the byte (1.0 f3ada7c5 and 6b42513a, 1.1 0c357319 and
-25308d79, 1.2 21d77d5c and 12a73db6), and CI compares the final DEFs
-with their MD5. Release 1.3's layout (DEF 35bd5838, GDS f186f73e) came
-out equal to the byte in a second build of its ECO in the working build
-folder.
-Releases 1.0 and 1.1 also passed their release runs with the
-seven-layer rules at 55f0e11, on a build whose final DEFs equal the
-released ones (run record "Release runs of 1.0 and 1.1 with the
-seven-layer rules"). The CI rehearsal at 02b2839, in a clean checkout
-with `HOME` unset and release 1.3's chain added, passed in 68 minutes
-beside a sign-off run of 1.3, and rebuilt 1.3's layout to the same
-final DEF; CI stops at its start when the disk holds less than the 25
-GB that a run fills.
+25308d79, 1.2 21d77d5c and 12a73db6), and so does release 1.3's (DEF
+35bd5838, GDS f186f73e), as the clean call at 423f5cf showed; `make
+ci-released` compares the released DEFs with their MD5. Releases 1.0
+and 1.1 also passed their release runs with the seven-layer rules at
+55f0e11 (run record "Release runs of 1.0 and 1.1 with the seven-layer
+rules"). CI now runs the chains of revision 2's two levels; its
+rehearsal at ff93d55, in a clean checkout with `HOME` unset, passed
+in 99 minutes beside two whole sign-off runs, filled 13 GB, and
+rebuilt both levels to the working build's final DEFs (f31cd398 and
+a3c3b777). CI stops at its start when the disk holds less than 25 GB.
 
 ## Closed
 
