@@ -135,8 +135,23 @@ starting utilization of about 63%; ``signoff/pending`` lists the miss
 until then. The two-VC level's die (38,523 um2 against 38,450) has the
 same cause.
 
-The run's other figures, with release 1.0's from run record 25 for
-comparison, are given in the following table.
+``signoff run signoff/palmas_rtr_vc2_eco1.toml --record`` followed on
+the two-VC layout with its SRAM write pin routed again, at the same
+commit, in 78 minutes. It ended the same way::
+
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 38523 (at most 38450)
+    SIGNOFF FAIL palmas_rtr_vc2_eco1 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, levels, faults, record
+
+Setup is +9.0 ps and hold +4.1 ps at FF, power 122.57 mW at TT, the
+worst drop 1.69%, coverage 100% of lines and branches, mutants 100%
+and 95% of control, and the ports carry 345.6 Gb/s (339.6 under
+pressure) with a route latency of 4 cycles. The pending rows of both
+die areas were written after the runs had read the list, so both
+verdicts are FAIL rather than OPEN.
+
+The three-VC run's other figures, with release 1.0's from run record
+25 for comparison, are given in the following table.
 
 ========================= ================= =================
 Figure                    ``palmas_rtr``    ``palmas_rtr_eco3``

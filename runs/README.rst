@@ -46,6 +46,7 @@ Run   Commit   VCS   Stage reached     WNS ps   TNS ns    Hold ps  Overflow  DRC
 27    d550d12  3     routed, slack     +1.4     0         +3.7     5         0     90,520    13,092.9    26
 28    682466b  2     routed, slack     +9.0     0         +4.1     0         0     79,040    11,294.1    26
 29    8519a2a  3     routed, sign-off  +1.4     0         +3.7     5         0     90,520    13,092.9    26
+30    8519a2a  2     routed, sign-off  +9.0     0         +4.1     0         0     79,040    11,294.2    26
 ===== ======== ===== ================= ======== ========= ======== ========= ===== ========= =========== ========
 
 Runs 2 to 4 used the clock-tree hooks in development at that commit's
@@ -99,8 +100,9 @@ compute, at three VCs (``palmas_rtr_eco3``) and two
 the working build folder (record 26). Run 27's overflow is that of the
 global router's final congestion report, which detailed routing
 cleared.
-Run 29 is the recorded whole sign-off run of run 27's layout, which
-failed only the die area goal (record 26).
+Runs 29 and 30 are the recorded whole sign-off runs of run 27's layout
+and of run 28's with one SRAM pin routed again, which each failed only
+the die area goal (record 26).
 
 Record 19 draws the first global route of run 16's layout and of the
 two macro-gap trials as congestion maps. ``vc2_congestion.png`` is the

@@ -79,3 +79,19 @@ palmas_rtr_vc2,setup_slack_ns,0.013644
 palmas_rtr_vc2,synth_cells,58941
 palmas_rtr_vc2,timed_endpoints,92698
 palmas_rtr_vc2,wire_length_um,687110
+palmas_rtr_vc2_eco1,bench_port_gbps,345.6
+palmas_rtr_vc2_eco1,bench_pressure_port_gbps,339.6
+palmas_rtr_vc2_eco1,bench_route_latency_cycles,4
+palmas_rtr_vc2_eco1,cell_area_um2,11294.2
+palmas_rtr_vc2_eco1,core_area_um2,37644.3
+palmas_rtr_vc2_eco1,die_area_um2,38523.4
+palmas_rtr_vc2_eco1,excepted_endpoints,344
+palmas_rtr_vc2_eco1,exceptions,17
+palmas_rtr_vc2_eco1,hold_slack_ns,0.004109
+palmas_rtr_vc2_eco1,max_delays_ns,0.74
+palmas_rtr_vc2_eco1,period_ns,0.7407
+palmas_rtr_vc2_eco1,power_mw,122.57
+palmas_rtr_vc2_eco1,setup_slack_ns,0.009004
+palmas_rtr_vc2_eco1,synth_cells,59068
+palmas_rtr_vc2_eco1,timed_endpoints,93032
+palmas_rtr_vc2_eco1,wire_length_um,677977

@@ -65,7 +65,7 @@ that signed it off.
 | 1.2 | `palmas_rtr_vc2` | 02b5ada (sources frozen at 870ecb7) | released | clean `make signoff` at 4ac6f9b; release run at 02b5ada |
 | 1.3 | `palmas_rtr_eco2` | 02b2839 | signed off, not released: setup +4.8 ps, hold +7.5 ps at FF; its clean `make signoff-released` with the other levels and the release run on that build are still to be made (the call at 423f5cf rebuilt its layout to the byte and was stopped before its run) | recorded whole run at 02b2839 and release run at fa72cdd, both in the working build |
 | 2, three VCs | `palmas_rtr_eco3` | 8519a2a | not signed off: the whole run passed 28 checks and failed the die area goal (40,865 um2 against 40,600); setup +1.4 ps, hold +3.7 ps at FF | recorded whole run at 8519a2a, working build (run record "Repaired route compute layouts") |
-| 2, two VCs | `palmas_rtr_vc2_eco1` | 8519a2a | not signed off: die 38,523 um2 against 38,450; setup +9.0 ps, hold +4.1 ps at FF from the slack check of the layout before its last SRAM pin was routed again | whole run at 8519a2a in the working build, see the record |
+| 2, two VCs | `palmas_rtr_vc2_eco1` | 8519a2a | not signed off: the whole run passed 28 checks and failed the die area goal (38,523 um2 against 38,450); setup +9.0 ps, hold +4.1 ps at FF | recorded whole run at 8519a2a, working build (same record) |
 
 The final DEFs and undated GDS digests of the three released layouts
 rebuild to the byte (1.0 f3ada7c5 and 6b42513a, 1.1 0c357319 and
@@ -165,7 +165,7 @@ a3c3b777). CI stops at its start when the disk holds less than 25 GB.
   from the repaired netlists at 62% utilization and exceed the
   specification's die limits (40,865 um2 against 40,600, and 38,523
   against 38,450); the next layouts must keep the released outlines.
-  The three-VC level's recorded whole run passed every other check.
+  The recorded whole runs of both levels passed every other check.
   One clean `make signoff` of both levels is still to be made. They
   carry the limits of `palmas_rtr` and `palmas_rtr_vc2`,
   with hold met by 3.7 and 4.1 ps at FF; release 1.3's 6 ps hold goal
