@@ -64,11 +64,14 @@ and which was stopped at 04:19 with ``lock`` passed. The runs of
 3 Project checks
 ================
 
-The project checks ran beside the first sign-off run. Those of
-``palmas_rtr``, ``palmas_rtr_eco1`` and ``palmas_rtr_vc2`` passed, each
-with its laid-in faults, and ``store_index_bad`` at 1.1. The checks of
-``palmas_rtr_eco2`` and the timing model comparisons were still
-running when the sign-off chain was stopped; see section 4.
+The project checks ran beside the sign-off runs and were left to
+finish when the sign-off chain was stopped. Those of all four levels
+passed, each with its laid-in faults, with ``store_index_bad`` at 1.1
+and 1.3 and the island check and its fault at 1.3. The timing model
+comparisons of 1.0, 1.1 and 1.3 passed at every corner in the modes
+each level's models cover (most optimistic 1.77 ps, bound 2.0 ps), and
+the comparison failed on its laid-in faults. The comparison of 1.2 was
+not seen to finish before the clone was removed.
 
 4 Not run
 =========
