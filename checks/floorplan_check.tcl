@@ -154,6 +154,19 @@ if {abs($core_aspect - $aspect) > 0.01 * $aspect} {
 } else {
     pass [format "core aspect %.3f" $core_aspect]
 }
+# A level whose settings name a frozen core must have exactly that core.
+if {[dict exists $settings PALMAS_CORE_WIDTH] != [dict exists $settings PALMAS_CORE_HEIGHT]} {
+    fault "flow settings name only one side of the frozen core"
+} elseif {[dict exists $settings PALMAS_CORE_WIDTH]} {
+    set frozen_width  [dict get $settings PALMAS_CORE_WIDTH]
+    set frozen_height [dict get $settings PALMAS_CORE_HEIGHT]
+    if {abs([um [$core dx]] - $frozen_width) > 0.0005 || abs([um [$core dy]] - $frozen_height) > 0.0005} {
+        fault [format "frozen core %.3f x %.3f um, the layout's is %.3f x %.3f um" \
+                   $frozen_width $frozen_height [um [$core dx]] [um [$core dy]]]
+    } else {
+        pass [format "frozen core %.3f x %.3f um" $frozen_width $frozen_height]
+    }
+}
 set synthesized [expr {[dict get $outline cell_area_um2] + [dict get $outline macro_area_um2]}]
 set starting [expr {$synthesized / $core_area}]
 if {abs($starting - $utilization) > 0.01} {

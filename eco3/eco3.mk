@@ -73,7 +73,7 @@ vc2-eco1-copy: $(VC2E_SRC)/applied
 ECO3_VARS = FLOW_BUILD=$(ECO3_BUILD)/flow \
             DESIGN_JSON=$(ECO3_DESIGN) \
             DESIGN_TOP=$(ECO3_TOP) \
-            FLOW_CONFIG=flow/config.mk \
+            FLOW_CONFIG=eco3/config.mk \
             HANDOFF_DIR=$(ECO3_BUILD)/handoff \
             SOURCES_FILE=signoff/palmas_rtr_eco3.sources.toml \
             SIGNOFF_CONFIG=$(ECO3_CONFIG) \
@@ -87,7 +87,8 @@ ECO3_MAKE = $(MAKE) --no-print-directory $(ECO3_VARS)
 VC2E_VARS = FLOW_BUILD=$(VC2E_BUILD)/flow \
             DESIGN_JSON=$(VC2E_DESIGN) \
             DESIGN_TOP=$(VC2E_TOP) \
-            FLOW_CONFIG=vc2/config.mk \
+            FLOW_CONFIG_BASE=vc2/config.mk \
+            FLOW_CONFIG=eco3/vc2_config.mk \
             HANDOFF_DIR=$(VC2E_BUILD)/handoff \
             SOURCES_FILE=signoff/palmas_rtr_vc2_eco1.sources.toml \
             SIGNOFF_CONFIG=$(VC2E_CONFIG) \

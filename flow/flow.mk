@@ -22,7 +22,10 @@ DESIGN_TOP  ?= palmas_rtr
 FLOW_CONFIG ?= flow/config.mk
 
 # A derivative's settings are read after those of release 1.0.
-FLOW_CONFIG_FILES = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
+# FLOW_CONFIG_BASE names the files that FLOW_CONFIG includes between
+# them, so that the checks read every setting in that order.
+FLOW_CONFIG_BASE  ?=
+FLOW_CONFIG_FILES = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG_BASE) $(FLOW_CONFIG))
 
 RTL_FILES      = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 FUNC_SDC       = constraints/palmas_rtr_func.sdc

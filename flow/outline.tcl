@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # outline.tcl
-# Die and core from synthesized area and target utilization
+# Die and core from synthesized area and target utilization, or frozen
 # ------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -42,9 +42,27 @@ set utilization $::env(PALMAS_UTILIZATION)
 set aspect      $::env(PALMAS_ASPECT)
 set margin      $::env(PALMAS_CORE_MARGIN)
 
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {ceil(sqrt($core_target * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+# A level made after the outline was frozen names the frozen core in
+# PALMAS_CORE_WIDTH and PALMAS_CORE_HEIGHT, in um, on the site and row
+# grid; without them the core is sized from the netlist.
+set fixed_width  [expr {[info exists ::env(PALMAS_CORE_WIDTH)]  ? $::env(PALMAS_CORE_WIDTH)  : ""}]
+set fixed_height [expr {[info exists ::env(PALMAS_CORE_HEIGHT)] ? $::env(PALMAS_CORE_HEIGHT) : ""}]
+if {($fixed_width eq "") != ($fixed_height eq "")} {
+    utl::error FLW 980 "PALMAS_CORE_WIDTH and PALMAS_CORE_HEIGHT must be set together"
+}
+if {$fixed_width ne ""} {
+    set sites [expr {$fixed_width / $site_width}]
+    set rows  [expr {$fixed_height / $row_height}]
+    if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+        utl::error FLW 981 "frozen core $fixed_width x $fixed_height um is off the site and row grid"
+    }
+    set core_width  [expr {round($sites) * $site_width}]
+    set core_height [expr {round($rows) * $row_height}]
+} else {
+    set core_target [expr {($cell_area + $macro_area) / $utilization}]
+    set core_width  [expr {ceil(sqrt($core_target * $aspect) / $site_width) * $site_width}]
+    set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+}
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 

@@ -30,8 +30,17 @@ openroad -exit -no_splash "$work/make_bad.tcl" > "$work/make_bad.log" 2>&1 || {
     exit 1
 }
 
-# A derivative passes its settings files in PALMAS_CONFIG.
-PALMAS_DEF=$work/floorplan_bad.def PALMAS_PLATFORM=$platform PALMAS_CONFIG=${PALMAS_CONFIG:-flow/config.mk} \
+# A derivative passes its settings files in PALMAS_CONFIG. A last file
+# names a frozen core one site wider and one row taller than the
+# layout's, which the check must fail.
+core_width=$(awk '$1 == "core_width_um" {printf "%.3f", $2 + 0.054}' "$outline")
+core_height=$(awk '$1 == "core_height_um" {printf "%.3f", $2 + 0.27}' "$outline")
+if [ -z "$core_width" ] || [ -z "$core_height" ]; then
+    echo "floorplan_bad: $outline records no core"
+    exit 1
+fi
+printf 'export PALMAS_CORE_WIDTH = %s\nexport PALMAS_CORE_HEIGHT = %s\n' "$core_width" "$core_height" > "$work/frozen_bad.mk"
+PALMAS_DEF=$work/floorplan_bad.def PALMAS_PLATFORM=$platform PALMAS_CONFIG="${PALMAS_CONFIG:-flow/config.mk} $work/frozen_bad.mk" \
 PALMAS_OUTLINE=$outline openroad -exit -no_splash checks/floorplan_check.tcl > "$work/check.log" 2>&1
 status=$?
 grep -E "^(FAIL|ok|info) " "$work/check.log"
@@ -41,7 +50,7 @@ if [ $status -eq 0 ]; then
     echo "floorplan_bad: the check passed a faulty layout"
     result=1
 fi
-for expected in "macro keep-out" "macro orientation" "channels under" "ports on the wrong edge" "complete scan chains"; do
+for expected in "macro keep-out" "macro orientation" "channels under" "ports on the wrong edge" "complete scan chains" "frozen core"; do
     if ! grep -q "^FAIL .*$expected" "$work/check.log"; then
         echo "floorplan_bad: no failure for '$expected'"
         result=1
