@@ -106,8 +106,10 @@ Reset                              no control output unknown after reset (four-s
   to four gcell edges at the pin-edge corners of the port 0 and port 7
   SRAM columns. No flow change was made for it, so the edge can come
   back with another placement.
-* The timing models carry no on-chip variation derate, cover mode
-  ``func`` only and carry no exception between ``clk`` and ``reg_clk``.
+* The clock-to-output arcs of the timing models carry no on-chip
+  variation derate, and their setup and hold arcs carry the block's
+  own. The models cover mode ``func`` only and carry no exception
+  between ``clk`` and ``reg_clk``.
 * Data registers, ``xb{p}_data`` among them, are not reset (interface
   specification, section 3).
 * Synthesis warns that reads of a VC's 43-entry tail and route stores

@@ -164,9 +164,10 @@ record "Release 1.1 layout ECO" gives the steps and the trials.
   routing"). No test kills it.
 * The drop figures rest on the specification's SRAM powers and are
   estimates, as in 1.0.
-* The block was not timed flat inside a top. The timing models carry
-  no on-chip variation derate; the top applies 5% (integration notes,
-  section 1.3).
+* The block was not timed flat inside a top. The clock-to-output arcs
+  of the timing models carry no on-chip variation derate, and their
+  setup and hold arcs carry the block's own; the top applies 5% to the
+  models' cells (integration notes, section 1.3).
 * Global routing of 1.0 passed one to four gcell edges at the SRAM
   column corners in its iterations (release note 1.0, section 4). The
   ECO's incremental global route reported an overflow of 15 gcell

@@ -210,9 +210,10 @@ bump array only.
 * The SRAMs are the kit's fake macros with typical timing views only,
   derated by 10% at every corner, and every drop figure rests on the
   specification's SRAM powers.
-* The timing models carry no on-chip variation derate, cover mode
-  ``func`` only and carry no exception between ``clk`` and ``reg_clk``
-  (integration notes, section 9).
+* The clock-to-output arcs of the timing models carry no on-chip
+  variation derate, and their setup and hold arcs carry the block's
+  own. The models cover mode ``func`` only and carry no exception
+  between ``clk`` and ``reg_clk`` (integration notes, section 9).
 * Sign-off's ``antenna`` check is not applicable: the kit's LEFs have
   no antenna rules, and no antenna figure is claimed (specification,
   section 10).

@@ -176,9 +176,6 @@ a3c3b777). CI stops at its start when the disk holds less than 25 GB.
 - Review findings C5 and C6 stay open: `STATUS[8]` is not cleared by a
   new rebuild, and after a core reset traffic can arrive before
   software has restored `EPOCH`.
-- The release notes of 1.0, 1.1 and 1.2 still say that the timing
-  models carry no derate at all; only their clock-to-output arcs lack
-  one.
 - `signoff/pending` lists one miss of the project's own checks: the
   two-VC level's shift-mode timing model at SS has three grant setup
   arcs up to 2.51 ps optimistic against flat timing, over the 2.0 ps
