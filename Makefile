@@ -131,15 +131,15 @@ SIGNOFF_ARGS ?=
 # log. The project checks of both read only the built layouts, so they
 # run beside the first sign-off run; the sign-off runs follow one
 # another, since each needs most of the memory.
-OWN_CHECKS_LOG = build/own_checks.log
-HANDOFF_LOGS   = build/eco3_handoff.log build/vc2_eco1_handoff.log
+OWN_CHECKS_LOG       = build/own_checks.log
+SIGNOFF_HANDOFF_LOGS = build/eco3_handoff.log build/vc2_eco1_handoff.log
 
 signoff: $(SRAM_VIEW_FILES)
 	mkdir -p build
 	$(MAKE) --no-print-directory eco3-handoff > build/eco3_handoff.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory vc2-eco1-handoff > build/vc2_eco1_handoff.log 2>&1 & second=$$!; \
 	wait $$first; first=$$?; wait $$second; second=$$?; \
-	for log in $(HANDOFF_LOGS); do echo "=== $$log"; tail -5 $$log; done; \
+	for log in $(SIGNOFF_HANDOFF_LOGS); do echo "=== $$log"; tail -5 $$log; done; \
 	exit $$(( first | second ))
 	status=0; \
 	( $(MAKE) --no-print-directory eco3-own-checks; first=$$?; \
