@@ -23,7 +23,7 @@ set tech  [ord::get_db_tech]
 # The router can end with a few violations at an SRAM pin beside the
 # macro's supply shapes, which extraction refuses as shorts. The
 # signal nets named in its report are routed again alone, with every
-# other wire in place, here and after the ECO's own route. A second
+# other wire in place, here and after the ECO's own route. A last
 # report with any violation stops the flow.
 proc palmas_violation_nets {report} {
     if {![file exists $report]} {
@@ -42,8 +42,66 @@ proc palmas_violation_nets {report} {
     return [list $count $nets]
 }
 
-proc palmas_route_again {report again} {
+# The violations' boxes in a router report, in database units
+proc palmas_violation_boxes {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set boxes {}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline \
+            {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    }
+    return $boxes
+}
+
+# Signal nets, other than those given, with a wire shape within reach
+# (um) of any of the boxes
+proc palmas_nets_near {boxes reach skip} {
     set block [ord::get_db_block]
+    set margin [expr {round($reach * [$block getDbUnitsPerMicron])}]
+    set near {}
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] ne "SIGNAL" || $name in $skip || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set iterator [odb::dbWireShapeItr]
+        $iterator begin [$net getWire]
+        set found 0
+        while {!$found && [$iterator next $shape]} {
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$shape xMax] >= $x0 - $margin && [$shape xMin] <= $x1 + $margin &&
+                    [$shape yMax] >= $y0 - $margin && [$shape yMin] <= $y1 + $margin} {
+                    set found 1
+                    break
+                }
+            }
+        }
+        if {$found} {
+            lappend near $name
+        }
+    }
+    return $near
+}
+
+proc palmas_destroy_wires {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+# A net routed again alone can take the same path into the same pin.
+# When it does, the nets with wires within 1 um of its violations are
+# routed again with it, so that the router can give it their tracks.
+proc palmas_route_again {report again} {
     lassign [palmas_violation_nets $report] violations nets
     if {!$violations} {
         return
@@ -51,17 +109,22 @@ proc palmas_route_again {report again} {
     if {![llength $nets]} {
         utl::error FLW 965 "Route ECO: $violations router violations name no signal net"
     }
-    foreach name $nets {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
+    palmas_destroy_wires $nets
     utl::report "Route ECO: $violations router violations, nets routed again: [join $nets]"
     detailed_route -output_drc $again -verbose 1
     lassign [palmas_violation_nets $again] violations nets
+    if {!$violations} {
+        return
+    }
+    set neighbours [palmas_nets_near [palmas_violation_boxes $again] 1.0 $nets]
+    palmas_destroy_wires [concat $nets $neighbours]
+    utl::report "Route ECO: $violations router violations remain, nets routed again with\
+                 [llength $neighbours] neighbours: [join [concat $nets $neighbours]]"
+    set wider [file rootname $again]_near.rpt
+    detailed_route -output_drc $wider -verbose 1
+    lassign [palmas_violation_nets $wider] violations nets
     if {$violations} {
-        utl::error FLW 966 "Route ECO: $violations router violations remain after routing [join $nets] again"
+        utl::error FLW 966 "Route ECO: $violations router violations remain after routing [join $nets] again with their neighbours"
     }
 }
 
