@@ -320,8 +320,8 @@ C8   The held ``TWIST``, ``PATCH`` and             Low      Section 3 names the 
      registers, and a scan test overwrites the
      copies.
 C9   The levels drop release 1.3's hold goal of 6  Medium   None. The specification (section 14.1) says   Sign-off slack of each level (run record
-     ps and its spare islands, so a grant-to-SRAM           that the levels carry the limits of           "Repaired route compute layouts").
-     pin near +3 ps of hold can pass the block and          ``palmas_rtr`` and ``palmas_rtr_vc2`` and
+     ps and its spare islands, so a grant-to-SRAM           that the levels carry the limits of           "Repaired route compute on the frozen
+     pin near +3 ps of hold can pass the block and          ``palmas_rtr`` and ``palmas_rtr_vc2`` and     outlines"): hold +0.6 ps at three VCs.
      miss in a top.                                         that a top must allow for the hold that flat
                                                             timing loses. Listed as open.
 C10  The plan put the selection "in the cycle of   Low      Section 14.3 says cycle 1, selected by the    Sign-off slack of each level and the route

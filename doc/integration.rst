@@ -245,7 +245,7 @@ therefore drives the pins with the ideal edge.
 1.4 Revisions
 -------------
 
-Four revisions of the block are kept. Release 1.0 is the level
+Six levels of the block are kept. Release 1.0 is the level
 ``palmas_rtr`` and release 1.1 the level ``palmas_rtr_eco1``, an ECO on
 1.0's routed layout that changes the register file only. Release 1.3
 is the level ``palmas_rtr_eco2``, a physical ECO on 1.1's routed layout
@@ -257,7 +257,13 @@ Release 1.2 is the level ``palmas_rtr_vc2``, release 1.1's function at
 two VCs a port, laid out anew on a die of 262.062 x 146.610 um. Its
 cell is ``palmas_rtr_vc2``, with narrower VC ports (interface
 specification, revision 1.2), so its views can sit in one library with
-either of the others. Their folders are given in the following table.
+either of the others. Revision 2 repairs route compute across a
+re-patch (interface specification, section 10) at both sizes, as new
+layouts on the outlines of release 1.0 and release 1.2: the level
+``palmas_rtr_eco3`` has the cell ``palmas_rtr`` and the level
+``palmas_rtr_vc2_eco1`` the cell ``palmas_rtr_vc2``, each with the pins,
+outline and power pins of its base. Their folders are given in the
+following table.
 
 ========== ========================== ===================================== =============
 Revision   Committed views            Built views                           ``ID[7:0]``
@@ -269,6 +275,10 @@ Revision   Committed views            Built views                           ``ID
                                       (``make vc2-views``)
 1.3        ``views/eco2/``            ``build/eco2/handoff``                0x13
                                       (``make eco2-views``)
+2, 3 VCs   ``views/eco3/``            ``build/eco3/handoff``                0x23
+                                      (``make eco3-views``)
+2, 2 VCs   ``views/vc2_eco1/``        ``build/vc2_eco1/handoff``            0x22
+                                      (``make vc2-eco1-views``)
 ========== ========================== ===================================== =============
 
 A top that extracts the block's wires itself must use the rules that

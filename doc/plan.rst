@@ -872,3 +872,24 @@ more than releases 1.1 and 1.2 (run record "Repaired route compute
 layouts"). The selection is a 2:1 multiplexer ahead of the existing
 decode in cycle 1, selected by the input register's epoch bit, and the
 route request stays 4 cycles after the head.
+
+14.4 Outline
+------------
+
+The outline was frozen with the RTL of each base (section 11 and
+section 12.6), so each level keeps its base's core in place of one
+sized from its own netlist. The level's flow settings name the core,
+and the floorplan check fails a layout whose core differs.
+
+======================= ======================== ======================== ===========
+Level                   Core                     Die                      Utilization
+======================= ======================== ======================== ===========
+``palmas_rtr_eco3``     267.08 x 148.50 um       269.24 x 150.66 um       62.5%
+                        (release 1.0's)          (40,564 um2)
+``palmas_rtr_vc2_eco1`` 259.90 x 144.45 um       262.06 x 146.61 um       62.1%
+                        (release 1.2's)          (38,421 um2)
+======================= ======================== ======================== ===========
+
+Utilization is the synthesized cells and macros over the core at the
+floorplan, against the plan's 62%, which the floorplan check holds to
+within one point.

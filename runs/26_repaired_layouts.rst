@@ -107,9 +107,10 @@ modes (4,555 pins, 9,106 arcs a corner), and every check passed at two
 VCs too (4,499 pins, 8,994 arcs a corner; M6 18.4%, M7 23.2%). The
 views are committed in ``views/eco3/`` and ``views/vc2_eco1/``.
 
-``runs/eco3_layout.png`` and ``runs/vc2_eco1_layout.png`` are the
-pictures that ``make eco3-picture`` and ``make vc2-eco1-picture`` write
-(cells grey, SRAMs green). Both floorplans come from the scripts of the
+``make eco3-picture`` and ``make vc2-eco1-picture`` drew both layouts
+(cells grey, SRAMs green) into ``runs/eco3_layout.png`` and
+``runs/vc2_eco1_layout.png`` at 8519a2a; the files in ``runs/`` now
+show the layouts of record 27. Both floorplans come from the scripts of the
 released layouts at the same size, on outlines sized from the new
 netlists.
 

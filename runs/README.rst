@@ -47,6 +47,8 @@ Run   Commit   VCS   Stage reached     WNS ps   TNS ns    Hold ps  Overflow  DRC
 28    682466b  2     routed, slack     +9.0     0         +4.1     0         0     79,040    11,294.1    26
 29    8519a2a  3     routed, sign-off  +1.4     0         +3.7     5         0     90,520    13,092.9    26
 30    8519a2a  2     routed, sign-off  +9.0     0         +4.1     0         0     79,040    11,294.2    26
+31    5bf6f93  3     clean, sign-off   +6.2     0         +0.6     8         0     91,493    13,185.3    27
+32    5bf6f93  2     clean, sign-off   +2.8     0         +4.2     0         0     78,740    11,251.6    27
 ===== ======== ===== ================= ======== ========= ======== ========= ===== ========= =========== ========
 
 Runs 2 to 4 used the clock-tree hooks in development at that commit's
@@ -103,6 +105,13 @@ cleared.
 Runs 29 and 30 are the recorded whole sign-off runs of run 27's layout
 and of run 28's with one SRAM pin routed again, which each failed only
 the die area goal (record 26).
+Runs 31 and 32 are both levels of revision 2 laid out again on the
+frozen outlines of release 1.0 and release 1.2, signed off by one clean
+``make signoff SIGNOFF_ARGS=--record`` (record 27). ``eco3_layout.png``
+and ``vc2_eco1_layout.png`` are the pictures that ``make eco3-picture``
+and ``make vc2-eco1-picture`` write to
+``build/eco3/flow/reports/eco3_layout.png`` and
+``build/vc2_eco1/flow/reports/vc2_eco1_layout.png``; both are generated.
 
 Record 19 draws the first global route of run 16's layout and of the
 two macro-gap trials as congestion maps. ``vc2_congestion.png`` is the
@@ -119,7 +128,9 @@ A rehearsal in a clean checkout of 55f0e11 with ``HOME`` unset, which
 runs the derivative's chain as well, passed in 56 minutes beside the
 1.0 release run (record 23). The latest, in a clean checkout of
 02b2839 with release 1.3's chain added, passed in 68 minutes beside
-the level's release run (record 24).
+the level's release run (record 24). The rehearsal in a clean
+checkout of 5bf6f93, with revision 2's chains, passed in 97 minutes
+beside the clean call of record 27.
 
 Records:
 
@@ -149,3 +160,4 @@ Records:
 24. Release 1.3 ECO rounds
 25. Four levels in one make signoff
 26. Repaired route compute layouts
+27. Repaired route compute on the frozen outlines

@@ -50,19 +50,19 @@ palmas_rtr_eco2,wire_length_um,772140
 palmas_rtr_eco3,bench_port_gbps,345.6
 palmas_rtr_eco3,bench_pressure_port_gbps,343.8
 palmas_rtr_eco3,bench_route_latency_cycles,4
-palmas_rtr_eco3,cell_area_um2,13092.9
-palmas_rtr_eco3,core_area_um2,39959.1
-palmas_rtr_eco3,die_area_um2,40864.8
-palmas_rtr_eco3,excepted_endpoints,346
+palmas_rtr_eco3,cell_area_um2,13185.3
+palmas_rtr_eco3,core_area_um2,39662
+palmas_rtr_eco3,die_area_um2,40564.3
+palmas_rtr_eco3,excepted_endpoints,344
 palmas_rtr_eco3,exceptions,17
-palmas_rtr_eco3,hold_slack_ns,0.003735
+palmas_rtr_eco3,hold_slack_ns,0.000594
 palmas_rtr_eco3,max_delays_ns,0.74
 palmas_rtr_eco3,period_ns,0.7407
-palmas_rtr_eco3,power_mw,128.978
-palmas_rtr_eco3,setup_slack_ns,0.001435
-palmas_rtr_eco3,synth_cells,68278
-palmas_rtr_eco3,timed_endpoints,105049
-palmas_rtr_eco3,wire_length_um,769117
+palmas_rtr_eco3,power_mw,128.128
+palmas_rtr_eco3,setup_slack_ns,0.006214
+palmas_rtr_eco3,synth_cells,68527
+palmas_rtr_eco3,timed_endpoints,105048
+palmas_rtr_eco3,wire_length_um,770548
 palmas_rtr_vc2,bench_port_gbps,345.6
 palmas_rtr_vc2,bench_pressure_port_gbps,339.6
 palmas_rtr_vc2,bench_route_latency_cycles,4
@@ -82,16 +82,16 @@ palmas_rtr_vc2,wire_length_um,687110
 palmas_rtr_vc2_eco1,bench_port_gbps,345.6
 palmas_rtr_vc2_eco1,bench_pressure_port_gbps,339.6
 palmas_rtr_vc2_eco1,bench_route_latency_cycles,4
-palmas_rtr_vc2_eco1,cell_area_um2,11294.2
-palmas_rtr_vc2_eco1,core_area_um2,37644.3
-palmas_rtr_vc2_eco1,die_area_um2,38523.4
+palmas_rtr_vc2_eco1,cell_area_um2,11251.6
+palmas_rtr_vc2_eco1,core_area_um2,37542.8
+palmas_rtr_vc2_eco1,die_area_um2,38420.9
 palmas_rtr_vc2_eco1,excepted_endpoints,344
 palmas_rtr_vc2_eco1,exceptions,17
-palmas_rtr_vc2_eco1,hold_slack_ns,0.004109
+palmas_rtr_vc2_eco1,hold_slack_ns,0.004161
 palmas_rtr_vc2_eco1,max_delays_ns,0.74
 palmas_rtr_vc2_eco1,period_ns,0.7407
-palmas_rtr_vc2_eco1,power_mw,122.57
-palmas_rtr_vc2_eco1,setup_slack_ns,0.009004
-palmas_rtr_vc2_eco1,synth_cells,59068
+palmas_rtr_vc2_eco1,power_mw,122.882
+palmas_rtr_vc2_eco1,setup_slack_ns,0.002819
+palmas_rtr_vc2_eco1,synth_cells,59308
 palmas_rtr_vc2_eco1,timed_endpoints,93032
-palmas_rtr_vc2_eco1,wire_length_um,677977
+palmas_rtr_vc2_eco1,wire_length_um,679105
